@@ -1,0 +1,405 @@
+=======================
+dalhousie-dhf interface
+=======================
+
+dalhousie-dhf takes two camera streams and sends one eye stream, all three on
+its south edge in the ``clk`` domain, and it is programmed through a register
+port on its west edge in the ``cfg_clk`` domain. This document gives what can
+be seen at those ports, enough to verify the block from. The pixel arithmetic
+that decides the eye pixels is given in the specification (dalhousie-dhf
+specification, section Pixel arithmetic), and the reference model follows it
+exactly.
+
+
+Ports
+=====
+
+Every functional port is registered at the block edge. The camera ``ready``
+outputs and ``eye_valid`` are also forced low during a core reset.
+
+================================  ===  =====  ========  ==============================================
+Port                              Dir  Width  Clock     Meaning
+================================  ===  =====  ========  ==============================================
+``clk``                           in   1                core clock, 678 ps
+``rst_n``                         in   1      async     core reset, active low
+``cfg_clk``                       in   1                configuration clock, 4.0 ns, asynchronous
+``cfg_rst_n``                     in   1      async     configuration reset, active low
+``cam_a_data``, ``cam_b_data``    in   516    clk       12 lanes of 43 bits
+``cam_a_valid``, ``cam_b_valid``  in   1      clk       beat on ``cam_*_data``
+``cam_a_ready``, ``cam_b_ready``  out  1      clk       beat taken when ``valid`` is also high
+``eye_data``                      out  240    clk       8 lanes of 30 bits
+``eye_valid``                     out  1      clk       beat on ``eye_data``
+``eye_ready``                     in   1      clk       beat taken when ``eye_valid`` is also high
+``reg_req``                       in   1      cfg_clk   request, held until ``reg_ack``
+``reg_we``                        in   1      cfg_clk   1 for a write, 0 for a read
+``reg_addr``                      in   8      cfg_clk   register index
+``reg_wdata``                     in   32     cfg_clk   write data
+``reg_ack``                       out  1      cfg_clk   one-cycle pulse per request
+``reg_rdata``                     out  32     cfg_clk   read data, valid with ``reg_ack``, 0 otherwise
+``scan_en``                       in   1                1 in scan shift, 0 in functional mode
+``scan_in``                       in   16     scan_clk  one bit per chain
+``scan_out``                      out  16     scan_clk  one bit per chain
+================================  ===  =====  ========  ==============================================
+
+In scan shift one tester clock (``scan_clk``, 5.0 ns) drives both ``clk`` and
+``cfg_clk``. ``scan_en`` also forces every clock gate open.
+
+
+Lane and beat formats
+=====================
+
+A camera lane ``l`` (0 to 11) occupies bits ``43l+42:43l`` of ``cam_*_data``.
+An eye lane ``l`` (0 to 7) occupies bits ``30l+29:30l`` of ``eye_data``.
+
+======  ============  ===============================  ======  ======
+Field   Camera bits   Meaning                          Eye     Width
+======  ============  ===============================  ======  ======
+V       42            visible                          none    1
+D       41:30         inverse depth, U12, larger is    none    12
+                      nearer
+R       29:20         red                              29:20   10
+G       19:10         green                            19:10   10
+B       9:0           blue                             9:0     10
+======  ============  ===============================  ======  ======
+
+A tile is 128 beats on each camera and 128 beats on the eye port.
+
+* Camera beat ``b`` carries row ``b >> 2``, segment ``k = b & 3``, and lane
+  ``l`` holds source pixel ``s = 12k + l`` of that row. A row has 48 source
+  pixels (0 to 47), the 32 tile columns with 8 pixels of apron on either side,
+  so source ``s`` sits at tile column ``s - 8``.
+* Eye beat ``e`` carries row ``e >> 2``, and lane ``l`` holds pixel
+  ``8 * (e & 3) + l`` of that row. The eye beats follow raster order.
+
+As an example, camera beat 6 of a tile is row 1, segment 2, with sources 24 to
+35. Its lane 5 is source 29 (tile column 21 before the warp) in bits 257:215. A
+visible pixel with inverse depth 512, R 0x3FF, G 0x200 and B 0x001 is the lane
+value 0x4803FF80001. Eye beat 6 is row 1, pixels 16 to 23, and its lane 3 is
+pixel 19 in bits 119:90.
+
+
+Handshakes
+==========
+
+Camera and eye ports
+--------------------
+
+The camera and eye ports use valid and ready. A beat moves at a rising ``clk``
+edge at which both are high. The sender holds valid and data until then, and a
+ready never depends on the valid of the same port in the same cycle. Each port
+may be stalled at any time by either side. Once ``eye_valid`` is high it stays
+high, with ``eye_data`` unchanged, until the beat is taken, except at a core
+reset.
+
+The two cameras are independent ports. Their beats are paired by count, so
+beat ``n`` of camera A is always used with beat ``n`` of camera B whatever
+their timing. A camera that runs ahead of the other sees its ``ready`` fall
+after a few beats until the other catches up.
+
+Register port
+-------------
+
+The register port is a request and acknowledge handshake on ``cfg_clk``,
+which the block carries to the core as a four-phase level handshake through
+two synchronizers. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all of
+them until it sees ``reg_ack``. ``reg_ack`` is high for exactly one cycle, with
+``reg_rdata`` valid in that cycle. In the cycle after ``reg_ack`` the master
+either lowers ``reg_req`` or keeps it high with the next request's fields, and
+a ``reg_req`` that is high after ``reg_ack`` is always a new request. Requests
+are served one at a time in the order in which they are issued.
+
+The request is taken at the first ``cfg_clk`` edge (``C0``) at which
+``reg_req`` is high, the front end is out of reset, and the previous request's
+acknowledge has cleared. The synchronizers make the later steps vary by one
+cycle.
+
+=====================================================  ==================================
+Step                                                   ``cfg_clk`` edge
+=====================================================  ==================================
+request taken                                          ``C0``
+access performed in the core                           before ``C1``
+``reg_ack`` and ``reg_rdata`` driven                   ``C3``, or ``C4``
+earliest next request taken                            ``C6``, or ``C7``
+=====================================================  ==================================
+
+The master therefore sees ``reg_ack`` at ``C4`` or ``C5``, and back-to-back
+accesses take 6 or 7 cycles (24 to 28 ns) each.
+
+
+Tile framing
+============
+
+There are no framing wires, so tiles are framed by count.
+
+* Each camera sends every tile as 128 beats, rows from top to bottom and
+  segments in order, and both cameras send the same sequence of tiles.
+* The first beat accepted on a camera after a core reset is beat 0 of a tile.
+  The count is never restarted otherwise, so clearing and setting CTRL.EN
+  never changes the framing.
+* The eye port sends every tile as 128 beats, in the order in which the tiles
+  entered. The first tile started after CTRL.EN is set has eye 0 and the eyes
+  then alternate. No port carries the eye, so the sink counts tiles.
+* After a core reset the sources and the eye sink must restart at a tile
+  boundary. Beats accepted before the reset are lost, and a tile whose eye
+  output had begun is not completed.
+
+In steady state, with both cameras streaming and ``eye_ready`` held high, the
+mean interval between the last eye beats of consecutive tiles is at most
+``floor(1400/LANES)`` cycles (175 at 8 lanes). At 8 lanes this must also hold
+when each camera leaves a gap of 30 cycles between tiles.
+
+
+Registers
+=========
+
+Registers are 32 bits wide and indexed by ``reg_addr``. Unused bits read 0 and
+are ignored when written. A write returns ``reg_rdata`` 0, and reads have no
+side effects. All registers are in the core domain and are reset by the core
+reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 16 7 14 41
+
+   * - Index
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Notes
+   * - 0x00
+     - CTRL
+     - 0 EN
+     - RW
+     - 0
+     - Enable. A write that sets EN from 0 to 1 makes the next tile to start
+       eye 0. See Enable and idle.
+   * - 0x01
+     - STATUS
+     - 0 IDLE
+     - RO
+     - 1
+     - 1 when EN is 0 and no tile is in the block.
+   * - 0x02
+     - TILES_OUT
+     - 15:0
+     - RO
+     - 0
+     - Tiles whose last eye beat was taken since the core reset. Wraps to 0
+       after 65,535.
+   * - 0x03
+     - ID
+     - 7:0 LANES, 31:8 0x000DF1
+     - RO
+     - constant
+     - Reads 0x000DF108 at 8 lanes.
+   * - 0x04
+     - GAIN_A0
+     - 15:0, signed
+     - RW
+     - 0
+     - Camera A gain for eye 0, in 2^-16 pixels per inverse-depth unit.
+       Read back without sign extension.
+   * - 0x05
+     - GAIN_B0
+     - 15:0, signed
+     - RW
+     - 0
+     - Camera B gain for eye 0.
+   * - 0x06
+     - GAIN_A1
+     - 15:0, signed
+     - RW
+     - 0
+     - Camera A gain for eye 1.
+   * - 0x07
+     - GAIN_B1
+     - 15:0, signed
+     - RW
+     - 0
+     - Camera B gain for eye 1.
+   * - 0x08
+     - THRESHOLD
+     - 11:0
+     - RW
+     - 0x040
+     - Merge depth threshold.
+   * - 0x09
+     - BG_SHIFT
+     - 3:0
+     - RW
+     - 4
+     - Shift of the depth difference that indexes the background table.
+   * - 0x10 + i
+     - BG_TABLE_i
+     - 6:0
+     - RW
+     - 64, 56, 48, 40, 32, 24, 16, 8, 4, 2, 1, 0, 0, 0, 0, 0 for i = 0 to 15
+     - Background weight, 0 to 64. A field value of 65 to 127 is stored as 64.
+   * - others
+     -
+     -
+     -
+     -
+     - Read 0, writes ignored.
+
+GAIN, THRESHOLD, BG_SHIFT and BG_TABLE are taken into a snapshot when a tile
+starts, so a write applies from a tile boundary (see Where requests meet). A
+tile uses the gain pair of its own eye (GAIN_A0 and GAIN_B0 for eye 0, GAIN_A1
+and GAIN_B1 for eye 1), and no other setting depends on the eye.
+
+
+Enable and idle
+===============
+
+While CTRL.EN is 1 the cameras may start new tiles. Clearing EN stops the input
+at the first tile boundary that both cameras have reached. Every tile that
+either camera has begun is completed on both cameras, and no beat of a later
+tile is accepted. The tiles already accepted then drain to the eye port without
+further input, and STATUS.IDLE becomes 1 after the last eye beat of the last
+tile has been taken.
+
+Setting EN again lets new tiles start. The next tile to start gets eye 0, and
+the tiles still in the block keep their own eyes and settings and leave first.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A register write against a tile's snapshot (GAIN, THRESHOLD, BG_SHIFT,
+       BG_TABLE)
+     - If the write's ``reg_ack`` came before the tile's first beat was
+       accepted on either camera, the write applies to the tile. If the
+       write's ``reg_req`` rose after 16 beats of the tile had been accepted on
+       both cameras, it applies only from the next tile. Between these the
+       outcome is free. A change that takes several writes, such as a new
+       background table, reaches a tile whole only if every one of its writes
+       was acknowledged before the tile's first beat was accepted.
+   * - A write that sets EN from 0 to 1 against the eye of a tile
+     - The same window as a snapshot. Inside it, either the tile gets eye 0
+       and the eyes alternate from it, or the tile keeps the eye it had and
+       the tile after it gets eye 0.
+   * - A read of STATUS or TILES_OUT while a tile finishes
+     - The value from before or after the tile's last eye beat. The order is
+       free.
+   * - Two register requests
+     - They cannot overlap, and they are performed in the order issued.
+   * - EN cleared while both cameras are inside the same tile
+     - Both cameras complete the tile. Then neither accepts a beat.
+   * - EN cleared while the cameras are at different beat counts
+     - Beats pair by count. If one camera has already begun the next tile,
+       both complete that tile as well. A camera at count 0 whose partner has
+       not begun a new tile accepts nothing.
+   * - EN set while accepted tiles still drain
+     - New tiles start at once. The first has eye 0, the draining tiles keep
+       their eyes and settings, and the output order equals the input order.
+   * - EN cleared and set again before the input has stopped
+     - The tile in progress continues as if EN had stayed 1. The next tile to
+       start has eye 0.
+   * - ``eye_ready`` held low
+     - Push waits, the tile slots lengthen, and the camera ``ready`` outputs
+       fall once the pipeline is full. No beat is lost.
+   * - A register request during a core reset
+     - It is held and performed once the core has left reset, on the reset
+       register values (see Core reset).
+   * - A core reset while a request is in flight
+     - The request is acknowledged exactly once. Either the core finished it
+       before the reset, and ``reg_ack`` may still follow within the window
+       given under Core reset, or it is performed again after the reset. A
+       write acknowledged in the first way is cleared by the reset. Read data
+       is never mixed from two accesses.
+   * - A register request during a configuration reset
+     - It is not taken while the front end is in reset. A request held high
+       is taken once the reset ends.
+   * - A configuration reset while a request is in flight
+     - If ``reg_ack`` has not been given by the time it is held at 0, it never
+       comes for that request. The core may or may not have performed the
+       access, so a write may or may not have taken effect. The master must
+       issue it again, and a ``reg_req`` kept high through the reset is taken
+       again when the reset ends.
+   * - A camera beat or eye beat during a core reset
+     - Transfers that complete before the ports are forced low are lost with
+       the rest of the tile. Both sides restart at a tile boundary.
+
+
+Resets
+======
+
+Each domain can be reset alone. Both clocks must run while their reset is
+asserted, because every flip-flop resets synchronously, and a reset pulse must
+be at least 2 cycles of its clock. The figures below are counted from the
+synchronized reset. With the first clock edge after a change on the reset pin
+counted as edge 1, the synchronized reset changes at edge 2, so an event N
+cycles after it falls on edge N + 2.
+
+Core reset
+----------
+
+A core reset returns every register to its reset value, sets every camera
+count to 0 and empties the block. It does not touch the register port's front
+end, so a request held by the master is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Core cycles
+   * - ``cam_a_ready``, ``cam_b_ready`` and ``eye_valid`` forced to 0, after
+       the synchronized reset falls (a transfer may still complete at that
+       edge)
+     - 2
+   * - core acknowledge of the register port cleared, after it falls
+     - 3
+   * - last ``reg_ack`` for an access finished before the reset
+     - up to the 3rd ``cfg_clk`` edge after the core acknowledge clears
+   * - ports released, after the synchronized reset rises (camera ``ready``
+       stays 0 until EN is set)
+     - 34
+   * - a request held during the reset is performed, after it rises
+     - 36
+   * - its acknowledge raised in the core, after it rises
+     - 37
+   * - its ``reg_ack``
+     - 3rd or 4th ``cfg_clk`` edge after that
+
+The reset lasts at least 33 core cycles at the units, so a request that was
+acknowledged just before it is withdrawn by the front end before the core
+could serve it again. After the reset STATUS reads 1, EN is 0, and no camera
+beat is accepted until software sets EN. The first camera beat accepted after
+that is beat 0 of a tile with eye 0.
+
+Configuration reset
+-------------------
+
+A configuration reset clears only the register port's front end. The
+registers, the tiles in flight and the streaming ports are not affected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - ``cfg_clk`` cycles
+   * - last edge at which ``reg_ack`` can still rise, after the synchronized
+       reset falls
+     - 1
+   * - ``reg_ack`` and ``reg_rdata`` held at 0, after it falls
+     - from 2
+   * - front end out of reset, after the synchronized reset rises
+     - 5
+   * - a request held during the reset is taken, after it rises
+     - 6
+   * - its ``reg_ack``
+     - 3 or 4 cycles after it is taken
+
+The front end stays in reset for at least 5 cycles, so an acknowledge that the
+core still returns for a dropped request has cleared before a new request can
+be taken.
