@@ -1,0 +1,81 @@
+# dhf layout configuration (ASAP7)
+
+export PLATFORM    = asap7
+export DESIGN_NAME = dhf
+export DESIGN_NICKNAME = dhf
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(ROOT_DIR)/build/synth/dhf.v
+export SDC_FILE            = $(ROOT_DIR)/constraints/dhf_func.sdc
+# The constraints leave scan_en timed under this, so that shift paths get hold repair.
+export SCAN_ENABLE_FREE    = 1
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+RAM_DIR = $(PLATFORM_DIR)
+export ADDITIONAL_LEFS = $(RAM_DIR)/lef/fakeram7_64x256.lef \
+                         $(RAM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(RAM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(RAM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION  = 56
+export CORE_ASPECT_RATIO = 0.714286
+# bottom top left right: side margins 1.4 times the others keep the die at 1.4:1
+export CORE_MARGIN       = 2 2 2.8 2.8
+export FOOTPRINT_TCL     = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE    = $(FLOW_DIR)/dhf.pins
+export SOUTH_PIN_LAYER   = M5
+export WEST_PIN_LAYER    = M4
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export MIN_ROW_BESIDE_MACRO = 14
+
+# Taps and power grid
+export TAPCELL_TCL  = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+
+# Layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+export PLACE_DENSITY        = 0.65
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS          = 16
+
+
+# Clock tree
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L
+
+# Timing repair, in ps
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill and final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

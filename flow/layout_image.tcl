@@ -1,0 +1,14 @@
+# Layout picture of the placed design
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -width 800 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Instances/StdCells/* true} \
+  -display_option {{Shape Types/Routing/*} false} \
+  -display_option {{Misc/Detailed view} true} \
+  $::env(IMAGE)

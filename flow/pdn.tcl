@@ -1,0 +1,27 @@
+# Power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and the M9 straps, which are the block's supply pins. The rails join
+# M9 through via stacks of two cuts, kept narrow so that they block few M3 to
+# M7 tracks. M8 runs only over the SRAMs, because over the rows it lies
+# parallel to the rails and a strap of one net cuts off every stack of the
+# other net's rails beneath it.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 0.4 -pitch 2.7 -offset 0.675
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
+
+# SRAMs: M5 over the M4 supply pins, M8 up to the M9 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram7_64x256 fakeram7_128x64} -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 4.8 -offset 2.4
+add_pdn_stripe -grid sram -layer M8 -width 1.6 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

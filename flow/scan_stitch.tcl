@@ -1,0 +1,262 @@
+# Scan chains stitched by location after global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+# Clock port or pin behind a flop's clock, through buffers, inverters and
+# gates, remembered per clock net
+set ::clock_roots {}
+proc clock_root {flop} {
+  set leaf [[$flop findITerm CLK] getNet]
+  if {[dict exists $::clock_roots $leaf]} {
+    return [dict get $::clock_roots $leaf]
+  }
+  set net $leaf
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports] == 0} break
+      set root "[[lindex $ports 0] getName]:$inverted"
+      dict set ::clock_roots $leaf $root
+      return $root
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[is_inverter $inst]} {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      set root "[$inst getName]/[[$driver getMTerm] getName]:$inverted"
+      dict set ::clock_roots $leaf $root
+      return $root
+    }
+  }
+  utl::error FLW 940 "Flop [$flop getName] has no clock"
+}
+
+# True if the flop's output reaches another flop's D through buffers and
+# inverters alone, as a synchronizer's first stage does
+proc feeds_register {flop} {
+  set pending [list [[$flop findITerm QN] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^SDF} [[$inst getMaster] getName]] && $pin eq "D"} {
+        return 1
+      }
+      if {[is_buffer $inst] || [is_inverter $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_near {inst location} {
+  $inst setLocation [lindex $location 0] [lindex $location 1]
+  $inst setPlacementStatus PLACED
+}
+
+# Net that a port drives inside the block, past its input buffer
+proc port_load_net {port} {
+  set block [ord::get_db_block]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$port getName]]
+    $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Remove cells left driving nothing, such as the ties that held scan_out low
+proc remove_dangling {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+  }
+}
+
+# Flops and their clock domains
+set flops {}
+set domain_size {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])} $cell -> edge]} continue
+  set domain [clock_root $inst]
+  # falling-edge flops shift ahead of rising-edge ones of the same clock
+  set domain [expr {$edge eq "L" ? "$domain:0" : "$domain:1"}]
+  lappend flops [list $inst {*}[centre $inst] $domain]
+  dict incr domain_size $domain
+}
+set total [llength $flops]
+if {$total < $chain_count} {
+  utl::error FLW 941 "Only $total scan flops for $chain_count chains"
+}
+
+# Domains in chain order: falling edges first, then the smaller domains, so
+# that the main clock's flops end every chain and a chain changes clock at
+# most once per domain
+set domains {}
+dict for {domain size} $domain_size {
+  lappend domains [list [string index $domain end] $size $domain]
+  utl::info FLW 942 "Clock domain $domain: $size flops"
+}
+set domains [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $domains]]]
+set domains [lmap entry $domains {lindex $entry 2}]
+
+# Sixteen bands of equal count from south to north, each walked east along
+# its lower half and back west along its upper half
+set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+set base [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+set start 0
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set band [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+  set half [expr {($length + 1) / 2}]
+  set path [concat \
+    [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
+  set ordered {}
+  foreach domain $domains {
+    foreach flop $path {
+      if {[lindex $flop 3] eq $domain} {
+        lappend ordered $flop
+      }
+    }
+  }
+
+  # never end on a synchronizer stage that feeds another
+  set last [expr {[llength $ordered] - 1}]
+  set end_domain [lindex $ordered end 3]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set flop [lindex $ordered $index]
+    if {[lindex $flop 3] ne $end_domain} {
+      set index -1
+      break
+    }
+    if {![feeds_register [lindex $flop 0]]} break
+  }
+  if {$index < 0} {
+    utl::error FLW 943 "Chain $chain has no flop that may end it"
+  }
+  if {$index != $last} {
+    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+  }
+  lappend chains $ordered
+}
+
+# Stitch
+set latch_cell [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_cell [$db findMaster BUFx2_ASAP7_75t_L]
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %7s %8s  %s" chain flops lockups "first / last flop"]
+set total_lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set ordered [lindex $chains $chain]
+  set net [port_load_net [$block findBTerm "scan_in\[$chain\]"]]
+  set previous ""
+  set lockups 0
+  foreach entry $ordered {
+    lassign $entry flop x y domain
+    if {$previous ne "" && $domain ne [lindex $previous 3]} {
+      # lockup latch on the launching flop's clock, open while it is low
+      set launcher [lindex $previous 0]
+      set latch [odb::dbInst_create $block $latch_cell "scan_lockup_${chain}_$lockups"]
+      set latched [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$launcher findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latched
+      place_near $latch [list [expr {([lindex $previous 1] + $x) / 2}] [expr {([lindex $previous 2] + $y) / 2}]]
+      set net $latched
+      incr lockups
+    }
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+    set previous $entry
+  }
+
+  # Chain end to scan_out, through the port buffer or a new one
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set driver [driver_of $port_net]
+  if {$driver ne "" && [is_buffer [$driver getInst]]} {
+    set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    remove_dangling $old
+  } else {
+    if {$driver ne ""} {
+      set tie [$driver getInst]
+      $driver disconnect
+      if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    set buffer [odb::dbInst_create $block $buffer_cell "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    place_near $buffer [lrange $previous 1 2]
+  }
+
+  incr total_lockups $lockups
+  puts $report [format "%-6d %7d %8d  %s / %s" $chain [llength $ordered] $lockups \
+    [[lindex $ordered 0 0] getName] [[lindex $ordered end 0] getName]]
+}
+close $report
+utl::info FLW 944 "Stitched $total flops into $chain_count chains of $base to [expr {$base + ($extra > 0)}], with $total_lockups lockup latches"
+
+# Supplies of the new latches and buffers
+global_connect

@@ -1,0 +1,3 @@
+# Writes a stage's database as DEF
+read_db $::env(ODB)
+write_def $::env(DEF)

@@ -1,0 +1,549 @@
+# Floorplan and scan checks on the placed design (openroad, from DEF)
+#   LEFS DEF NETLIST CONFIG PIN_ORDER_FILE
+
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "ok:   $message"
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc overlaps {a b} {
+  return [expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+                && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}]
+}
+
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+# Scan successors of a net: SI pins, lockup latch inputs and ports, through buffers
+proc scan_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "OUTPUT"} {
+        lappend sinks $port
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([regexp {^SDF} $cell] && $pin eq "SI") || ([regexp {^DLL} $cell] && $pin eq "D")} {
+        lappend sinks $iterm
+      } elseif {[is_buffer $inst] && [regexp {^(BUF|HB)} $cell]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock port behind a flop, remembered per clock net
+set clock_roots {}
+proc clock_root {inst} {
+  global clock_roots
+  set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    return "none"
+  }
+  if {[dict exists $clock_roots $leaf]} {
+    return [dict get $clock_roots $leaf]
+  }
+  set net $leaf
+  set root "none"
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports] > 0} {
+        set root [[lindex $ports 0] getName]
+      }
+      break
+    }
+    set source [$driver getInst]
+    if {[regexp {^ICG} [[$source getMaster] getName]]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[is_buffer $source]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      set root "[$source getName]/[[$driver getMTerm] getName]"
+      break
+    }
+  }
+  dict set clock_roots $leaf $root
+  return $root
+}
+
+proc feeds_register {flop} {
+  set pending [list [[$flop findITerm QN] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp {^SDF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return 1
+      }
+      if {[is_buffer $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc read_lines {path} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  return $lines
+}
+
+if {[catch {
+
+  # Inputs
+  foreach name {LEFS DEF NETLIST CONFIG PIN_ORDER_FILE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "$name is not set"
+    }
+  }
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  if {$block eq "NULL"} {
+    error "no design in $::env(DEF)"
+  }
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Flow settings
+  set settings {}
+  foreach line [read_lines $::env(CONFIG)] {
+    if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER SCAN_CHAINS
+                MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROW_BESIDE_MACRO} {
+    if {![dict exists $settings $name]} {
+      error "$name is not set in $::env(CONFIG)"
+    }
+  }
+  if {[dict get $settings CORE_UTILIZATION] == 56} {
+    pass "CORE_UTILIZATION is 56"
+  } else {
+    fail "CORE_UTILIZATION is [dict get $settings CORE_UTILIZATION], the plan starts at 56"
+  }
+  if {abs([dict get $settings CORE_ASPECT_RATIO] - 1 / 1.4) < 0.001} {
+    pass "CORE_ASPECT_RATIO is 1/1.4"
+  } else {
+    fail "CORE_ASPECT_RATIO is [dict get $settings CORE_ASPECT_RATIO], not 1/1.4"
+  }
+  if {[dict get $settings MAX_ROUTING_LAYER] eq "M7"} {
+    pass "MAX_ROUTING_LAYER is M7"
+  } else {
+    fail "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], signals must stay on M1 to M7"
+  }
+
+  # Outline
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  if {abs($ratio - 1.4) < 0.007} {
+    pass [format "die %.3f x %.3f um, %.4f:1" [um [$die dx]] [um [$die dy]] $ratio]
+  } else {
+    fail [format "die %.3f x %.3f um is %.4f:1, not 1.4:1 with the long edge south" [um [$die dx]] [um [$die dy]] $ratio]
+  }
+
+  # Utilization: synthesized cells and macros at the start, placed cells now
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set netlist_area 0.0
+  set netlist_cells 0
+  foreach line [read_lines $::env(NETLIST)] {
+    if {![regexp {^\s*([A-Za-z_][\w]*)\s+\S+\s*\($} $line -> cell]} continue
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} continue
+    set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr netlist_cells
+  }
+  if {$netlist_cells == 0} {
+    error "no cells read from $::env(NETLIST)"
+  }
+  set start [expr {100.0 * $netlist_area / $core_area}]
+  if {abs($start - 56.0) <= 1.0} {
+    pass [format "starting utilization %.1f%% (%d cells and macros of the netlist)" $start $netlist_cells]
+  } else {
+    fail [format "starting utilization %.1f%%, planned 56%%" $start]
+  }
+  set placed_area 0.0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  set now [expr {100.0 * $placed_area / $core_area}]
+  puts [format "info: placed utilization %.1f%% of %.0f um2, %d instances" $now $core_area [llength [$block getInsts]]]
+  if {$unplaced > 0} {
+    fail "$unplaced instances are not placed"
+  }
+
+  # Macros
+  set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+  set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+  set shortest [expr {round([dict get $settings MIN_ROW_BESIDE_MACRO] * $dbu)}]
+  set macros {}
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+      dict incr masters [[$inst getMaster] getName]
+    }
+  }
+  if {[llength $macros] == 16 && [dict get $masters fakeram7_64x256] == 14 && [dict get $masters fakeram7_128x64] == 2} {
+    pass "16 macros: 14 fakeram7_64x256, 2 fakeram7_128x64"
+  } else {
+    fail "macros found: $masters"
+  }
+  set core_box [box_of $core]
+  foreach macro $macros {
+    set name [$macro getName]
+    set box [box_of [$macro getBBox]]
+    set orient [$macro getOrient]
+    if {$orient ni {R0 MY}} {
+      fail "$name is $orient, only R0 and MY keep the M4 pins on a vertical edge"
+    }
+    if {[lindex $box 0] < [$core xMin] || [lindex $box 1] < [$core yMin]
+        || [lindex $box 2] > [$core xMax] || [lindex $box 3] > [$core yMax]} {
+      fail "$name reaches over the core edge"
+    }
+    foreach other $macros {
+      if {$other ne $macro && [overlaps $box [box_of [$other getBBox]]]} {
+        fail "$name overlaps [$other getName]"
+      }
+    }
+    # hung from the north edge: top at the core edge or on another macro
+    set top [lindex $box 3]
+    set hung [expr {[$core yMax] - $top < 0.1 * $dbu}]
+    foreach other $macros {
+      if {abs([[$other getBBox] yMin] - $top) <= 1 && [overlaps [list [lindex $box 0] [expr {$top - 1}] [lindex $box 2] [expr {$top + 1}]] [box_of [$other getBBox]]]} {
+        set hung 1
+      }
+    }
+    if {!$hung} {
+      fail "$name is not hung from the north edge"
+    }
+    # the pin edge faces a canyon at least as wide as the shortest row and its halos
+    set reach [expr {$shortest + 2 * $halo_x}]
+    if {$orient eq "R0"} {
+      set canyon [list [expr {[lindex $box 0] - $reach}] [lindex $box 1] [lindex $box 0] [lindex $box 3]]
+    } else {
+      set canyon [list [lindex $box 2] [lindex $box 1] [expr {[lindex $box 2] + $reach}] [lindex $box 3]]
+    }
+    if {[lindex $canyon 0] < [$core xMin] || [lindex $canyon 2] > [$core xMax]} {
+      fail "$name faces the core edge with its pins"
+    }
+    foreach other $macros {
+      if {$other ne $macro && [overlaps $canyon [box_of [$other getBBox]]]} {
+        fail "$name faces [$other getName] with its pins"
+      }
+    }
+  }
+  pass "macro orientation, overlap and pin edges checked"
+
+  # Keep-outs: no cell in a halo, no short row beside a macro without a blockage
+  set halos {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    lappend halos [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [box_of [$inst getBBox]]
+    foreach halo $halos {
+      if {[overlaps $box $halo]} {
+        if {$intruders < 5} {
+          fail "[$inst getName] lies in a macro halo"
+        }
+        incr intruders
+        break
+      }
+    }
+  }
+  if {$intruders == 0} {
+    pass "no cell in a macro halo"
+  } else {
+    fail "$intruders cells in macro halos"
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    lappend blockages [box_of [$blockage getBBox]]
+  }
+  set open_rows 0
+  foreach row [$block getRows] {
+    set box [box_of [$row getBBox]]
+    if {[lindex $box 2] - [lindex $box 0] >= $shortest} continue
+    set grown [list [expr {[lindex $box 0] - $halo_x - $dbu}] [expr {[lindex $box 1] - $halo_y - $dbu}] \
+                    [expr {[lindex $box 2] + $halo_x + $dbu}] [expr {[lindex $box 3] + $halo_y + $dbu}]]
+    set beside 0
+    foreach macro $macros {
+      if {[overlaps $grown [box_of [$macro getBBox]]]} {
+        set beside 1
+      }
+    }
+    if {!$beside} continue
+    set covered 0
+    foreach blockage $blockages {
+      if {[lindex $blockage 0] <= [lindex $box 0] && [lindex $blockage 2] >= [lindex $box 2]
+          && [lindex $blockage 1] <= [lindex $box 1] && [lindex $blockage 3] >= [lindex $box 3]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      fail [format "row %s (%.2f um) beside a macro has no blockage" [$row getName] [um [expr {[lindex $box 2] - [lindex $box 0]}]]]
+      incr open_rows
+    }
+  }
+  if {$open_rows == 0} {
+    pass "every row under [dict get $settings MIN_ROW_BESIDE_MACRO] um beside a macro is blocked"
+  }
+
+  # Pins
+  set order {south {} west {}}
+  set lines [read_lines $::env(PIN_ORDER_FILE)]
+  if {![string match "# Generated by *" [lindex $lines 0]]} {
+    fail "$::env(PIN_ORDER_FILE) does not say that it is generated"
+  }
+  foreach line $lines {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(south|west)\s+(\S+)$} $line -> edge name]} {
+      error "unreadable line in $::env(PIN_ORDER_FILE): $line"
+    }
+    dict lappend order $edge $name
+  }
+  set placed {south {} west {} north {} east {}}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    set pins [$port getBPins]
+    if {[llength $pins] == 0} {
+      fail "port [$port getName] has no pin"
+      continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > 7} {
+      fail "port [$port getName] is on [[$box getTechLayer] getName], above M7"
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMin] <= [$die yMin]} {
+      dict lappend placed south [list $x [$port getName]]
+    } elseif {[$box xMin] <= [$die xMin]} {
+      dict lappend placed west [list $y [$port getName]]
+      if {[$box yMax] > [$die yMin] + [$die dy] / 3} {
+        fail "west pin [$port getName] lies above the southern third"
+      }
+    } elseif {[$box yMax] >= [$die yMax]} {
+      dict lappend placed north [list $x [$port getName]]
+    } else {
+      dict lappend placed east [list $y [$port getName]]
+    }
+  }
+  foreach edge {north east} {
+    if {[llength [dict get $placed $edge]] > 0} {
+      fail "[llength [dict get $placed $edge]] pins on the $edge edge, such as [lindex [dict get $placed $edge] 0 1]"
+    }
+  }
+  foreach edge {south west} {
+    set found [lmap entry [lsort -integer -index 0 [dict get $placed $edge]] {lindex $entry 1}]
+    set wanted [dict get $order $edge]
+    if {$found eq $wanted} {
+      pass "[llength $found] $edge pins in the order of the pin order file"
+    } else {
+      for {set index 0} {$index < max([llength $found], [llength $wanted])} {incr index} {
+        if {[lindex $found $index] ne [lindex $wanted $index]} break
+      }
+      fail "$edge pin [expr {$index + 1}] is '[lindex $found $index]', the pin order file has '[lindex $wanted $index]' ([llength $found] pins placed, [llength $wanted] listed)"
+    }
+  }
+
+  # Scan chains
+  set chain_count [dict get $settings SCAN_CHAINS]
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set lengths {}
+  set stitched 0
+  set lockups 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      fail "scan_in\[$chain\] is missing or unconnected"
+      continue
+    }
+    set sinks [scan_sinks [$port getNet]]
+    set length 0
+    set previous ""
+    set ended 0
+    while {1} {
+      if {[llength $sinks] != 1} {
+        fail "chain $chain forks or breaks after $length flops ([llength $sinks] successors)"
+        break
+      }
+      set sink [lindex $sinks 0]
+      if {[string match "*dbBTerm*" $sink]} {
+        if {[$sink getName] ne "scan_out\[$chain\]"} {
+          fail "chain $chain ends on [$sink getName]"
+        }
+        set ended 1
+        break
+      }
+      set inst [$sink getInst]
+      if {[regexp {^DLL} [[$inst getMaster] getName]]} {
+        incr lockups
+        set latched 1
+        set sinks [scan_sinks [[$inst findITerm Q] getNet]]
+        continue
+      }
+      if {$previous ne "" && [clock_root $previous] ne [clock_root $inst] && ![info exists latched]} {
+        fail "chain $chain passes from [clock_root $previous] to [clock_root $inst] at [$inst getName] without a lockup latch"
+      }
+      unset -nocomplain latched
+      incr length
+      if {$length > $scan_flops} {
+        fail "chain $chain loops"
+        break
+      }
+      set previous $inst
+      set sinks [scan_sinks [[$inst findITerm QN] getNet]]
+    }
+    if {$ended && $previous ne "" && [feeds_register $previous]} {
+      fail "chain $chain ends on [$previous getName], which drives another register like a synchronizer's first stage"
+    }
+    lappend lengths $length
+    incr stitched $length
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest_chain [tcl::mathfunc::min {*}$lengths]
+  if {[llength $lengths] == 16 && $chain_count == 16} {
+    pass "16 scan chains, $lockups lockup latches"
+  } else {
+    fail "[llength $lengths] scan chains, the plan has 16"
+  }
+  if {$longest - $shortest_chain <= 1} {
+    pass "chains of $shortest_chain to $longest flops"
+  } else {
+    fail "chains of $shortest_chain to $longest flops differ by more than one"
+  }
+  if {$stitched != $scan_flops} {
+    fail "$stitched of $scan_flops scan flops are on a chain"
+  }
+
+  # Layers: signals up to M7, supply straps on M8 and M9 with rails and SRAM straps below
+  set strap_layers {}
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        fail "signal net [$net getName] is routed at placement"
+      }
+      continue
+    }
+    foreach port [$net getBTerms] {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] ne "M9"} {
+            fail "supply pin of [$net getName] on [[$box getTechLayer] getName], not M9"
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        set shape [$box getWireShapeType]
+        if {$shape eq "FOLLOWPIN"} {
+          if {$layer ni {M1 M2}} {
+            fail "[$net getName] rail on $layer"
+          }
+          continue
+        }
+        if {$shape ne "STRIPE"} continue
+        dict incr strap_layers "[$net getName]/$layer"
+        if {$layer eq "M5"} {
+          set inside 0
+          foreach halo $halos {
+            if {[overlaps [box_of $box] $halo]} {
+              set inside 1
+              break
+            }
+          }
+          if {!$inside} {
+            fail "[$net getName] strap on M5 away from the SRAMs"
+          }
+        } elseif {$layer ni {M8 M9}} {
+          fail "[$net getName] strap on $layer"
+        }
+      }
+    }
+  }
+  foreach name {VDD/M9 VSS/M9 VDD/M8 VSS/M8 VDD/M5 VSS/M5} {
+    if {![dict exists $strap_layers $name]} {
+      fail "no $name straps"
+    }
+  }
+  pass "supply straps: [dict keys $strap_layers]"
+
+} message]} {
+  puts "FAIL: check stopped: $message"
+  exit 1
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
+exit 0
