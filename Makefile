@@ -1,0 +1,120 @@
+# dalhousie-dhf build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+SIGNOFF ?= signoff
+SIGNOFF_RUN = $(SIGNOFF) run -j 4
+CONFIG = signoff/dhf.toml
+# Unit trials follow the top's default LANES unless it is given
+LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/dhf.sv | head -n 1)
+
+# Sources, in the order design.json lists them
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FOUND = $(wildcard rtl/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+# A stamp is rewritten only when the content of its inputs changes, so a stage is redone on new content and never
+# on a new date alone.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+comma = ,
+space = $(subst x,,x x)
+
+include tools/synth.mk
+-include tools/layout.mk
+
+# The placed DEF that CI judges early
+PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def
+
+.PRECIOUS: build/syn-%/inputs.sha build/syn-%/summary.txt
+
+# Source list
+.PHONY: files check-files
+files:
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = sys.argv[1:]; \
+	  open("design.json", "w").write(json.dumps(d, indent=2) + "\n")' $(RTL_FOUND)
+
+check-files:
+	@python3 -c 'import json, sys; listed = json.load(open("design.json"))["files"]; found = sys.argv[1:]; \
+	  sys.exit(0 if listed == found else "design.json lists %s, but rtl/ holds %s: run make files" % (listed, found))' $(RTL_FOUND)
+
+# Synthesis
+.PHONY: synth synth-units synth-lanes
+synth: check-files build/synth/dhf.v build/synth/dhf.sdc
+
+synth-units: check-files build/syn-scatter-L$(LANES)/summary.txt build/syn-pullquad-L$(LANES)/summary.txt build/syn-push/summary.txt
+	@for unit in scatter-L$(LANES) pullquad-L$(LANES) push; do echo "== $$unit"; cat build/syn-$$unit/summary.txt; done
+
+synth-lanes: check-files $(foreach lanes,5 6 7 8,build/syn-dhf-L$(lanes)/summary.txt)
+	@for lanes in 5 6 7 8; do echo "== LANES $$lanes"; cat build/syn-dhf-L$$lanes/summary.txt; done
+
+# Equivalence of the synthesized netlist and the RTL
+.PHONY: equiv
+equiv: synth build/equiv/verdict.txt
+
+# Unit testbenches
+.PHONY: unit
+unit:
+	@mkdir -p build; \
+	if [ -z "$(wildcard tb/unit/*.mk tb/unit/*_tb.sv)" ]; then echo "no unit testbench in tb/unit"; exit 1; fi; \
+	for makefile in $(wildcard tb/unit/*.mk); do \
+	  echo "== $$makefile"; \
+	  $(MAKE) --no-print-directory -f $$makefile 2>&1 | tee build/unit.log; status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 0 ] || ! grep -q '^UNIT PASS' build/unit.log || grep -q '^UNIT FAIL' build/unit.log; then \
+	    echo "$$makefile failed"; exit 1; fi; \
+	done
+	@$(MAKE) --no-print-directory unit-benches
+
+# Sign-off runs
+# Mutants join the bench checks once every run of the testbench passes.
+BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: bench early early-placed signoff
+bench:
+	$(SIGNOFF_RUN) $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
+
+early: synth
+	$(SIGNOFF_RUN) $(CONFIG) --early build/synth/dhf.v
+
+early-placed: $(PLACED_DEF)
+	$(SIGNOFF_RUN) $(CONFIG) --early $(PLACED_DEF)
+
+signoff: synth layout
+	$(SIGNOFF_RUN) $(CONFIG)
+	$(MAKE) --no-print-directory layout-check
+
+# Layout stages come from tools/layout.mk
+ifeq ($(wildcard tools/layout.mk),)
+.PHONY: layout layout-check
+layout layout-check $(PLACED_DEF):
+	@echo "tools/layout.mk is missing, so there is no layout flow"; exit 1
+endif
+
+# Quick checks of the configuration
+.PHONY: check
+check: check-files
+	$(SIGNOFF) validate $(CONFIG)
+	$(SIGNOFF) validate signoff/dhf.limits.toml
+	$(SIGNOFF) lock
+
+# Continuous integration: every step runs, and any failure fails the whole
+CI_STEPS ?= bench unit synth equiv layout early-placed layout-check
+.PHONY: ci
+ci:
+	@mkdir -p build; passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
