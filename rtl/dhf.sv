@@ -1,6 +1,6 @@
 // Disocclusion filler top: camera inputs, pull-push pyramid, eye output
 module dhf #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   // south edge, west to east, in the fabric router's order
   input  logic           cam_a_valid,
