@@ -90,3 +90,18 @@ set_input_delay {*}$core_edge -max [expr {$test_share * $clk_period}] [get_ports
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_edge -max [expr {$test_share * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# Scan paths in the layout flow
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    # scan_en is budgeted against clk, and its cfg_clk loads (scan enables and clock-gate test pins) only matter in
+    # shift, where one tester clock drives both ports, so the asynchronous pairing here is not a real path.
+    set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    set scan_inputs [get_pins -quiet */SI]
+    if {[llength $scan_inputs] > 0} {
+        # A chain crosses between the two functional clocks only through a lockup latch, and shift runs both ports
+        # from one tester clock, so these scan-input paths are timed in the shift mode alone.
+        set_false_path -from [get_clocks cfg_clk] -through $scan_inputs -to [get_clocks clk]
+        # The same holds for a chain that passes from clk flops to cfg_clk flops.
+        set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks cfg_clk]
+    }
+}
