@@ -58,13 +58,12 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY        = 0.65
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS          = 16
 
-
-# Clock tree
+# Clock tree. The scan chains are stitched behind it, along its leaves.
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS  = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                   -root_buf BUFx24_ASAP7_75t_L
@@ -73,6 +72,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

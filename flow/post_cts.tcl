@@ -1,4 +1,6 @@
-# SRAM clock taps, port budgets from the tree, timing repair
+# Scan chains, SRAM clock taps, port budgets from the tree, timing repair
+
+source $::env(SCAN_STITCH_TCL)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -231,7 +233,14 @@ source $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first, then hold with the HB delay cells, which the platform bars
+# along with every fractional size. One of them does the work of two or three
+# BUFx2 on an input with a short path, such as the camera data.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Scan chains stitched by location after global placement
+# Scan chains stitched along the clock tree, once it is built
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -121,12 +121,95 @@ proc remove_dangling {net} {
   }
 }
 
+# Walk of the clock tree: the flops of a net nearest first, then its branches
+# nearest first. Neighbours in a chain then share a leaf, so that no shift
+# path carries the derates of a long unshared clock path into its hold check.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc nearest {items position} {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach item $items {
+    set gap [distance [lindex $item 1] $position]
+    if {$best_distance eq "" || $gap < $best_distance} {
+      set best $index
+      set best_distance $gap
+    }
+    incr index
+  }
+  return $best
+}
+
+proc walk_clock_net {net} {
+  if {[dict exists $::walked [$net getId]]} return
+  dict set ::walked [$net getId] 1
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^SDF[HL]} $cell] && $pin eq "CLK"} {
+      lappend flops [list $inst [centre $inst]]
+    } elseif {([regexp {^(BUF|HB|INV)} $cell] && $pin eq "A") || ([regexp {^ICG} $cell] && $pin eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend branches [list [$output getNet] [centre $inst]]
+        }
+      }
+    }
+  }
+  while {[llength $flops] > 0} {
+    set index [nearest $flops $::walk_position]
+    lassign [lindex $flops $index] inst ::walk_position
+    lappend ::tree_order $inst
+    set flops [lreplace $flops $index $index]
+  }
+  while {[llength $branches] > 0} {
+    set index [nearest $branches $::walk_position]
+    set branch [lindex $branches $index 0]
+    set branches [lreplace $branches $index $index]
+    walk_clock_net $branch
+  }
+}
+
+set ::walked {}
+set ::tree_order {}
+set ::walk_position {0 0}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      walk_clock_net [$port getNet]
+    }
+  }
+}
+
+# Flops that no clock port reaches follow in the order of their place.
+set reached {}
+foreach inst $::tree_order {
+  dict set reached $inst 1
+}
+set stray {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF[HL]} [[$inst getMaster] getName]] && ![dict exists $reached $inst]} {
+    lappend stray [list $inst {*}[centre $inst]]
+  }
+}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $stray]] {
+  lappend ::tree_order [lindex $entry 0]
+}
+utl::info FLW 945 "[expr {[llength $::tree_order] - [llength $stray]}] flops in clock tree order, [llength $stray] by place"
+
 # Flops and their clock domains
 set flops {}
 set domain_size {}
-foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
-  if {![regexp {^SDF([HL])} $cell -> edge]} continue
+foreach inst $::tree_order {
+  regexp {^SDF([HL])} [[$inst getMaster] getName] -> edge
   set domain [clock_root $inst]
   # falling-edge flops shift ahead of rising-edge ones of the same clock
   set domain [expr {$edge eq "L" ? "$domain:0" : "$domain:1"}]
@@ -139,39 +222,33 @@ if {$total < $chain_count} {
 }
 
 # Domains in chain order: falling edges first, then the smaller domains, so
-# that the main clock's flops end every chain and a chain changes clock at
-# most once per domain
+# that the main clock's flops end every chain and a chain passes each clock
+# boundary at most once
 set domains {}
 dict for {domain size} $domain_size {
   lappend domains [list [string index $domain end] $size $domain]
   utl::info FLW 942 "Clock domain $domain: $size flops"
 }
 set domains [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $domains]]]
-set domains [lmap entry $domains {lindex $entry 2}]
+set walk {}
+foreach entry $domains {
+  set domain [lindex $entry 2]
+  foreach flop $flops {
+    if {[lindex $flop 3] eq $domain} {
+      lappend walk $flop
+    }
+  }
+}
 
-# Sixteen bands of equal count from south to north, each walked east along
-# its lower half and back west along its upper half
-set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+# Sixteen chains of equal count cut from the walk
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 set start 0
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set band [lrange $flops $start [expr {$start + $length - 1}]]
+  set ordered [lrange $walk $start [expr {$start + $length - 1}]]
   incr start $length
-  set half [expr {($length + 1) / 2}]
-  set path [concat \
-    [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
-  set ordered {}
-  foreach domain $domains {
-    foreach flop $path {
-      if {[lindex $flop 3] eq $domain} {
-        lappend ordered $flop
-      }
-    }
-  }
 
   # never end on a synchronizer stage that feeds another
   set last [expr {[llength $ordered] - 1}]

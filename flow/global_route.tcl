@@ -1,0 +1,6 @@
+# Global route layer adjustments
+
+# M6 already loses a third of its tracks to the via stacks of the M9 straps,
+# where the other layers lose about a quarter, so it gets a smaller reserve on
+# top of that than the platform's 25%.
+set_global_routing_layer_adjustment M6 0.10
