@@ -4,15 +4,18 @@
 LAYPNR        ?= $(shell command -v laypnr)
 OPENROAD      ?= $(shell command -v openroad)
 FLOW_HOME     ?= /opt/orfs/flow
-LAYOUT_DIR    := $(abspath build/layout)
+# A trial run can take a frozen netlist and constraints into a folder of its
+# own, e.g. make layout-cts LAYOUT_DIR=build/trial LAYOUT_NETLIST=build/trial/dhf.v
+LAYOUT_DIR    ?= build/layout
 LAYOUT_CORES  := 8
-LAYOUT_NETLIST := build/synth/dhf.v
-LAYOUT_SDC    := constraints/dhf_func.sdc
+LAYOUT_NETLIST ?= build/synth/dhf.v
+LAYOUT_SDC    ?= constraints/dhf_func.sdc
+override LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results
 LAYOUT_LOGS   := $(LAYOUT_DIR)/logs
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
-LAYOUT_HOOKS  := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl
+LAYOUT_HOOKS  := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 LAYOUT_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/dhf.pins $(LAYOUT_HOOKS)
 LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
                  2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -34,6 +37,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(LAYOUT_LOGS) \
   REPORTS_DIR=$(LAYOUT_REPORTS) \
   OBJECTS_DIR=$(LAYOUT_DIR)/objects \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*' \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -64,10 +69,10 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc
 
 # Later stages, each redone when its own hooks change
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl
 	$(LAYOUT_FLOW) do-cts
 
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route.tcl
 	$(LAYOUT_FLOW) do-5_1_grt
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/detail_route.tcl
@@ -116,7 +121,8 @@ doc/layout.png: $(LAYOUT_RESULTS)/3_place.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(LAYOUT_LEFS)" DEF=$< IMAGE=$(abspath $@) \
 	  $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_LOGS)/layout_image.log 2>&1
 
-LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+# The chains are stitched with the clock tree, so the check reads that stage.
+LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/4_cts.def
 
 layout-check: $(LAYOUT_CHECK_DEF)
 	LEFS="$(LAYOUT_LEFS)" DEF=$(LAYOUT_CHECK_DEF) NETLIST=$(LAYOUT_NETLIST) CONFIG=flow/config.mk PIN_ORDER_FILE=flow/dhf.pins \
