@@ -67,7 +67,10 @@ module dhf_reg_port (
     .q   (ack_synced)
   );
 
-  assign take = reg_req && !req_level && !ack_synced;
+  // No request is taken in the cycle of reg_ack, while the requester may still
+  // hold the request it is being acknowledged for. A short core reset can clear
+  // the acknowledge level so early that it is already low again then.
+  assign take = reg_req && !req_level && !ack_synced && !reg_ack;
   assign finish = req_level && ack_synced;
 
   always_ff @(posedge cfg_clk) begin
