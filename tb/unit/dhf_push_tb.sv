@@ -287,6 +287,7 @@ module dhf_push_tb;
     start_request <= 1'b1;
     @(posedge clk);
     start_request <= 1'b0;
+    @(posedge clk);
   endtask
 
   task automatic wait_tiles(input int count, input int limit);
