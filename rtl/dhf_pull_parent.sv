@@ -1,10 +1,10 @@
-// Parent pixel of one 2x2 quad, one quad a cycle.
-// The first stage finds the nearest covered child and how far each child lies
-// behind it, the second looks the weights up in the background table, and the
-// third forms the weighted sums. Restoring division then takes the rounded mean
-// of each colour and of depth, a few quotient bits a stage. With LEVEL_ZERO the
-// children carry coverage 0 or 64 only, so the common factor 64 is left out of
-// every weight and the divider shrinks to a 9-bit divisor.
+// Parent pixel of one 2x2 quad, one quad a cycle, ten cycles after its children.
+// The first stage finds the nearest covered child and the depth lead over each
+// child, and the second looks up the table entries while it scales each child
+// value by its coverage. The third and fourth stages multiply by the entries
+// and add, and a restoring divider then takes the rounded means, two quotient
+// bits a stage. With LEVEL_ZERO the children carry coverage 0 or 64 only, so
+// the common factor 64 is left out of every weight.
 module dhf_pull_parent #(
   parameter bit LEVEL_ZERO = 1'b0,
   parameter int KINDS = 1
@@ -20,19 +20,38 @@ module dhf_pull_parent #(
   output logic [48:0]          out_parent
 );
 
-  // Weight of a child is the table entry at level 0, coverage times entry above
-  localparam int WEIGHT_BITS = LEVEL_ZERO ? 7 : 13;
+  // Total weight: table entries at level 0, coverage times entry above.
+  // The widths hold for coverage and table entries of at most 64.
   localparam int TOTAL_BITS = LEVEL_ZERO ? 9 : 15;
   localparam int REMAINDER_BITS = TOTAL_BITS - 1;
 
-  // The wide divisor gets more steps a stage because its latency repeats once a level.
-  localparam int STEPS = LEVEL_ZERO ? 2 : 3;
+  localparam int STEPS = 2;
   localparam int DIVIDE_STAGES = (12 + STEPS - 1) / STEPS;
-  localparam int FRONT_STAGES = LEVEL_ZERO ? 3 : 5;
+  localparam int FRONT_STAGES = 4;
   localparam int LATENCY = FRONT_STAGES + DIVIDE_STAGES;
 
-  // Sum width
-  localparam int SUM_BITS = WEIGHT_BITS + 2 + 13;
+  // Product rows, one per child and entry bit, and the rows kept at the cut
+  localparam int ROWS = 28;
+  localparam int KEPT_ROWS = 4;
+
+  // Rows left after so many levels of 3:2 counters
+  function automatic int rows_after(int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++)
+      count = 2 * (count / 3) + count % 3;
+    return count;
+  endfunction
+
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (rows_after(level) > KEPT_ROWS)
+      level++;
+    return level;
+  endfunction
+
+  localparam int LEVELS = tree_levels();
 
   // Valid pipeline
   logic [KINDS-1:0] valid_pipe [LATENCY];
@@ -56,43 +75,56 @@ module dhf_pull_parent #(
 
   assign out_valid = valid_pipe[LATENCY-1];
 
+  // Background settings
+  // The sequencer holds them from start to done but sits far away, so they are
+  // registered here before the lookups, with a shift copy for each child.
+  logic [3:0]      shift [4];
+  logic [16*7-1:0] weights;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++)
+      shift[i] <= bg_shift;
+    weights <= bg_table;
+  end
+
   // Children
+  // The covered flag sits above the depth in the compare key, so that an
+  // uncovered child never wins while some child is covered.
   logic [6:0]  child_coverage [4];
-  logic [11:0] child_depth [4];
   logic [41:0] child_value [4];
   logic        child_covered [4];
-  logic [11:0] masked_depth [4];
+  logic [12:0] key [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       child_coverage[i] = in_child[49*i+42 +: 7];
-      child_depth[i] = in_child[49*i+30 +: 12];
       child_value[i] = in_child[49*i +: 42];
       child_covered[i] = |child_coverage[i];
-      masked_depth[i] = child_covered[i] ? child_depth[i] : 12'd0;
+      key[i] = {child_covered[i], in_child[49*i+30 +: 12]};
     end
   end
 
   // Nearest child and excess depths
   // Every ordered pair gets its own subtractor, so that the excess of each
-  // child is a plain selection once the winner is known.
-  logic [12:0] difference [4][4];
+  // child is a plain selection once the winner is known. Excesses of
+  // uncovered children are never used.
+  logic [13:0] difference [4][4];
   logic        winner [4];
   logic [11:0] excess [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++)
       for (int i = 0; i < 4; i++)
-        difference[k][i] = {1'b0, masked_depth[k]} - {1'b0, masked_depth[i]};
+        difference[k][i] = {1'b0, key[k]} - {1'b0, key[i]};
 
     // Ties go to the lower index
     for (int k = 0; k < 4; k++) begin
       winner[k] = 1'b1;
       for (int j = 0; j < 4; j++) begin
         if (j < k)
-          winner[k] = winner[k] & difference[j][k][12];
+          winner[k] = winner[k] & difference[j][k][13];
         if (j > k)
-          winner[k] = winner[k] & ~difference[k][j][12];
+          winner[k] = winner[k] & ~difference[k][j][13];
       end
     end
 
@@ -104,132 +136,139 @@ module dhf_pull_parent #(
     end
   end
 
-  // Level 0 keeps only the covered flag of a child
-  localparam int COVERAGE_BITS = LEVEL_ZERO ? 1 : 7;
-
-  logic [11:0]              s1_excess [4];
-  logic [COVERAGE_BITS-1:0] s1_coverage [4];
-  logic [41:0]              s1_value [4];
+  // Coverage and entries each feed every term's products, so they are
+  // registered twice, copy 0 for the first two colours and copy 1 for the rest.
+  logic [11:0] s1_excess [4];
+  logic        s1_covered [4];
+  logic [6:0]  s1_coverage [2][4];
+  logic [41:0] s1_value [4];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       s1_excess[i] <= excess[i];
+      s1_covered[i] <= child_covered[i];
       s1_value[i] <= child_value[i];
-      if (LEVEL_ZERO)
-        s1_coverage[i] <= COVERAGE_BITS'(child_covered[i]);
-      else
-        s1_coverage[i] <= COVERAGE_BITS'(child_coverage[i]);
+      if (!LEVEL_ZERO)
+        for (int copy = 0; copy < 2; copy++)
+          s1_coverage[copy][i] <= child_coverage[i];
     end
   end
 
-  // Table index and entry
+  // Table entry
+  // The saturation test runs beside the low index bits and picks entry 15 at
+  // the end. Uncovered children are zeroed in their factors, not here.
   logic [11:0] shifted [4];
-  logic [3:0]  table_index [4];
+  logic        saturated [4];
   logic [6:0]  entry [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      shifted[i] = s1_excess[i] >> bg_shift;
-      table_index[i] = (|shifted[i][11:4]) ? 4'd15 : shifted[i][3:0];
-      entry[i] = (|s1_coverage[i]) ? bg_table[7*table_index[i] +: 7] : 7'd0;
+      shifted[i] = s1_excess[i] >> shift[i];
+      saturated[i] = |shifted[i][11:4];
+      entry[i] = saturated[i] ? weights[7*15 +: 7] : weights[7*shifted[i][3:0] +: 7];
     end
   end
 
-  logic [6:0]  s2_entry [4];
-  logic [41:0] s2_value [4];
+  logic [6:0] s2_entry [2][4];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      s2_entry[i] <= entry[i];
-      s2_value[i] <= s1_value[i];
-    end
+    for (int copy = 0; copy < 2; copy++)
+      for (int i = 0; i < 4; i++)
+        s2_entry[copy][i] <= entry[i];
   end
 
-  // Weights and sums
-  logic [SUM_BITS-1:0]   channel_sum [4];
+  // Weighted sums
+  // Terms 0 to 2 are the colours, 3 is depth and 4 the total weight. Each
+  // child value enters as 2v+1, so that halving the sum later gives
+  // S + floor(W/2) for a mean rounded to nearest.
   logic [TOTAL_BITS-1:0] total_sum;
+  logic [3:0][26:0]      channel_sum;
 
-  if (LEVEL_ZERO) begin : g_sum_level_zero
+  for (genvar t = 0; t < 5; t++) begin : g_term
+    localparam bit WEIGHT = t == 4;
+    localparam int COPY = (t < 2) ? 0 : 1;
+    localparam int QUOTIENT_BITS = (t == 3) ? 12 : 10;
+    localparam int VALUE_BITS = WEIGHT ? 1 : QUOTIENT_BITS + 1;
+    localparam int FACTOR_BITS = LEVEL_ZERO ? VALUE_BITS : VALUE_BITS + 7 - (WEIGHT ? 1 : 0);
+    localparam int SUM_BITS = WEIGHT ? TOTAL_BITS : REMAINDER_BITS + QUOTIENT_BITS + 1;
 
-    always_comb begin
-      total_sum = '0;
-      for (int i = 0; i < 4; i++)
-        total_sum = total_sum + TOTAL_BITS'(s2_entry[i]);
-      for (int c = 0; c < 4; c++) begin
-        channel_sum[c] = '0;
-        for (int i = 0; i < 4; i++) begin
-          if (c == 3)
-            channel_sum[c] = channel_sum[c] + SUM_BITS'(s2_entry[i]) * SUM_BITS'({s2_value[i][41:30], 1'b1});
-          else
-            channel_sum[c] = channel_sum[c] + SUM_BITS'(s2_entry[i]) * SUM_BITS'({s2_value[i][10*c +: 10], 1'b1});
-        end
+    // Child factors: the value, times coverage above level 0
+    localparam int VALUE_LOW = WEIGHT ? 0 : 10 * t;
+
+    logic [VALUE_BITS-1:0]  value [4];
+    logic [FACTOR_BITS-1:0] factor [4];
+
+    if (WEIGHT) begin : g_unit
+      always_comb begin
+        for (int i = 0; i < 4; i++)
+          value[i] = 1'b1;
+      end
+    end else begin : g_value
+      always_comb begin
+        for (int i = 0; i < 4; i++)
+          value[i] = {s1_value[i][VALUE_LOW +: QUOTIENT_BITS], 1'b1};
       end
     end
 
-  end else begin : g_sum_general
-
-    // Coverage times entry
-    logic [6:0]             s2_coverage [4];
-    logic [WEIGHT_BITS-1:0] weight [4];
-    logic [TOTAL_BITS-1:0]  total;
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < 4; i++)
-        s2_coverage[i] <= 7'(s1_coverage[i]);
-    end
-
     always_comb begin
-      total = '0;
       for (int i = 0; i < 4; i++) begin
-        weight[i] = WEIGHT_BITS'(s2_entry[i]) * WEIGHT_BITS'(s2_coverage[i]);
-        total = total + TOTAL_BITS'(weight[i]);
+        if (LEVEL_ZERO)
+          factor[i] = s1_covered[i] ? FACTOR_BITS'(value[i]) : '0;
+        else
+          factor[i] = FACTOR_BITS'(s1_coverage[COPY][i]) * FACTOR_BITS'(value[i]);
       end
     end
 
-    logic [WEIGHT_BITS-1:0] s3_weight [4];
-    logic [41:0]            s3_value [4];
-    logic [TOTAL_BITS-1:0]  s3_total;
+    logic [FACTOR_BITS-1:0] s2_factor [4];
 
     always_ff @(posedge clk) begin
-      s3_total <= total;
-      for (int i = 0; i < 4; i++) begin
-        s3_weight[i] <= weight[i];
-        s3_value[i] <= s2_value[i];
-      end
+      for (int i = 0; i < 4; i++)
+        s2_factor[i] <= factor[i];
     end
 
-    // Sums in two halves, added in the next stage
-    logic [SUM_BITS-1:0] half_sum [4][2];
+    // Entry times factor, as carry-save rows
+    // The stage boundary falls inside the product tree, so its counters are
+    // written out here. Four rows are registered and the next stage adds them.
+    logic [SUM_BITS-1:0] tree [LEVELS+1][ROWS];
 
     always_comb begin
-      for (int c = 0; c < 4; c++)
-        for (int h = 0; h < 2; h++) begin
-          half_sum[c][h] = '0;
-          for (int i = 2 * h; i < 2 * h + 2; i++) begin
-            if (c == 3)
-              half_sum[c][h] = half_sum[c][h] + SUM_BITS'(s3_weight[i]) * SUM_BITS'({s3_value[i][41:30], 1'b1});
-            else
-              half_sum[c][h] = half_sum[c][h] + SUM_BITS'(s3_weight[i]) * SUM_BITS'({s3_value[i][10*c +: 10], 1'b1});
-          end
+      for (int i = 0; i < 4; i++)
+        for (int b = 0; b < 7; b++)
+          tree[0][7*i+b] = s2_entry[COPY][i][b] ? SUM_BITS'(s2_factor[i]) << b : '0;
+
+      for (int l = 0; l < LEVELS; l++) begin
+        for (int r = 0; r < ROWS; r++)
+          tree[l+1][r] = '0;
+        for (int g = 0; g < rows_after(l) / 3; g++) begin
+          tree[l+1][2*g] = tree[l][3*g] ^ tree[l][3*g+1] ^ tree[l][3*g+2];
+          tree[l+1][2*g+1] = ((tree[l][3*g] & tree[l][3*g+1]) | (tree[l][3*g] & tree[l][3*g+2])
+                             | (tree[l][3*g+1] & tree[l][3*g+2])) << 1;
         end
+        for (int r = 0; r < rows_after(l) % 3; r++)
+          tree[l+1][2*(rows_after(l)/3)+r] = tree[l][3*(rows_after(l)/3)+r];
+      end
     end
 
-    logic [SUM_BITS-1:0]   s4_half_sum [4][2];
-    logic [TOTAL_BITS-1:0] s4_total;
+    logic [SUM_BITS-1:0] s3_row [KEPT_ROWS];
 
     always_ff @(posedge clk) begin
-      s4_total <= s3_total;
-      for (int c = 0; c < 4; c++)
-        for (int h = 0; h < 2; h++)
-          s4_half_sum[c][h] <= half_sum[c][h];
+      for (int r = 0; r < KEPT_ROWS; r++)
+        s3_row[r] <= tree[LEVELS][r];
     end
+
+    logic [SUM_BITS-1:0] sum;
 
     always_comb begin
-      total_sum = s4_total;
-      for (int c = 0; c < 4; c++)
-        channel_sum[c] = s4_half_sum[c][0] + s4_half_sum[c][1];
+      sum = '0;
+      for (int r = 0; r < KEPT_ROWS; r++)
+        sum = sum + s3_row[r];
     end
 
+    if (WEIGHT) begin : g_total
+      assign total_sum = sum;
+    end else begin : g_channel_sum
+      assign channel_sum[t] = 27'(sum);
+    end
   end
 
   // Division
@@ -272,7 +311,6 @@ module dhf_pull_parent #(
       end
     end
 
-    // Halving the sum of weight x (2 value + 1) gives S + floor(W/2)
     always_ff @(posedge clk) begin
       work[0] <= channel_sum[c][WORK_BITS:1];
       for (int s = 1; s < DIVIDE_STAGES; s++)

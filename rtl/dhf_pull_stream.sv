@@ -222,6 +222,7 @@ module dhf_pull_stream #(
   logic [3:0][48:0] pending;
   logic             pending_valid;
   logic             issue_level3;
+  logic             direct_level3;
 
   assign collect_done = engine_out_valid[LEVEL2] & (collect_count == 2'd3);
 
@@ -252,7 +253,7 @@ module dhf_pull_stream #(
     end else begin
       if (engine_out_valid[LEVEL2])
         collect_count <= collect_count + 2'd1;
-      if (collect_done)
+      if (collect_done && !direct_level3)
         pending_valid <= 1'b1;
       else if (issue_level3)
         pending_valid <= 1'b0;
@@ -263,7 +264,7 @@ module dhf_pull_stream #(
   // Every pixel of a set has its own clock gate, opened for its one write.
   logic [1:0][20:0][48:0] upper;
   logic [4:0]             level3_count;
-  logic [2:0]             level4_count;
+  logic [1:0]             level4_count;
   logic [4:0]             write_index;
   logic                   write_upper;
 
@@ -273,7 +274,7 @@ module dhf_pull_stream #(
     if (engine_out_valid[LEVEL3])
       write_index = {1'b0, level3_index(level3_count[3:0])};
     else if (engine_out_valid[LEVEL4])
-      write_index = 5'd16 + {3'd0, level4_count[1:0]};
+      write_index = 5'd16 + {3'd0, level4_count};
     else if (!engine_out_valid[LEVEL5])
       write_upper = 1'b0;
   end
@@ -306,41 +307,59 @@ module dhf_pull_stream #(
       if (engine_out_valid[LEVEL3])
         level3_count <= level3_count + 5'd1;
       if (engine_out_valid[LEVEL4])
-        level4_count <= level4_count + 3'd1;
+        level4_count <= level4_count + 2'd1;
     end
   end
 
   // Engine issue
-  // Level 2 comes first, since its words are not held. A level-4 quad waits
-  // for its four level-3 parents, and level 5 for all of level 4. The child
-  // select is an AND-OR over exclusive enables, with both flop sets as sources
-  // so that the set choice merges into it.
+  // Level 2 comes first, since its words are not held. A quad whose last
+  // child is leaving the engine is issued at once with that child taken from
+  // the engine output, which saves a cycle on each level of the tail. While
+  // level 2 holds the engine, a level-3 quad waits in pending and a level-4
+  // quad is read from the flops later. Level 5 is never held up, because
+  // nothing else is left to issue when the last level-4 parent comes out.
+  // The child select is an AND-OR over exclusive enables, with both flop sets
+  // as sources so that the set choice merges into it.
   logic [2:0]       level4_issued;
-  logic             level5_issued;
   logic             issue_level4;
+  logic             level4_last;
+  logic             level5_last;
+  logic             direct_level4;
   logic             issue_level5;
   logic [3:0][48:0] engine_child;
   logic [3:0][48:0] engine_in_child;
   logic [3:0]       engine_kind;
 
+  assign level4_last = engine_out_valid[LEVEL3] & (level3_count[1:0] == 2'd3) & (level4_issued == level3_count[4:2]);
+  assign level5_last = engine_out_valid[LEVEL4] & (level4_count == 2'd3);
+
   always_comb begin
     issue_level3 = 1'b0;
+    direct_level3 = 1'b0;
     issue_level4 = 1'b0;
+    direct_level4 = 1'b0;
     issue_level5 = 1'b0;
     if (!quad_left && !quad_right) begin
       if (pending_valid)
         issue_level3 = 1'b1;
+      else if (collect_done)
+        direct_level3 = 1'b1;
       else if (!level4_issued[2] && level3_count[4:2] > level4_issued)
         issue_level4 = 1'b1;
-      else if (level4_count[2] && !level5_issued)
+      else if (level4_last)
+        direct_level4 = 1'b1;
+      else if (level5_last)
         issue_level5 = 1'b1;
     end
-    engine_kind = {issue_level5, issue_level4, issue_level3, quad_left | quad_right};
+    engine_kind = {issue_level5, issue_level4 | direct_level4, issue_level3 | direct_level3, quad_left | quad_right};
   end
 
   always_comb begin
     for (int j = 0; j < 4; j++)
       engine_child[j] = ({49{issue_level3}} & pending[j]);
+    for (int j = 0; j < 3; j++)
+      engine_child[j] = engine_child[j] | ({49{direct_level3}} & collector[j+1]);
+    engine_child[3] = engine_child[3] | ({49{direct_level3 | direct_level4 | issue_level5}} & engine_parent);
     engine_child[0] = engine_child[0] | ({49{quad_left}} & level1_even[0]) | ({49{quad_right}} & level1_even[2]);
     engine_child[1] = engine_child[1] | ({49{quad_left}} & level1_even[1]) | ({49{quad_right}} & level1_even[3]);
     engine_child[2] = engine_child[2] | ({49{quad_left}} & level1_word[0]) | ({49{quad_right}} & level1_right[0]);
@@ -348,15 +367,17 @@ module dhf_pull_stream #(
     for (int set = 0; set < 2; set++) begin
       for (int q = 0; q < 4; q++) begin
         logic take;
+        logic take_fourth;
         int   base;
-        take = issue_level4 & (level4_issued[1:0] == 2'(q)) & (l12_buf == 1'(set));
+        take = (issue_level4 | direct_level4) & (level4_issued[1:0] == 2'(q)) & (l12_buf == 1'(set));
+        take_fourth = issue_level4 & (level4_issued[1:0] == 2'(q)) & (l12_buf == 1'(set));
         base = 8 * (q / 2) + 2 * (q % 2);
         engine_child[0] = engine_child[0] | ({49{take}} & upper[set][base]);
         engine_child[1] = engine_child[1] | ({49{take}} & upper[set][base+1]);
         engine_child[2] = engine_child[2] | ({49{take}} & upper[set][base+4]);
-        engine_child[3] = engine_child[3] | ({49{take}} & upper[set][base+5]);
+        engine_child[3] = engine_child[3] | ({49{take_fourth}} & upper[set][base+5]);
       end
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < 3; j++)
         engine_child[j] = engine_child[j] | ({49{issue_level5 & (l12_buf == 1'(set))}} & upper[set][16+j]);
     end
   end
@@ -364,14 +385,11 @@ module dhf_pull_stream #(
   always_ff @(posedge gclk_stream) begin
     if (rst | start) begin
       level4_issued <= '0;
-      level5_issued <= 1'b0;
       engine_in_valid <= '0;
     end else begin
       engine_in_valid <= engine_kind;
-      if (issue_level4)
+      if (issue_level4 || direct_level4)
         level4_issued <= level4_issued + 3'd1;
-      if (issue_level5)
-        level5_issued <= 1'b1;
     end
   end
 
@@ -396,12 +414,13 @@ module dhf_pull_stream #(
   assign finished = engine_out_valid[LEVEL5];
 
   // Schedule checks
-  // The halves run in lockstep, and a level-3 quad leaves before the next one
-  // completes.
+  // The halves run in lockstep, a level-3 quad leaves before the next one
+  // completes, and level 5 goes out as soon as its last child is formed.
   always @(posedge clk) begin
     if (!rst) begin
       assert (west_valid == east_valid);
       assert (!(collect_done && pending_valid && !issue_level3));
+      assert (!(level5_last && !issue_level5));
     end
   end
 
