@@ -13,8 +13,9 @@ fixed, and the fixes are part of the specification. Rows 1 to 11 came from the
 first reading. Rows a to d came from a second reading of the fixed plan, which
 looked at mode changes, the tile slots and the resets.
 
-The cell counts in row 3 are estimates by reasoning, not a synthesis result.
-The outcome column is filled in as the runs land.
+The cell counts in row 3 were estimates by reasoning, and the first synthesis
+record has since replaced them. The outcome column names the run that covered
+each row, and a row stays open until its run has happened.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,9 @@ The outcome column is filled in as the runs land.
        dropped. A segment is registered only when its first group can issue.
      - Latency assertion in the RTL. Scatter and merge unit testbench at 5,
        6, 7 and 8 lanes.
-     - open
+     - Pass. The scatter and merge unit testbench gives a worst latency of
+       7 cycles at 5, 6, 7 and 8 lanes. As built, the register dropped is the
+       scatter's slot register, at 5 and 7 lanes.
    * - 2
      - Cycle 1 carried the input register's clock-to-output, a 12 x 16-bit
        multiply, rounding, the 8-pixel test, the destination and the window
@@ -52,7 +55,8 @@ The outcome column is filled in as the runs land.
        in cycle 3. The latency is unchanged.
      - Placed timing at SS on the scatter paths, in the first placement run
        record.
-     - open
+     - Open. No timing after placement has been run. The warp multiply has
+       since given way to threshold compares (C3).
    * - 3
      - At 8 lanes the units come to about 100,000 to 130,000 synthesized
        cells (pull quads 40k, scatter 33k, warp 6k to 12k, push up to 18k
@@ -68,7 +72,9 @@ The outcome column is filled in as the runs land.
        the fakeram's hold without buffer chains.
      - First synthesis record with a count per unit. Placed cell count and
        hold-buffer count in the runs table.
-     - open
+     - Synthesis done in the first synthesis record, with a count per unit.
+       The block gave 113,828 cells at 8 lanes, over 110,000, so ``LANES`` is
+       7 (C1). Placed and hold-buffer counts open.
    * - 4
      - Every flop resets synchronously, but a closed clock gate gives no edge
        during reset. Camera A stalls after segment 2, the idle scatter is
@@ -82,7 +88,8 @@ The outcome column is filled in as the runs land.
      - Testbench run with a core reset while one camera is stalled mid-row
        and units are gated. Gate-level runs from random start states. The
        four-state reset simulation.
-     - open
+     - Pass on the current RTL in the top testbench run ``core_reset``.
+       Gate-level and four-state runs open.
    * - 5
      - "While either domain is in reset ``reg_ack`` stays low" cannot hold at
        every phase. The core finishes a write and raises its acknowledge
@@ -96,7 +103,8 @@ The outcome column is filled in as the runs land.
        acknowledge that may still follow a reset and the state it leaves.
      - Testbench runs of each reset alone, with a request in flight at two
        clock phases, and an access in the first cycle after each reset ends.
-     - open
+     - Pass in the top testbench runs ``cfg_reset``, ``reset_phase`` and
+       ``after_reset``.
    * - 6
      - Chains stitched by location end at the flops nearest the west scan
        pins, which sit beside the synchronizers. A chain that ends on a
@@ -107,7 +115,7 @@ The outcome column is filled in as the runs land.
        no chain ends on a synchronizer stage other than the last.
      - Crossing check in the first full sign-off run after scan insertion.
        The project's scan shift simulation.
-     - open
+     - Open. As built, the chain-end rule of C6 takes the place of this fix.
    * - 7
      - BG_SHIFT was left out of the per-tile snapshot. Writing it from 0 to 4
        while pull is at quad 64 of 256 mixes two shifts in one tile, which no
@@ -116,7 +124,7 @@ The outcome column is filled in as the runs land.
      - Every setting that a stage reads is taken into the snapshot that
        travels with the tile.
      - Testbench run with register writes during pull and during push.
-     - open
+     - Pass in the top testbench run ``reg_writes``.
    * - 8
      - Pull at ``floor(LANES/2)`` quads a cycle gives 3 quads at 6 and 7
        lanes, which cannot be split over the two halves, so one half runs
@@ -125,7 +133,8 @@ The outcome column is filled in as the runs land.
      - Pull reads 4 quads a cycle at 8 lanes and 2 (one per half) at 5 to 7,
        and the cycle budget was restated.
      - Sustained workload, ``tile_cycles`` at the chosen ``LANES``.
-     - open
+     - The pull unit testbench takes 187 cycles a tile at 7 lanes.
+       The ``workload`` run measures 190 cycles a tile against 200.
    * - 9
      - The plan added ``cam_a_last``, ``cam_b_last`` and ``eye_last``, which
        the required port list does not have. The router's pins are fixed, so
@@ -134,7 +143,9 @@ The outcome column is filled in as the runs land.
      - The three pins are dropped, leaving 1,278 south pins, and tiles are
        framed by count.
      - The project's pin-order check against the required order.
-     - open
+     - Done. The pin order file is generated from the RTL port list with
+       1,278 south pins, and the floorplan check compares the placed pins
+       with it.
    * - 10
      - The 128x64 level-2 macros (16.72 um wide) under the 33.25 um level-1
        macros left pockets of about 16.5 x 21.6 um. After halos their rows
@@ -146,14 +157,15 @@ The outcome column is filled in as the runs land.
        the core width, and any short row left gets a placement blockage.
      - Tap rule of the early sign-off check on the placed floorplan. The
        project's placement check.
-     - open
+     - Open for sign-off. The early run on a placed DEF passed its tap
+       rule.
    * - 11
      - The skew bound at the port registers reads as 5% of the period or
        30 ps, and 5% of 678 ps is 34 ps.
      - low
      - The specification budgets 30 ps.
      - Clock checks in sign-off.
-     - open
+     - Open.
    * - a
      - Clearing EN in mid-tile was undefined. A camera that stopped at its own
        tile boundary could leave the other camera's tile unfinished, which
@@ -165,7 +177,7 @@ The outcome column is filled in as the runs land.
      - Testbench run clearing EN mid-tile, with the cameras at equal and at
        different counts and one camera already in the next tile, then
        setting it again while tiles drain.
-     - open
+     - Pass in the top testbench run ``enable_clear``.
    * - b
      - The plan did not say what the eye selects, so both eyes could be
        rebuilt with the same gains.
@@ -175,7 +187,8 @@ The outcome column is filled in as the runs land.
        depends on the eye.
      - Testbench run with four different gains over tiles of both eyes,
        checked against the reference model.
-     - open
+     - Pass in the top testbench run ``reg_writes``, checked against the
+       reference model.
    * - c
      - A short gap between input tiles (30 cycles at 8 lanes) let a slot end
        with an empty scatter stage, so the late tile waited a whole slot, and
@@ -185,7 +198,8 @@ The outcome column is filled in as the runs land.
        running.
      - Sustained workload with gaps between tiles, ``tile_cycles`` against
        ``floor(1400/LANES)``.
-     - open
+     - Pass in the top testbench run ``gaps``, 190 cycles a tile with gaps of
+       30 cycles, against 200 at 7 lanes.
    * - d
      - After a short core reset a register access that had already finished
        could be served again while the front end was sampling its read data,
@@ -197,4 +211,92 @@ The outcome column is filled in as the runs land.
      - Testbench run with the shortest core reset at several ``cfg_clk``
        phases while a read is acknowledged, checking one ``reg_ack`` and
        unmixed data.
-     - open
+     - Pass in the top testbench run ``reset_phase``, after the register port
+       change that this run called for (C5).
+
+
+Changes after the review
+========================
+
+Changes to the architecture made after the review, while the RTL and the flow
+were written, are reviewed the same way. Each one needs a case that shows it
+is safe, or the failing case that it avoids, and a run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 25
+
+   * - Row
+     - Change
+     - Case or reason
+     - Covered by
+   * - C1
+     - ``LANES`` is 7 instead of 8. The RTL still accepts 5, 6 and 8.
+     - At 8 lanes the block synthesizes to 113,828 cells, over the 110,000
+       that one sign-off level fits. Once the pull parent was pipelined, 5 to
+       7 lanes lay within 2.6% of each other, and 7 keeps 200 cycles a tile
+       where 5 would need 280.
+     - First synthesis record. Top testbench runs ``workload`` and ``gaps``,
+       190 cycles a tile against 200.
+   * - C2
+     - The scatter picks each slot's winner by source index, the lowest
+       candidate for a positive gain and the highest for a negative one, with
+       no depth comparators.
+     - Within a tile and camera the gain is fixed, so two sources ``s < t``
+       on one slot have offsets that differ by ``t - s``. The lower index then
+       has the larger depth for a positive gain, the higher index for a
+       negative gain, and equal depths never meet. With gain 0x0400, source 20
+       at depth 500 and source 24 at depth 280 both land on slot 20, and 20
+       wins under either rule.
+     - Scatter and merge unit testbench at 5 to 8 lanes and every top
+       testbench run, checked against the reference model.
+   * - C3
+     - The warp has no multiplier. A small divider computes the nine depth
+       thresholds of each gain, and each source compares its depth with them.
+       A tile starts only when both warps are ready.
+     - The offset is a step function of depth for a fixed gain, so the
+       compares are bit-exact to ``(d * gain + 32768) >>> 16``. A tile that
+       started within 28 cycles of a gain change would use the old gain's
+       thresholds, so the warp holds ``ready`` low meanwhile. The gain input
+       changes at every tile start and the next start is at least 128 cycles
+       later, so only a gain write just before a start delays it.
+     - Scatter and merge unit testbench with a gain per tile and camera. Top
+       testbench runs ``workload`` and ``reg_writes``.
+   * - C4
+     - ``eye_ready`` is not registered on entry. The eye port is plain valid
+       and ready with no ready latency, ``eye_data`` comes from flops and
+       ``eye_valid`` is a flop ANDed with the port's reset copy.
+     - A registered ``eye_ready`` would report a taken beat one cycle late,
+       so the port could move a beat only every other cycle, and a tile's 128
+       eye beats would take 256 cycles against 200. The synthesis estimate
+       leaves 26 ps on this input path after its 250 ps budget.
+     - Push unit testbench with back-pressure patterns, 150 cycles a tile with
+       ``eye_ready`` high. Top testbench run ``backpressure``. Placed timing of
+       the path open.
+   * - C5
+     - The register port takes no request in the cycle of ``reg_ack``.
+     - A short core reset right after an access cleared the acknowledge level
+       so early that the front end, seeing it low, took the still-held
+       request again. The core served it after the reset, which gave a second
+       ``reg_ack`` and undid the reset of a written register.
+     - Top testbench run ``reset_phase``, which found the case and passes
+       now.
+   * - C6
+     - Scan chains are stitched after the clock tree is built, along the tree
+       from each clock source, instead of by location after global placement.
+       The 16 chains differ by at most one flop, and one DLLx1 lockup latch
+       stands at the passage from ``cfg_clk`` to ``clk``.
+     - Stitched by location, 37% of links shared a clock leaf, and 7,287
+       scan inputs missed hold at FF. Along the tree 94% share one. The case
+       of row 6 is kept away by a rule of its own, in that no chain ends on a
+       flop that feeds another flop's data input.
+     - The layout flow's scan chain report. Crossing check and scan shift
+       simulation in sign-off open.
+   * - C7
+     - The power grid has M8 straps only over the SRAMs. The rails join the
+       M9 straps (0.4 um at a 2.7 um pitch), which are the supply pins,
+       through narrow via stacks.
+     - Over the standard-cell rows an M8 strap lies parallel to the rails, and
+       a strap of one net cuts off every via stack of the other net's rails
+       beneath it, so the full M8 mesh of the plan was left out.
+     - Static IR analysis at SS in sign-off, 3% per rail. Open.

@@ -37,20 +37,21 @@ South edge
 ==========
 
 The fabric router abuts the south edge and its pins are fixed, so the block
-matches them one for one and never swaps a pin. The south pins run from west
-to east as camera A, the eye port and camera B, each with its valid and ready
-pins first and its lanes in order, bit 0 westmost. They sit on M5 in one row
-at a uniform pitch, centred on the edge, as derived in the specification
-(section Pins). The exact positions are fixed with the outline at RTL freeze
-and are those of the LEF and the pin order file, which the router must
-follow.
+matches them one for one and never swaps a pin. The south pins run from west to
+east as camera A, the eye port and camera B, each with its valid and ready pins
+first and its lanes in order, bit 0 westmost. They sit on M5 in one row, spread
+evenly over the core width with each pin on an M5 track, as derived in the
+specification (section Pins). The exact positions are fixed with the outline at
+RTL freeze and are those of the LEF and the pin order file, which the router
+must follow.
 
 
 Supply
 ======
 
-The block's supply pins are its VDD and VSS straps on M9, which cover the
-whole block. The top connects its own grid to them along their length.
+The block's supply pins are its VDD and VSS straps on M9, 0.4 um wide at a
+2.7 um pitch, which cover the whole block. The top connects its own grid to
+them along their length.
 
 Static IR drop inside the block stays within the specification's 3% per rail,
 measured from the M9 pins. The top's own drop up to those pins adds to it, so
@@ -88,8 +89,9 @@ are given in the interface document, section Resets.
 After a core reset the block holds its camera ``ready`` outputs and
 ``eye_valid`` low until it has left reset, and register requests wait until
 then. Every register is back at its reset value and CTRL.EN is 0. Software
-then writes the gains, threshold and background table and sets EN. The camera sources must start again with beat 0 of a tile,
-and the eye sink must drop any tile that it had only partly received.
+then writes the gains, threshold and background table and sets EN. The camera
+sources must start again with beat 0 of a tile, and the eye sink must drop any
+tile that it had only partly received.
 
 A configuration reset clears only the register port's front end. A request
 that was in flight without ``reg_ack`` must be issued again.
@@ -100,11 +102,13 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
 the west edge, balanced to within one flop. In shift, ``scan_en`` is 1 and one
-tester clock of at most 200 MHz drives both clock pins. ``scan_en`` also
-forces every clock gate open, and it must be 0 in functional mode. Where a
-chain passes from ``cfg_clk`` flops to ``clk`` flops it goes through a lockup
-latch, so the chains need no special clocking. Only the functional and shift
-modes are signed off, so capture timing belongs to the chip's test plan.
+tester clock of at most 200 MHz drives both clock pins. ``scan_en`` also forces
+every clock gate open, and it must be 0 in functional mode. One chain passes
+from ``cfg_clk`` flops to ``clk`` flops, through a lockup latch, so the chains
+need no special clocking. Every scan flop has an inverting output, so the
+shifted data inverts at each flop, and the test patterns must follow the chain
+order of the routed netlist. Only the functional and shift modes are signed
+off, so capture timing belongs to the chip's test plan.
 
 
 What the top must budget

@@ -14,8 +14,14 @@ exactly.
 Ports
 =====
 
-Every functional port is registered at the block edge. The camera ``ready``
-outputs and ``eye_valid`` are also forced low during a core reset.
+``eye_data``, ``reg_ack`` and ``reg_rdata`` come straight from flops. The
+camera ``ready`` outputs and ``eye_valid`` are each a flop ANDed with a copy of
+the core reset, so they are forced low during a core reset. Camera data is
+captured straight into the camera input's port entries. ``cam_a_valid``,
+``cam_b_valid`` and ``eye_ready`` are not registered on entry. ``eye_ready``
+drives the eye port's handshake and shift directly, because a registered ready
+would report a taken beat one cycle late, and the port could then move a beat
+only every other cycle.
 
 ================================  ===  =====  ========  ==============================================
 Port                              Dir  Width  Clock     Meaning
@@ -84,17 +90,17 @@ Handshakes
 Camera and eye ports
 --------------------
 
-The camera and eye ports use valid and ready. A beat moves at a rising ``clk``
-edge at which both are high. The sender holds valid and data until then, and a
-ready never depends on the valid of the same port in the same cycle. Each port
-may be stalled at any time by either side. Once ``eye_valid`` is high it stays
-high, with ``eye_data`` unchanged, until the beat is taken, except at a core
-reset.
+The camera and eye ports use plain valid and ready with no ready latency. A
+beat moves at every rising ``clk`` edge at which both are high. The sender
+holds valid and data until then, and a ready never depends on the valid of the
+same port in the same cycle. Each port may be stalled at any time by either
+side. Once ``eye_valid`` is high it stays high, with ``eye_data`` unchanged,
+until the beat is taken, except at a core reset.
 
 The two cameras are independent ports. Their beats are paired by count, so
 beat ``n`` of camera A is always used with beat ``n`` of camera B whatever
-their timing. A camera that runs ahead of the other sees its ``ready`` fall
-after a few beats until the other catches up.
+their timing. A camera can take at most two beats more than the other, and its
+``ready`` then stays low until the other catches up.
 
 Register port
 -------------
@@ -110,9 +116,12 @@ a ``reg_req`` that is high after ``reg_ack`` is always a new request. Requests
 are served one at a time in the order in which they are issued.
 
 The request is taken at the first ``cfg_clk`` edge (``C0``) at which
-``reg_req`` is high, the front end is out of reset, and the previous request's
-acknowledge has cleared. The synchronizers make the later steps vary by one
-cycle.
+``reg_req`` is high, the front end is out of reset, the previous request's
+acknowledge has cleared, and ``reg_ack`` is low. No request is taken in the
+cycle of ``reg_ack``, because the master may still hold the request that is
+being acknowledged. This matters after a short core reset, which can clear the
+acknowledge so early that the held request would otherwise be taken and served
+a second time. The synchronizers make the later steps vary by one cycle.
 
 =====================================================  ==================================
 Step                                                   ``cfg_clk`` edge
@@ -146,7 +155,7 @@ There are no framing wires, so tiles are framed by count.
 
 In steady state, with both cameras streaming and ``eye_ready`` held high, the
 mean interval between the last eye beats of consecutive tiles is at most
-``floor(1400/LANES)`` cycles (175 at 8 lanes). At 8 lanes this must also hold
+``floor(1400/LANES)`` cycles (200 at the default 7 lanes). This must also hold
 when each camera leaves a gap of 30 cycles between tiles.
 
 
@@ -193,7 +202,7 @@ reset only.
      - 7:0 LANES, 31:8 0x000DF1
      - RO
      - constant
-     - Reads 0x000DF108 at 8 lanes.
+     - Reads 0x000DF107 at the default 7 lanes.
    * - 0x04
      - GAIN_A0
      - 15:0, signed
@@ -281,7 +290,10 @@ Where requests meet
        both cameras, it applies only from the next tile. Between these the
        outcome is free. A change that takes several writes, such as a new
        background table, reaches a tile whole only if every one of its writes
-       was acknowledged before the tile's first beat was accepted.
+       was acknowledged before the tile's first beat was accepted. A write to
+       a gain of the next tile's eye that reaches the core just before the
+       tile would start delays the start by up to 28 core cycles, and the tile
+       then uses the new gain.
    * - A write that sets EN from 0 to 1 against the eye of a tile
      - The same window as a snapshot. Inside it, either the tile gets eye 0
        and the eyes alternate from it, or the tile keeps the eye it had and

@@ -11,13 +11,21 @@ pyramid that runs down to 1x1 and back up. One instance serves both eyes, tile
 by tile. The block is hardened flat on ASAP7 as one level named ``dhf`` with
 the top module ``dhf``, at 1.475 GHz (678 ps).
 
-The parameter ``LANES`` (8 by default, 5 to 8 accepted) sets how many
-destination slots the scatter networks and the merge resolve per cycle. The
-port widths never change with it. The block must deliver one tile per
-``floor(1400/LANES)`` cycles, which is 175 cycles at 8 lanes. Both eyes of a
-3,600x3,200 frame are 22,600 tiles, so they take 2.68 ms at 8 lanes. Note that
-the 3 ms frame time holds only at 8 lanes (7 lanes give 200 cycles a tile and
-3.07 ms).
+The parameter ``LANES`` sets how many destination slots the scatter networks
+and the merge resolve per cycle. The top sets it to 7, and the RTL also accepts
+5, 6 and 8. The port widths never change with it. The block must deliver one
+tile per ``floor(1400/LANES)`` cycles, which is 200 cycles at 7 lanes. Both
+eyes of a 3,600x3,200 frame are 22,600 tiles, so that bound alone gives
+3.07 ms a frame, and only 8 lanes (2.68 ms) keep it under the 3 ms frame time.
+The sustained workload of the testbench measures 190 cycles a tile at 7 lanes,
+which is 1,330 lane-cycles against the 1,400 allowed and 2.91 ms a frame.
+
+We chose 7 lanes on the figures of the first synthesis record (First synthesis
+and the choice of LANES, section After the pull parent was pipelined). At 8
+lanes the block synthesizes to more than the 110,000 cells that one sign-off
+level fits. Once the pull parent was pipelined, 5, 6 and 7 lanes lay within
+2.6% of each other in cells, so 7 costs nothing that we can measure and keeps
+the 200-cycle bound.
 
 Everything seen at the ports and registers is specified in the interface
 document (dalhousie-dhf interface). This document says how the block works
@@ -36,21 +44,24 @@ interface document, section Lane and beat formats.
 The tile then passes through three stages, each in its own tile slot.
 
 #. Scatter and merge. Each camera input (``dhf_cam_in``) counts its beats to
-   find tile, row and segment, and paces the segments into the pipeline. Both
-   cameras advance the pipeline together, and nothing after the input stalls.
-   The warp (``dhf_warp``) computes each source's offset and destination. The
+   find tile, row and segment, and the pacing controller feeds the segments
+   into the pipeline. Both cameras advance the pipeline together, and nothing
+   after the input stalls. The warp (``dhf_warp``) finds each source's offset
+   by comparing its depth with thresholds prepared for the tile's gain. The
    scatter network (``dhf_scatter``) picks the winner of every destination slot
    among the 17 sources that can land on it. The merge (``dhf_merge``) combines
    the two cameras' winners, packs each row into 4-pixel words and writes them
    into a level-0 tile buffer.
-#. Pull. The two pull quads (``dhf_pull_quad``) read the level-0 tile and form
-   the 16x16 level 1, and the pull stream (``dhf_pull_stream``) forms levels 2
-   to 5 (8x8 down to 1x1) from level 1 as it passes.
+#. Pull. The two pull quads (``dhf_pull_quad``) read the level-0 tile in Z
+   order and form the 16x16 level 1, and the pull stream
+   (``dhf_pull_stream``) forms levels 2 to 5 (8x8 down to 1x1) from level 1
+   as it passes. The Z order makes four successive level-2 parents one
+   level-3 quad.
 #. Push. ``dhf_push`` pushes the pyramid from 1x1 back down to level 0 and
    sends the result to the eye port, 8 pixels a cycle in raster order.
 
 The sequencer (``dhf_sequencer``) runs the three stages in lockstep on three
-different tiles. At 8 lanes a tile spends about 140 cycles in scatter, 105 in
+different tiles. At 7 lanes a tile spends about 170 cycles in scatter, 187 in
 pull and 150 in push, so its first eye beat leaves roughly two slots after its
 first camera beat was accepted.
 
@@ -97,6 +108,18 @@ at ``s = 29`` with ``d = 512`` gets an offset of exactly 8 and lands on slot
 29. With ``d = 32`` the product is exactly half a pixel and the offset is 1.
 With a gain of -1024 and ``d = 32`` it is -0.5, which rounds up to 0.
 
+The RTL has no multiplier here. For a fixed gain the offset is a step function
+of depth, and its magnitude reaches ``k`` (1 to 9) at a threshold depth
+``t_k``. For a positive gain ``t_k = ceil((2k-1) * 32768 / gain)``, and for a
+negative gain ``t_k = floor((2k-1) * 32768 / |gain|) + 1``. A threshold above
+4095 is held at 4096, which no depth reaches, so a zero gain gives offset 0
+everywhere. The offset magnitude of a source is the number of thresholds
+``t_1`` to ``t_8`` that its depth reaches, with the sign of the gain, and a
+source that reaches ``t_9`` is dropped. This is bit-exact to the rule above.
+With the gain 0x0400 of the example the thresholds are 32, 96, 160 and so on
+up to 480 and 544, so ``d = 512`` reaches eight of them. With -1024 the first
+threshold is 33, which ``d = 32`` does not reach.
+
 Scatter
 -------
 
@@ -106,10 +129,17 @@ inverse depth. Equal depths go to the lower source index. The slot result is a
 valid bit and the winner's depth and RGB, with valid 0 when the slot has no
 candidate.
 
-Whether source ``s`` beats source ``t`` depends only on their raw inverse
-depths and indices, not on the warp. One comparator per source pair within 16
-of each other therefore serves every slot whose window holds both, and it runs
-as soon as the later of the two segments is registered.
+The RTL needs no depth comparator for this. Within one tile and camera the
+gain is fixed, so the offset never decreases as the depth rises for a positive
+gain and never increases for a negative one. Two sources ``s < t`` that land on
+one slot have offsets that differ by exactly ``t - s``, the lower index having
+the larger offset. For a positive gain the lower index therefore has the larger
+depth, and for a negative gain the higher index has it. Equal depths give equal
+offsets, so they never meet on one slot. The winner is then a priority pick by
+index among the slot's candidates, the lowest for a positive gain and the
+highest for a negative one, which is exactly the rule above. For example, with
+a gain of 0x0400, source 20 at depth 500 (offset 8) and source 24 at depth 280
+(offset 4) both land on slot 20, and the lower index is the nearer one.
 
 Merge
 -----
@@ -158,8 +188,9 @@ pixel is the level-0 colour when its coverage is 64 and the pushed level-1
 parent otherwise. For example, ``c = 500``, ``w = 16`` and ``p = 300`` give 350.
 
 The RTL computes the upper levels as ``(64*p + w*(c-p) + 32) >> 6``, which
-needs one multiplier per colour and lane. Level 0 is a select and has no
-multiplier.
+needs one multiplier per colour. Push has three blend lanes, one for levels 4
+to 2 and two for level 1, so 9 multipliers in all. That keeps up with one eye
+beat a cycle. Level 0 is a select and has no multiplier.
 
 
 Tile flow
@@ -197,23 +228,24 @@ so it follows the stage one cycle late). A tile that starts in the cycle in
 which a slot ends belongs to the next slot. Its first level-0 write comes
 several cycles later and goes to the next slot's buffer.
 
-A slot ends when pull and push are each done or empty and the scatter stage
-is done (``fe_done``, the tile's last level-0 write). It also ends when its
+A slot ends when pull and push are each done or empty and the scatter stage is
+done (``fe_done``, the tile's last level-0 write). It also ends when its
 scatter stage never started but pull or push held a tile, once those are done.
 The sequencer decides the end from registered done flags, one cycle after the
 last done pulse. With nothing in flight the slot does not end, and the
-sequencer waits for a tile. At the end of a slot every tile moves one stage on and the buffers
-rotate. The level-0 buffer just read by push becomes the next scatter buffer
-(``S`` becomes ``S+1`` mod 3), and ``P`` toggles so that push reads the levels
-that pull has just written. Tiles leave the eye port in the order in which
-they entered.
+sequencer waits for a tile. At the end of a slot every tile moves one stage on
+and the buffers rotate. The level-0 buffer just read by push becomes the next
+scatter buffer (``S`` becomes ``S+1`` mod 3), and ``P`` toggles so that push
+reads the levels that pull has just written. Tiles leave the eye port in the
+order in which they entered.
 
 A tile may enter the empty scatter stage of a slot that is already running.
-This matters when the cameras leave a gap between tiles. At 8 lanes, a tile
-that arrives 30 cycles into a slot still ends its scatter stage about 170
-cycles after the slot started, inside the 175-cycle target. Without this rule
-the slot would end with an empty scatter stage, and the late tile would wait
-for a whole extra slot.
+This matters when the cameras leave a gap between tiles. At 7 lanes the
+scatter stage takes 168 cycles and the slot 190, so a tile that arrives up to
+about 20 cycles into a slot still ends its scatter stage before the slot would
+have ended. Without this rule the slot would end with an empty scatter stage,
+and the late tile would wait for a whole extra slot. The ``gaps`` run of the
+testbench, with 30-cycle gaps between tiles, measures 190 cycles a tile.
 
 Drain
 -----
@@ -226,13 +258,24 @@ Snapshot
 --------
 
 Every setting that a stage reads is copied in the tile's ``fe_start`` cycle and
-travels with the tile. The front end keeps gain A, gain B and THRESHOLD for the
-scatter stage, and the sequencer keeps BG_SHIFT and the whole BG_TABLE until
-the tile reaches pull (``pull_bg_shift``, ``pull_bg_table``). Push reads no
-setting. A write that the core commits before the ``fe_start`` cycle applies to
-the tile, and a later write applies from the next tile. The window that this
-gives at the ports is stated in the interface document, section Where requests
-meet.
+travels with the tile. The warps keep the thresholds of gain A and gain B and
+the merge keeps THRESHOLD for the scatter stage, and the sequencer keeps
+BG_SHIFT and the whole BG_TABLE until the tile reaches pull (``pull_bg_shift``,
+``pull_bg_table``). Push reads no setting. A write that the core commits before
+the ``fe_start`` cycle applies to the tile, and a later write applies from the
+next tile. The window that this gives at the ports is stated in the interface
+document, section Where requests meet.
+
+The gains reach the scatter stage as thresholds. Each warp works out the
+thresholds of its ``gain`` input (see Pixel arithmetic, Warp) with a small
+divider, and it holds ``ready`` low until they are done, about 28 cycles after
+the input changes. A tile starts only while both warps are ready, and each warp
+copies its thresholds at ``fe_start``. The gain inputs change at every tile
+start, because the eye alternates, and the next tile cannot start within 128
+cycles in any case, so throughput does not suffer. A write to a gain register
+of the next tile's eye just before that tile would start, or an ``enable_rise``
+that returns ``next_eye`` to 0, delays the start by up to 28 cycles, and the
+tile then uses the new gain.
 
 Eye and gains
 -------------
@@ -245,8 +288,8 @@ had and the next tile gets eye 0.
 
 Four gain registers hold one gain per camera per eye. The registers unit offers
 ``gain_a`` and ``gain_b`` from GAIN_A0 and GAIN_B0 when ``next_eye`` is 0 and
-from GAIN_A1 and GAIN_B1 when it is 1, and the front end copies them at
-``fe_start``. No other setting depends on the eye.
+from GAIN_A1 and GAIN_B1 when it is 1, and the warps prepare their thresholds
+from them. No other setting depends on the eye.
 
 Enable and idle
 ---------------
@@ -254,12 +297,15 @@ Enable and idle
 CTRL.EN lets the cameras start new tiles. Clearing it stops the input only at a
 tile boundary that both cameras have reached. Each camera input keeps a tile
 parity bit that toggles when it accepts a beat 0. A camera whose count is 0
-accepts beat 0 only while EN is 1 or while its parity differs from the other
-camera's, which means that the other camera has already begun a tile that this
-one has not. A camera whose count is not 0 keeps accepting until the count
-returns to 0. The two cameras can never be a whole tile apart, because the
-pipeline takes segment pairs and the skid buffers hold only a few beats, so one
-parity bit each is enough.
+accepts beat 0 only while EN is 1 and the scatter stage is open (``fe_open``),
+or while its parity differs from the other camera's. A differing parity means
+that the other camera has already begun a tile that this one has not, and the
+camera then follows it into that tile whatever EN and ``fe_open`` say. A camera
+whose count is not 0 keeps accepting until the count returns to 0. Each camera
+input holds at most two beats in its port entries, and the pipeline takes
+segment pairs, so one camera can run at most two beats ahead of the other and
+one parity bit each is enough. The ``ready`` outputs are registers, so each is
+decided one cycle ahead, with a beat taken in that cycle counted.
 
 A per-camera rule alone (accept at count 0 only while EN is 1) would hang. With
 camera A at beat 1 of tile n+1 and camera B at beat 127 of tile n, clearing EN
@@ -267,7 +313,7 @@ lets B finish tile n and then refuses tile n+1, while A waits for B forever.
 
 Accepted tiles drain without further input. STATUS.IDLE is 1 when EN is 0 and
 no tile is anywhere in the block, which means both camera counts at 0, empty
-skid buffers, empty slot stages and no beat waiting at the eye port. The next
+port entries, empty slot stages and no beat waiting at the eye port. The next
 write of EN to 1 starts the next tile at beat 0 with eye 0.
 
 
@@ -404,10 +450,10 @@ Units and pipeline
 ============================  ======================================================  ==================================
 Unit                          Function                                                Location
 ============================  ======================================================  ==================================
-``dhf_cam_in`` (x2)           skid buffer, framing by count, pacing, enable rule      south, at its camera's pins
-``dhf_warp`` (x2)             offset, destination, drop beyond 8 pixels               south, per camera
-``dhf_scatter`` (x2)          row window, winner of every slot                        south-west and south-east
-``dhf_merge``                 two-camera merge, row packer into 4-pixel words         south centre
+``dhf_cam_in`` (x2)           port entries, framing by count, enable rule             south, at its camera's pins
+``dhf_warp`` (x2)             thresholds per gain, offset code, drop beyond 8 pixels  south, per camera
+``dhf_scatter`` (x2)          row window, priority winner of every slot               south-west and south-east
+``dhf_merge``                 pacing, two-camera merge, row packer into words         south centre
 ``dhf_l0_bank_half`` (x2)     6 level-0 SRAMs, writes, read muxes for pull and push   west and east canyons
 ``dhf_pull_quad`` (x2)        level 0 to level 1, one half of the quads each          west and east canyons
 ``dhf_pull_stream``           levels 2 to 5 from the level-1 stream, L1 and L2 SRAMs  centre
@@ -420,34 +466,45 @@ Unit                          Function                                          
 
 Every macro and special cell sits behind a wrapper: ``dhf_sram_64x256``,
 ``dhf_sram_128x64``, ``dhf_clock_gate`` (the ASAP7 integrated clock gate, with
-its test enable on ``scan_en``) and ``dhf_sync``.
+its test enable on ``scan_en``) and ``dhf_sync``. The SRAM wrappers name the
+macro instance ``u_ram``. The pacing controller (``dhf_fe_pace``) sits inside
+the merge and decides which segment pair enters and which group issues.
 
 Scatter and merge pipeline
 --------------------------
 
 The latency from the input register of the last segment that a slot needs to
-the slot's merged pixel register is at most 7 cycles.
+the slot's merged pixel register is at most 7 cycles. A cycle in this table is
+counted by the register at its end.
 
 =====  ===================================================================
 Cycle  Stage
 =====  ===================================================================
-0      segment in the input register
-1      pairwise depth order, warp multiply (first half)
-2      warp rounding, drop beyond 8 pixels, destination
-3      destination match and one-hot winner per slot
-4      AND-OR select of 43 bits, slot register at the scatter
-5      transport register at the merge, both cameras aligned (not at 5 lanes)
-6      merge, merged pixel register (cycle 5 at 5 lanes)
+0      segment in the input register (``seg_data`` of each camera input)
+1      depth of each source against the nine warp thresholds
+2      offset code and drop beyond 8 pixels, written into the row window
+3      destination match and priority winner per slot
+4      AND-OR select of 43 bits, slot register at the scatter (6 and 8
+       lanes), or transport register at the merge (5 and 7 lanes)
+5      transport register at the merge (6 and 8 lanes), or merge and merged
+       pixel register (5 and 7 lanes)
+6      merge and merged pixel register (6 and 8 lanes)
 =====  ===================================================================
 
 Cycles 1 and 2 work per segment, and cycles 3 onward per group of ``LANES``
 slots, one group a cycle. Slots 0 to 7 need segment 1 last, slots 8 to 19
 segment 2 and slots 20 to 31 segment 3. Groups are cut from slot 31 downward
-and issued in ascending slot order. A group that waits behind another group on
-the same segment is one cycle later, so at most two groups may wait on one
-segment while the transport register is present. At 5 lanes three groups wait
-on segment 3, which is why the transport register is dropped there and the
-slot register feeds the merge directly.
+and issued in ascending slot order, each in the cycle in which the last
+segment it reads is registered or later. A slot whose group issues after its
+own last segment waits, and the wait decides where the registers go. At 6 and
+8 lanes no slot waits more than one cycle, so both the slot register and the
+transport register are kept. At 5 and 7 lanes some slots wait two cycles (at 7
+lanes slot 18 needs segment 2, but its group 18-24 waits for segment 3), so the
+scatter's slot register is dropped there and the select feeds the transport
+register directly. When a camera stalls, a group whose lower words need one
+segment less than its upper words issues those words alone, and the rest when
+the late segment comes, so that no slot waits on a segment it does not read.
+The merge checks the bound with an assertion on every group.
 
 =====  ========  =============================================  =============  =========
 LANES  Groups    Groups, slot ranges in issue order             Last segment   Latest
@@ -461,10 +518,13 @@ LANES  Groups    Groups, slot ranges in issue order             Last segment   L
                                                                 3, 3, 3
 =====  ========  =============================================  =============  =========
 
-The input is paced so that a segment is registered exactly 3 cycles before its
-first group reaches cycle 3, and segment 0 one cycle before segment 1. With
-``T`` the cycle in which a row's first group reaches cycle 3, the segments of
-that row are registered as follows, and the pattern repeats every row.
+The input is paced so that segments 1 to 3 are registered exactly 3 cycles
+before their first group reaches cycle 3. Segment 0 of the next row enters as
+soon as the last group that reads the old segment 0 is two groups behind the
+current one, so that its row window bank is not overwritten while still read.
+With ``T`` the cycle in which a row's first group reaches cycle 3, the segments
+of that row are registered as follows in steady streaming, and the pattern
+repeats every row.
 
 =====  ==========  =========  =========  =========  =========
 LANES  Row period  Segment 0  Segment 1  Segment 2  Segment 3
@@ -472,30 +532,40 @@ LANES  Row period  Segment 0  Segment 1  Segment 2  Segment 3
 8      4           T-4        T-3        T-2        T-1
 7      5           T-4        T-3        T-2        T
 6      6           T-4        T-3        T-1        T+1
-5      7           T-4        T-3        T-1        T+1
+5      7           T-5        T-3        T-1        T+1
 =====  ==========  =========  =========  =========  =========
 
 Cycle budget
 ------------
 
-The slot lasts as long as its longest stage. Pull reads four level-0 quads a
-cycle at 8 lanes and two (one in each half) at 5 to 7 lanes, because three
-quads a cycle cannot be split over the two halves. Push always sends 8 eye
-pixels a cycle. The fill, tail and start figures are estimates until the RTL
-runs.
+The slot lasts as long as its longest stage, and it ends two cycles after
+that stage reports done, because the sequencer decides from registered flags
+and registers its starts. Scatter rows take ``ceil(32/LANES)`` cycles against
+4 input beats. Pull reads four level-0 quads a cycle at 8 lanes, leaving every
+fifth read cycle empty for the level-3 parents, and two quads (one in each
+half) at 5 to 7 lanes, because three quads a cycle cannot be split over the
+two halves. Every parent engine has 10 stages, 4 in front and 6 of division at
+2 quotient bits a stage, and the levels after the last read pass through them
+in turn, which gives a tail of 58 to 59 cycles. Push sends its first eye
+beat 19 cycles after its start and is done 150 cycles after it with
+``eye_ready`` held high. The pull and push figures below are measured in their
+unit testbenches, and the 7-lane slot in the testbench's ``workload`` run. The
+scatter figures follow from the pacing, and the other slots add two cycles to
+the longest stage.
 
-=====  ====================  ==================  ==================  ======  =======
-LANES  Scatter and merge     Pull                Push                Slot    Target
-=====  ====================  ==================  ==================  ======  =======
-8      128 + 10 fill         64 + 40 tail        128 + 20 start      148     175
-7      160 + 10              128 + 40            128 + 20            170     200
-6      192 + 10              128 + 40            128 + 20            202     233
-5      224 + 10              128 + 40            128 + 20            234     280
-=====  ====================  ==================  ==================  ======  =======
+=====  =================  =====  =====  ============  =======
+LANES  Scatter and merge  Pull   Push   Slot          Target
+=====  =================  =====  =====  ============  =======
+8      128 + 8 fill       138    150    152           175
+7      160 + 8            187    150    190           200
+6      192 + 8            187    150    202           233
+5      224 + 8            187    150    234           280
+=====  =================  =====  =====  ============  =======
 
-At 8 lanes the slot is set by push, so the cameras see ready fall for about 20
-cycles between tiles. At 5 to 7 lanes it is set by scatter, whose rows take
-``ceil(32/LANES)`` cycles against 4 input beats.
+At 8 lanes push sets the slot, at 7 lanes pull, and at 5 and 6 lanes the
+scatter stage. Where the scatter stage is shorter than the slot, the cameras
+see ``ready`` fall between tiles for the difference, about 22 cycles at 7
+lanes.
 
 Unit interfaces
 ---------------
@@ -518,7 +588,7 @@ Unit interfaces
      - last level-0 write of the tile done
    * - ``fe_idle``
      - front end, sequencer
-     - both counts 0, skid buffers and pipeline empty
+     - both counts 0, port entries and pipeline empty
    * - ``wr_even_*``, ``wr_odd_*``
      - merge, west and east halves
      - valid, row (5 bits), word ``w[2:1]``, 256-bit data
@@ -614,10 +684,12 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle of 1.4:1 with its long edge south, the die and the
-core being the same. Utilization counts the cells and the macros together. The
-first cell figure is an estimate that synthesis replaces at RTL freeze, when
-the outline is recomputed once and then fixed.
+The outline is a rectangle of 1.4:1 with its long edge south. The core sits
+inside the die with margins of 2 um on the south and north edges and 2.8 um on
+the west and east, so that the die keeps the same ratio. Utilization counts
+the cells and the macros together. The first cell figure is an estimate that
+synthesis replaces at RTL freeze, when the outline is recomputed once and then
+fixed.
 
 ==========================  ====================================  ================
 Quantity                    Derivation                            Value
@@ -630,9 +702,9 @@ width                       sqrt(1.4 x 62,192)                    295.1 um
 height                      295.1 / 1.4                           210.8 um
 macro columns               6 x 33.25                             199.5 um
 canyon width                (295.1 - 199.5) / 3                   31.9 um
-level-0 column              3 x 46.8, from the north edge         140.4 um
-logic strip under columns   210.8 - 140.4                         70.4 um
-level-1 and 2 column        46.8 + 21.6, from the north edge      68.4 um
+level-0 column              3 x 46.8 + 2 x 1.0, from the north    142.4 um
+logic strip under columns   210.8 - 142.4                         68.4 um
+level-1 and 2 column        46.8 + 1.0 + 21.6, from the north     69.4 um
 space beside a 128x64       33.25 - 16.72, joins the canyon       16.5 um
 ==========================  ====================================  ================
 
@@ -663,9 +735,12 @@ Six columns of macros hang from the north edge, flush with the core edge. W1
 and W2 hold the west half of level 0 (row parity 0 and 1, buffers 0 to 2), E1
 and E2 the east half, and L1a and L1b level 1 with level 2 below. Each macro
 turns its pin edge (M4, all on one side) towards a canyon. A macro keeps R0 or
-MY, because a rotated one would put its pins on a horizontal edge. The three
-macros of a column abut, so a level-0 column is 140.4 um tall and ends 70.4 um
-above the south edge.
+MY, because a rotated one would put its pins on a horizontal edge. The macros
+of a column stand 1 um apart, because their lowest pins lie 48 nm above the
+macro edge and a wire to them would otherwise pass too close to the macro
+below. Each macro is also lowered to the nearest position at which its M4 pins
+sit on tracks. A level-0 column is therefore about 142.4 um tall and ends about
+68.4 um above the core's south edge.
 
 Each 128x64 stands flush with the outer edge of its 64x256, so that the 16.5 um
 beside it joins the centre canyon instead of forming a pocket. A pocket would
@@ -696,30 +771,34 @@ The south pins are on M5 in the fabric router's order, west to east:
 ``eye_ready``, eye lanes 0 to 7, ``cam_b_valid``, ``cam_b_ready``, camera B lanes
 0 to 11. The bits of a lane are adjacent with bit 0 westmost. The order is
 generated from the RTL port list into the pin order file and is never swapped.
-The pitch is the widest multiple of the M5 track (0.048 um) at which the row
-fits the edge. Four tracks (0.192 um) give a row of 1,277 x 0.192 = 245.2 um,
-five would need 306.5 um, so the pitch is 0.192 um and the row is centred with
-25 um to each corner. Camera A's pins then span about 25 to 124 um, the eye's
-124 to 171 um (under the centre canyon) and camera B's 171 to 270 um.
+The pins are spread evenly over the core width, each on the first free M5
+track (0.048 um pitch) at or after its even position. At the estimated width
+of 295.1 um the step is 0.231 um, so neighbouring pins are four or five tracks
+apart (0.192 or 0.240 um). Camera A's pins then span about 0 to 120 um from
+the core's west edge, the eye's 120 to 176 um and camera B's 176 to 295 um.
 
-The west pins must stay below W1, in the southern 70.4 um. They are placed on
-M4 at 0.48 um (ten tracks), 53.3 um in all, centred in that strip, in the
-order of the RTL port list from north to south.
+The west pins must stay below W1. They are placed on M4 tracks, spread evenly
+from 2 um above the core's south edge to 2 um below a third of the die height,
+in the order of the RTL port list from south to north. At the estimated
+outline that is about 0.59 um from pin to pin. The floorplan check fails a
+west pin above the southern third.
 
 
 Power grid
 ==========
 
-Standard-cell rails are on M1 and M2. The grid is a mesh of M8 (horizontal)
-and M9 (vertical) straps, with stacked vias down to M2. M5 straps run over each
-SRAM and join its M4 supply stripes to the mesh. Signals use M1 to M7 only,
-and the block's supply pins are its M9 straps.
+Standard-cell rails are on M1 and M2. The block's supply pins are vertical M9
+straps, 0.4 um wide at a 2.7 um pitch, which cover the whole block. The rails
+join them through M2 to M9 via stacks of at most two cut columns, kept narrow
+so that they block few M3 to M7 tracks. Over each SRAM, M5 straps (0.12 um
+wide, 4.8 um pitch) join its M4 supply pins, and horizontal M8 straps (1.6 um
+wide, 5.4 um pitch) join the M5 straps to M9. Even a 128x64, 21.6 um tall, has
+several M8 pairs over it. Signals use M1 to M7 only.
 
-M8 pairs repeat at most every 20 um, with the two straps of a pair close
-together. That is less than the 21.6 um height of a 128x64, so the M5 straps
-over every SRAM meet both nets of at least one M8 pair.
-M9 pairs repeat at most every 20 um as well. Strap widths are set by the IR
-analysis.
+M8 runs only over the SRAMs. Over the standard-cell rows it would lie parallel
+to the rails, and a strap of one net would cut off every via stack of the
+other net's rails beneath it. The rails therefore reach M9 directly, and there
+is no full M8 mesh.
 
 Static IR drop must stay within 3% per rail at SS, which is 18.9 mV on VDD and
 the same on VSS. The SRAMs count 1.5 mW per 64x256 and
@@ -761,22 +840,37 @@ the unit's reset copy.
 Scan
 ====
 
-Flip-flops are swapped for ASAP7 SDFH scan flops after the floorplan. The 16
-chains are balanced to within one flop and stitched by location after global
-placement. A chain starts at its ``scan_in`` pin and ends at its ``scan_out``
-pin on the west edge.
+Flip-flops are swapped for ASAP7 scan flops after the floorplan (SDFH, and
+SDFL for a falling-edge flop). These have an inverting output only (QN), so
+every link of a chain inverts the shifted data, and a flop whose logic needs
+the true output gets an inverter behind it. A chain starts at its ``scan_in``
+pin and ends at its ``scan_out`` pin on the west edge.
 
-The ``cfg_clk`` flops sit at the head of one chain, and a lockup latch
-transparent while ``cfg_clk`` is low follows them before the ``clk`` flops.
+The 16 chains are stitched after the clock tree is built. The stitch walks the
+tree from each clock source, taking the flops on one clock net in
+nearest-neighbour order and then its branches, nearest first, and cuts the walk
+into 16 chains whose lengths differ by at most one flop. Neighbours in a chain
+then share a clock leaf, so that no shift path carries the derates of a long
+unshared clock path into its hold check. Stitched by location after global
+placement, only 37% of links shared a leaf and 7,287 scan inputs missed hold
+at FF. Along the tree 94% of links share one.
+
+Before the cut, the ``cfg_clk`` flops are put ahead of the ``clk`` flops, so
+exactly one chain passes from one clock to the other. A DLLx1 lockup latch
+on ``cfg_clk``, transparent while ``cfg_clk`` is low, stands at that passage.
 Both clock ports carry the tester clock in shift, but the two trees differ in
 depth, and the latch gives the hold margin.
 
-Each synchronizer's first stage is stitched straight into its own second
-stage, whose data input is already on that net, so the first stage never
-drives anything else. In particular no chain ends on a synchronizer stage other
-than the last, because a first stage driving ``scan_out`` would fail the
-crossing check. ``scan_en`` reaches every scan flop and clock gate through a
-buffer tree.
+No chain ends on a flop whose output feeds another flop's data input, such as
+a synchronizer's first stage. That stage would then drive ``scan_out`` as well
+as its second stage, and the crossing check would fail. Where the cut falls on
+such a flop, the last flop of the chain that feeds no register is moved to the
+end. ``scan_en`` reaches every scan flop and clock gate through a buffer tree.
+
+The layout flow keeps ``scan_en`` timed, so that the shift paths get hold
+repair, and it cuts the scan-input paths between ``clk`` and ``cfg_clk``,
+which only the ``shift`` mode times with its single tester clock. The signed-off
+modes hold ``scan_en`` by case analysis and do not see these lines.
 
 
 Cells
