@@ -96,6 +96,9 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     # scan_en is budgeted against clk, and its cfg_clk loads (scan enables and clock-gate test pins) only matter in
     # shift, where one tester clock drives both ports, so the asynchronous pairing here is not a real path.
     set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    # scan_en is held in the functional mode and only changes between shift and capture, which the shift mode times
+    # at the tester clock's 5 ns. Timing it at 678 ps here would spend repair on a path that never switches at speed.
+    set_false_path -setup -from [get_ports scan_en]
     set scan_inputs [get_pins -quiet */SI]
     if {[llength $scan_inputs] > 0} {
         # A chain crosses between the two functional clocks only through a lockup latch, and shift runs both ports

@@ -76,8 +76,9 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Nets take a suffix because a netlist may not give a cell and a net one name
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

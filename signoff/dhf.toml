@@ -59,7 +59,7 @@ reason = "Both resets are asynchronous outside pins, and each enters a two-flop 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops replace the flip-flops after the floorplan and the 16 chains are stitched after global placement, so the RTL only declares the scan pins and holds scan_out at 0."
+reason = "Scan flops replace the flip-flops after the floorplan and the 16 chains are stitched along the built clock tree, so the RTL only declares the scan pins and holds scan_out at 0."
 
 [[allow]]
 what = "latch"
