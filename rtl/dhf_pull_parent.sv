@@ -1,10 +1,10 @@
-// Parent pixel of one 2x2 quad, one quad a cycle, ten cycles after its children.
-// The first stage finds the nearest covered child and the depth lead over each
-// child, and the second looks up the table entries while it scales each child
-// value by its coverage. The third and fourth stages multiply by the entries
-// and add, and a restoring divider then takes the rounded means, two quotient
-// bits a stage. With LEVEL_ZERO the children carry coverage 0 or 64 only, so
-// the common factor 64 is left out of every weight.
+// Parent pixel of one 2x2 quad, one quad a cycle, ten cycles after its children
+// and eleven at level 0. The first stage finds the nearest covered child and the
+// depth lead over each child. The table entries are looked up next while each
+// child value is scaled by its coverage, and two stages multiply by the entries
+// and add. A restoring divider then takes the rounded means, two quotient bits a
+// stage. With LEVEL_ZERO the children carry coverage 0 or 64 only, so the common
+// factor 64 is left out of every weight.
 module dhf_pull_parent #(
   parameter bit LEVEL_ZERO = 1'b0,
   parameter int KINDS = 1
@@ -27,7 +27,8 @@ module dhf_pull_parent #(
 
   localparam int STEPS = 2;
   localparam int DIVIDE_STAGES = (12 + STEPS - 1) / STEPS;
-  localparam int FRONT_STAGES = 4;
+  localparam int INDEX_STAGES = LEVEL_ZERO ? 1 : 0;
+  localparam int FRONT_STAGES = 4 + INDEX_STAGES;
   localparam int LATENCY = FRONT_STAGES + DIVIDE_STAGES;
 
   // Product rows, one per child and entry bit, and the rows kept at the cut
@@ -136,11 +137,29 @@ module dhf_pull_parent #(
     end
   end
 
-  // Coverage and entries each feed every term's products, so they are
-  // registered twice, copy 0 for the first two colours and copy 1 for the rest.
+  // Booth digits of a coverage, for the products above level 0
+  // Digits 0 to 2 are {negative, two, one}. Digit 3 is {two, one}, because the
+  // bit above the coverage is zero.
+  function automatic logic [10:0] booth_digits(logic [6:0] coverage);
+    logic [8:0]  bits;
+    logic [11:0] digits;
+    bits = {1'b0, coverage, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      digits[3*j] = bits[2*j+1] ^ bits[2*j];
+      digits[3*j+1] = (bits[2*j+2] & ~bits[2*j+1] & ~bits[2*j]) | (~bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+      digits[3*j+2] = bits[2*j+2] & ~(bits[2*j+1] & bits[2*j]);
+    end
+    return digits[10:0];
+  endfunction
+
+  // Stage 1 registers
+  // The coverage digits feed every term's products, so they are registered
+  // twice, copy 0 for the first two colours and copy 1 for the rest. Recoding
+  // here keeps it out of the multipliers of the next stage.
   logic [11:0] s1_excess [4];
   logic        s1_covered [4];
-  logic [6:0]  s1_coverage [2][4];
+  logic [6:0]  s1_coverage [4];
+  logic [10:0] s1_digits [2][4];
   logic [41:0] s1_value [4];
 
   always_ff @(posedge clk) begin
@@ -148,33 +167,74 @@ module dhf_pull_parent #(
       s1_excess[i] <= excess[i];
       s1_covered[i] <= child_covered[i];
       s1_value[i] <= child_value[i];
-      if (!LEVEL_ZERO)
+      if (!LEVEL_ZERO) begin
+        s1_coverage[i] <= child_coverage[i];
         for (int copy = 0; copy < 2; copy++)
-          s1_coverage[copy][i] <= child_coverage[i];
+          s1_digits[copy][i] <= booth_digits(child_coverage[i]);
+      end
     end
   end
 
-  // Table entry
+  // Table index
   // The saturation test runs beside the low index bits and picks entry 15 at
-  // the end. Uncovered children are zeroed in their factors, not here.
+  // the lookup.
   logic [11:0] shifted [4];
   logic        saturated [4];
-  logic [6:0]  entry [4];
+  logic [3:0]  low_index [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       shifted[i] = s1_excess[i] >> shift[i];
       saturated[i] = |shifted[i][11:4];
-      entry[i] = saturated[i] ? weights[7*15 +: 7] : weights[7*shifted[i][3:0] +: 7];
+      low_index[i] = shifted[i][3:0];
     end
   end
 
-  logic [6:0] s2_entry [2][4];
+  // Level 0 registers the index before the lookup, because the shift, the
+  // saturation and the lookup did not fit in one cycle once its engines were
+  // placed between the level-0 halves. The child values wait beside the index.
+  logic        pick_saturated [4];
+  logic [3:0]  pick_index [4];
+  logic        factor_covered [4];
+  logic [41:0] factor_value [4];
+
+  if (LEVEL_ZERO) begin : g_index_stage
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 4; i++) begin
+        pick_saturated[i] <= saturated[i];
+        pick_index[i] <= low_index[i];
+        factor_covered[i] <= s1_covered[i];
+        factor_value[i] <= s1_value[i];
+      end
+    end
+  end else begin : g_index_direct
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        pick_saturated[i] = saturated[i];
+        pick_index[i] = low_index[i];
+        factor_covered[i] = s1_covered[i];
+        factor_value[i] = s1_value[i];
+      end
+    end
+  end
+
+  // Table entry
+  // Uncovered children are zeroed in their factors, not here. Level 0 keeps a
+  // third copy for the depth term.
+  localparam int ENTRY_COPIES = LEVEL_ZERO ? 3 : 2;
+
+  logic [6:0] entry [4];
+  logic [6:0] entry_q [ENTRY_COPIES][4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      entry[i] = pick_saturated[i] ? weights[7*15 +: 7] : weights[7*pick_index[i] +: 7];
+  end
 
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 2; copy++)
+    for (int copy = 0; copy < ENTRY_COPIES; copy++)
       for (int i = 0; i < 4; i++)
-        s2_entry[copy][i] <= entry[i];
+        entry_q[copy][i] <= entry[i];
   end
 
   // Weighted sums
@@ -187,12 +247,15 @@ module dhf_pull_parent #(
   for (genvar t = 0; t < 5; t++) begin : g_term
     localparam bit WEIGHT = t == 4;
     localparam int COPY = (t < 2) ? 0 : 1;
+    localparam int ENTRY_COPY = (LEVEL_ZERO && t == 3) ? 2 : COPY;
     localparam int QUOTIENT_BITS = (t == 3) ? 12 : 10;
     localparam int VALUE_BITS = WEIGHT ? 1 : QUOTIENT_BITS + 1;
     localparam int FACTOR_BITS = LEVEL_ZERO ? VALUE_BITS : VALUE_BITS + 7 - (WEIGHT ? 1 : 0);
     localparam int SUM_BITS = WEIGHT ? TOTAL_BITS : REMAINDER_BITS + QUOTIENT_BITS + 1;
 
     // Child factors: the value, times coverage above level 0
+    // The Booth rows are summed modulo the factor width, which holds every
+    // product, so negative rows need no sign extension beyond it.
     localparam int VALUE_LOW = WEIGHT ? 0 : 10 * t;
 
     logic [VALUE_BITS-1:0]  value [4];
@@ -206,24 +269,36 @@ module dhf_pull_parent #(
     end else begin : g_value
       always_comb begin
         for (int i = 0; i < 4; i++)
-          value[i] = {s1_value[i][VALUE_LOW +: QUOTIENT_BITS], 1'b1};
+          value[i] = {factor_value[i][VALUE_LOW +: QUOTIENT_BITS], 1'b1};
       end
     end
 
     always_comb begin
       for (int i = 0; i < 4; i++) begin
-        if (LEVEL_ZERO)
-          factor[i] = s1_covered[i] ? FACTOR_BITS'(value[i]) : '0;
-        else
-          factor[i] = FACTOR_BITS'(s1_coverage[COPY][i]) * FACTOR_BITS'(value[i]);
+        logic [11:0]            digits;
+        logic [FACTOR_BITS-1:0] magnitude;
+        digits = {1'b0, s1_digits[COPY][i]};
+        if (LEVEL_ZERO) begin
+          factor[i] = factor_covered[i] ? FACTOR_BITS'(value[i]) : '0;
+        end else if (WEIGHT) begin
+          factor[i] = FACTOR_BITS'(s1_coverage[i]);
+        end else begin
+          factor[i] = '0;
+          for (int j = 0; j < 4; j++) begin
+            magnitude = ({FACTOR_BITS{digits[3*j]}} & FACTOR_BITS'(value[i]))
+                        | ({FACTOR_BITS{digits[3*j+1]}} & (FACTOR_BITS'(value[i]) << 1));
+            factor[i] = factor[i] + ((magnitude ^ {FACTOR_BITS{digits[3*j+2]}}) << (2*j))
+                        + (FACTOR_BITS'(digits[3*j+2]) << (2*j));
+          end
+        end
       end
     end
 
-    logic [FACTOR_BITS-1:0] s2_factor [4];
+    logic [FACTOR_BITS-1:0] factor_q [4];
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < 4; i++)
-        s2_factor[i] <= factor[i];
+        factor_q[i] <= factor[i];
     end
 
     // Entry times factor, as carry-save rows
@@ -234,7 +309,7 @@ module dhf_pull_parent #(
     always_comb begin
       for (int i = 0; i < 4; i++)
         for (int b = 0; b < 7; b++)
-          tree[0][7*i+b] = s2_entry[COPY][i][b] ? SUM_BITS'(s2_factor[i]) << b : '0;
+          tree[0][7*i+b] = entry_q[ENTRY_COPY][i][b] ? SUM_BITS'(factor_q[i]) << b : '0;
 
       for (int l = 0; l < LEVELS; l++) begin
         for (int r = 0; r < ROWS; r++)
@@ -249,11 +324,11 @@ module dhf_pull_parent #(
       end
     end
 
-    logic [SUM_BITS-1:0] s3_row [KEPT_ROWS];
+    logic [SUM_BITS-1:0] row_q [KEPT_ROWS];
 
     always_ff @(posedge clk) begin
       for (int r = 0; r < KEPT_ROWS; r++)
-        s3_row[r] <= tree[LEVELS][r];
+        row_q[r] <= tree[LEVELS][r];
     end
 
     logic [SUM_BITS-1:0] sum;
@@ -261,7 +336,7 @@ module dhf_pull_parent #(
     always_comb begin
       sum = '0;
       for (int r = 0; r < KEPT_ROWS; r++)
-        sum = sum + s3_row[r];
+        sum = sum + row_q[r];
     end
 
     if (WEIGHT) begin : g_total

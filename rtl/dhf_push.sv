@@ -78,7 +78,7 @@ module dhf_push (
   assign tile_out = done;
 
   // Upper lane order
-  // A child must be issued at least three cycles after its parent, so both level-4 rows go first.
+  // A child must be issued at least four cycles after its parent, so both level-4 rows go first.
   // Level-2 row 1 goes ahead of level-3 rows 2 and 3, which only level-2 row 4 needs.
   logic [3:0] upper_segment;
   logic [2:0] upper_x;
@@ -132,8 +132,9 @@ module dhf_push (
   end
 
   // Lane pipelines
-  // Stage 0 is the request cycle and the level-2 or level-1 word arrives in stage 2. The blend
-  // takes stages 2 and 3, and the pushed pixel is written at the end of stage 4.
+  // Stage 0 is the request cycle, the parent is read in stage 1 and the level-2 or level-1 word
+  // arrives in stage 2. The blend takes stages 2 and 3, and the pushed pixel is written at the end
+  // of stage 4.
   logic [4:0] upper_valid;
   logic [1:0] upper_level_q [5];
   logic [2:0] upper_x_q     [5];
@@ -143,8 +144,9 @@ module dhf_push (
 
   // Issue counters
   // They return to zero when a tile ends, so the upper lane can issue in the start cycle. The
-  // ready counts trail the requests by two cycles, so a pixel they count is written in time for
-  // a request issued now to read it.
+  // ready counts trail the requests so that a pixel they count is written in time for a request
+  // issued now to read it. A level-2 pixel is counted two cycles after its request, and a
+  // level-1 pair only one, because beats read level 1 a stage later than pairs read level 2.
   logic [7:0] pair_count;
   logic [7:0] pair_ready;
   logic [6:0] level2_ready;
@@ -179,13 +181,13 @@ module dhf_push (
   assign pair_go = running && !pair_count[7] && pair_parent_ready && pair_buffer_free;
 
   // Beat issue
-  // Beat 8r+k reads pushed level-1 pixels 4k to 4k+3 of row r, up to pair 2k+1. At most four
+  // Beat 8r+k reads pushed level-1 pixels 4k to 4k+3 of row r, up to pair 2k+1. At most five
   // beats are between the level-0 read and the port.
   logic       beat_parent_ready;
   logic       beat_go;
 
   assign beat_parent_ready = pair_ready > {1'b0, beat_count[6:3], beat_count[1:0], 1'b1};
-  assign beat_go = running && !beat_count[7] && beat_parent_ready && (outstanding != 3'd4 || accept);
+  assign beat_go = running && !beat_count[7] && beat_parent_ready && (outstanding != 3'd5 || accept);
 
   assign eye_idle = outstanding == 3'd0;
 
@@ -215,7 +217,7 @@ module dhf_push (
         level2_ready <= level2_ready + 7'd1;
       if (pair_go)
         pair_count <= pair_count + 8'd1;
-      if (pair_valid[1])
+      if (pair_valid[0])
         pair_ready <= pair_ready + 8'd1;
       if (beat_go)
         beat_count <= beat_count + 8'd1;
@@ -270,37 +272,43 @@ module dhf_push (
                                                    : {1'b0, upper_y_q[1][1:0], upper_x_q[1][1:0]};
   assign pulled_pixel = push_l345[64*pulled_index +: 64];
 
-  always_ff @(posedge gclk) begin
-    pulled_child <= {pulled_pixel[48:42], pulled_pixel[29:0]};
-  end
-
-  // stage 2 operands
-  logic [36:0] upper_child;
-  logic [29:0] upper_parent;
-  logic [29:0] upper_pushed;
+  // pushed parent, also selected in stage 1
+  // The blend takes it from a register, because a select by level in front of the subtraction
+  // would not fit in the cycle.
   logic [2:0]  upper_parent_x;
   logic [2:0]  upper_parent_y;
+  logic [29:0] upper_parent;
+  logic [29:0] upper_parent_q;
+  logic        upper_pulled;
 
-  assign upper_parent_x = upper_x_q[2] >> 1;
-  assign upper_parent_y = upper_y_q[2] >> 1;
+  assign upper_parent_x = upper_x_q[1] >> 1;
+  assign upper_parent_y = upper_y_q[1] >> 1;
 
   always_comb begin
-    upper_child = {push_l2_data[48:42], push_l2_data[29:0]};
     upper_parent = level3[{upper_parent_y[1:0], upper_parent_x[1:0]}];
-    if (upper_level_q[2] == LEVEL4) begin
-      upper_child = pulled_child;
+    if (upper_level_q[1] == LEVEL4)
       upper_parent = push_l345[20*64 +: 30];
-    end else if (upper_level_q[2] == LEVEL3) begin
-      upper_child = pulled_child;
+    else if (upper_level_q[1] == LEVEL3)
       upper_parent = level4[{upper_parent_y[0], upper_parent_x[0]}];
-    end
   end
+
+  always_ff @(posedge gclk) begin
+    pulled_child <= {pulled_pixel[48:42], pulled_pixel[29:0]};
+    upper_parent_q <= upper_parent;
+    upper_pulled <= upper_level_q[1] != LEVEL2;
+  end
+
+  // stage 2 child
+  logic [36:0] upper_child;
+  logic [29:0] upper_pushed;
+
+  assign upper_child = upper_pulled ? pulled_child : {push_l2_data[48:42], push_l2_data[29:0]};
 
   dhf_push_blend u_upper_blend (
     .clk      (gclk),
     .child    (upper_child[29:0]),
     .coverage (upper_child[36:30]),
-    .parent   (upper_parent),
+    .parent   (upper_parent_q),
     .pushed   (upper_pushed)
   );
 
@@ -334,19 +342,33 @@ module dhf_push (
       pair_index[s] <= pair_index[s - 1];
   end
 
-  // two pixels of the level-1 word, one parent
-  logic [127:0] pair_word;
-  logic [29:0]  pair_parent;
-  logic [29:0]  pair_pushed [2];
+  // parent, read in stage 1
+  // A level-2 pixel counted by level2_ready may still be on its way into level2 in this cycle,
+  // so it is taken from the upper blend's output then.
+  logic        pair_bypass;
+  logic [29:0] pair_parent;
+  logic [1:0]  pair_high;
 
-  assign pair_word = pair_index[2][0] ? push_l1_data[255:128] : push_l1_data[127:0];
-  assign pair_parent = level2[pair_index[2][2:0]];
+  assign pair_bypass = upper_valid[4] && upper_level_q[4] == LEVEL2 && upper_x_q[4] == pair_index[1][2:0];
+
+  always_ff @(posedge gclk) begin
+    pair_parent <= pair_bypass ? upper_pushed : level2[pair_index[1][2:0]];
+    pair_high <= {2{pair_index[1][0]}};
+  end
+
+  // two pixels of the level-1 word, one parent
+  // Each pixel has its own copy of the half select.
+  logic [29:0] pair_pushed [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
+    logic [63:0] pair_pixel;
+
+    assign pair_pixel = pair_high[p] ? push_l1_data[128+64*p +: 64] : push_l1_data[64*p +: 64];
+
     dhf_push_blend u_blend (
       .clk      (gclk),
-      .child    (pair_word[64*p +: 30]),
-      .coverage (pair_word[64*p+42 +: 7]),
+      .child    (pair_pixel[29:0]),
+      .coverage (pair_pixel[48:42]),
       .parent   (pair_parent),
       .pushed   (pair_pushed[p])
     );
@@ -364,49 +386,58 @@ module dhf_push (
   end
 
   // Beat pipeline
-  logic [2:0] beat_valid;
-  logic [2:0] beat_row_parity;
-  logic [1:0] beat_word [3];
+  // The level-0 word arrives in stage 3 and is registered before the select, because the halves
+  // are placed far from the eye port.
+  logic [3:0] beat_valid;
+  logic [3:0] beat_row_parity;
+  logic [1:0] beat_word [4];
 
   always_ff @(posedge clk) begin
     if (rst)
       beat_valid <= '0;
     else
-      beat_valid <= {beat_valid[1:0], beat_go};
+      beat_valid <= {beat_valid[2:0], beat_go};
   end
 
   always_ff @(posedge clk) begin
     beat_row_parity[0] <= beat_count[3];
     beat_word[0] <= beat_count[1:0];
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < 4; s++) begin
       beat_row_parity[s] <= beat_row_parity[s - 1];
       beat_word[s] <= beat_word[s - 1];
     end
   end
 
-  // Level-0 select
+  // Level-0 register
   logic [511:0] level0_word;
-  logic [29:0]  beat_parent [4];
-  logic [239:0] beat_pixels;
+  logic [29:0]  level0_colour [8];
+  logic [7:0]   level0_full;
 
   assign level0_word = {east_data, west_data};
 
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 8; l++) begin
+      level0_colour[l] <= level0_word[64*l +: 30];
+      level0_full[l] <= level0_word[64*l+42 +: 7] == 7'd64;
+    end
+  end
+
+  // Level-0 select
+  logic [29:0]  beat_parent [4];
+  logic [239:0] beat_pixels;
+
   always_comb begin
     for (int m = 0; m < 4; m++)
-      beat_parent[m] = level1[beat_row_parity[2]][{beat_word[2], 2'(m)}];
-    for (int l = 0; l < 8; l++) begin
-      if (level0_word[64*l+42 +: 7] == 7'd64)
-        beat_pixels[30*l +: 30] = level0_word[64*l +: 30];
-      else
-        beat_pixels[30*l +: 30] = beat_parent[l/2];
-    end
+      beat_parent[m] = level1[beat_row_parity[3]][{beat_word[3], 2'(m)}];
+    for (int l = 0; l < 8; l++)
+      beat_pixels[30*l +: 30] = level0_full[l] ? level0_colour[l] : beat_parent[l/2];
   end
 
   dhf_push_eye u_eye (
     .clk        (clk),
     .rst        (rst),
     .port_rst   (port_rst),
-    .beat_valid (beat_valid[2]),
+    .beat_valid (beat_valid[3]),
     .beat_data  (beat_pixels),
     .eye_data   (eye_data),
     .eye_valid  (eye_valid),

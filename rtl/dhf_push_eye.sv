@@ -11,7 +11,7 @@ module dhf_push_eye (
   output logic         accept
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
 
   logic [239:0] entry [DEPTH];
   logic [2:0]   count;

@@ -34,7 +34,9 @@ module dhf_warp (
   logic [15:0] pitch_remainder;
   logic [19:0] walk_quotient;
   logic [15:0] walk_remainder;
+  logic        walk_carry;
   logic [16:0] walk_sum;
+  logic [17:0] walk_excess;
   logic        walk_over;
   logic [19:0] bound;
   logic [12:0] next_step [9];
@@ -95,9 +97,12 @@ module dhf_warp (
   assign doubled = {remainder, 1'b0};
   assign doubled_over = doubled >= {1'b0, divisor};
 
+  // The carry out of the remainder joins the quotient a cycle late, in walk_carry, so that the
+  // quotient adder does not wait for the remainder compare. The step bound adds it back.
   assign walk_sum = {1'b0, walk_remainder} + {1'b0, pitch_remainder};
-  assign walk_over = walk_sum >= {1'b0, divisor};
-  assign bound = walk_quotient + 20'(held_gain[15] | (walk_remainder != 16'd0));
+  assign walk_excess = {2'b0, walk_remainder} + {2'b0, pitch_remainder} - {2'b0, divisor};
+  assign walk_over = ~walk_excess[17];
+  assign bound = walk_quotient + 20'(walk_carry) + 20'(held_gain[15] | (walk_remainder != 16'd0));
 
   always_ff @(posedge clk) begin
     if (phase == PREPARE) begin
@@ -105,9 +110,11 @@ module dhf_warp (
       pitch_remainder <= 16'(doubled_over ? doubled - {1'b0, divisor} : doubled);
       walk_quotient <= {4'd0, quotient};
       walk_remainder <= remainder;
+      walk_carry <= 1'b0;
     end else if (phase == WALK) begin
-      walk_quotient <= walk_quotient + pitch_quotient + 20'(walk_over);
-      walk_remainder <= 16'(walk_over ? walk_sum - {1'b0, divisor} : walk_sum);
+      walk_quotient <= walk_quotient + pitch_quotient + 20'(walk_carry);
+      walk_remainder <= walk_over ? walk_excess[15:0] : walk_sum[15:0];
+      walk_carry <= walk_over;
     end
   end
 
