@@ -30,6 +30,7 @@ space = $(subst x,,x x)
 
 include tools/synth.mk
 -include tools/layout.mk
+include scripts/checks.mk
 
 # The placed DEF that CI judges early
 PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def

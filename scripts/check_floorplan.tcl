@@ -1,5 +1,4 @@
-# Floorplan and scan checks on the placed design (openroad, from DEF)
-#   LEFS DEF NETLIST CONFIG PIN_ORDER_FILE
+# Floorplan, scan and layer checks of a placed or routed DEF
 
 set failures 0
 
@@ -26,21 +25,27 @@ proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Buffers and delay cells, and inverters, which repair may put on a chain link
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Scan successors of a net: SI pins, lockup latch inputs and ports, through buffers
+proc is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+# Scan successors of a net, each with the number of inversions on the way: SI
+# pins, lockup latch inputs and scan outputs, through buffers and inverters
 proc scan_sinks {net} {
   set sinks {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inversions
     set pending [lrange $pending 1 end]
     if {$net eq "NULL"} continue
     foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "OUTPUT"} {
-        lappend sinks $port
+      if {[$port getIoType] eq "OUTPUT" && [string match "scan_out*" [$port getName]]} {
+        lappend sinks [list $port $inversions]
       }
     }
     foreach iterm [$net getITerms] {
@@ -49,9 +54,11 @@ proc scan_sinks {net} {
       set cell [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {([regexp {^SDF} $cell] && $pin eq "SI") || ([regexp {^DLL} $cell] && $pin eq "D")} {
-        lappend sinks $iterm
-      } elseif {[is_buffer $inst] && [regexp {^(BUF|HB)} $cell]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        lappend sinks [list $iterm $inversions]
+      } elseif {[is_buffer $inst]} {
+        lappend pending [list [[$inst findITerm Y] getNet] $inversions]
+      } elseif {[is_inverter $inst]} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
       }
     }
   }
@@ -92,7 +99,7 @@ proc clock_root {inst} {
     set source [$driver getInst]
     if {[regexp {^ICG} [[$source getMaster] getName]]} {
       set net [[$source findITerm CLK] getNet]
-    } elseif {[is_buffer $source]} {
+    } elseif {[is_buffer $source] || [is_inverter $source]} {
       set net [[$source findITerm A] getNet]
     } else {
       set root "[$source getName]/[[$driver getMTerm] getName]"
@@ -115,12 +122,24 @@ proc feeds_register {flop} {
       if {[regexp {^SDF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
         return 1
       }
-      if {[is_buffer $inst]} {
+      if {[is_buffer $inst] || [is_inverter $inst]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
   }
   return 0
+}
+
+proc terminal_name {terminal} {
+  if {[string match "*dbBTerm*" $terminal]} {
+    return [$terminal getName]
+  }
+  return "[[$terminal getInst] getName]/[[$terminal getMTerm] getName]"
+}
+
+proc is_physical {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP}
+                || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
 
 proc read_lines {path} {
@@ -210,17 +229,36 @@ if {[catch {
   }
   set placed_area 0.0
   set unplaced 0
+  set cells 0
+  set slvt_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$inst isPlaced]} {
       incr unplaced
     }
+    if {[is_physical $master]} continue
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "BLOCK"} continue
+    incr cells
+    if {[string match "*_SL" [$master getName]]} {
+      incr slvt_cells
+    }
   }
   set now [expr {100.0 * $placed_area / $core_area}]
-  puts [format "info: placed utilization %.1f%% of %.0f um2, %d instances" $now $core_area [llength [$block getInsts]]]
+  puts [format "info: utilization now %.1f%% of %.0f um2, taps and fill left out" $now $core_area]
   if {$unplaced > 0} {
     fail "$unplaced instances are not placed"
+  }
+
+  # SLVT share of the standard cells, taps, fill and decaps left out
+  if {$cells == 0} {
+    error "no standard cells in $::env(DEF)"
+  }
+  set share [expr {100.0 * $slvt_cells / $cells}]
+  if {$share <= 28.0} {
+    pass [format "SLVT %.1f%% of %d cells, at most 28%%" $share $cells]
+  } else {
+    fail [format "SLVT %.1f%% of %d cells, over 28%%" $share $cells]
   }
 
   # Macros
@@ -240,7 +278,14 @@ if {[catch {
   } else {
     fail "macros found: $masters"
   }
-  set core_box [box_of $core]
+  # A column's top may sit up to one M4 track below the edge, because the
+  # floorplan lowers it to put the SRAM pins on tracks.
+  set flush [expr {round(0.1 * $dbu)}]
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  if {$tracks ne "NULL" && [llength [$tracks getGridY]] > 1} {
+    set flush [expr {[lindex [$tracks getGridY] 1] - [lindex [$tracks getGridY] 0]}]
+  }
+  set stack_gap [expr {round(1.5 * $dbu)}]
   foreach macro $macros {
     set name [$macro getName]
     set box [box_of [$macro getBBox]]
@@ -257,16 +302,24 @@ if {[catch {
         fail "$name overlaps [$other getName]"
       }
     }
-    # hung from the north edge: top at the core edge or on another macro
+    # A column's top macro is flush with the core's north edge, and each one
+    # below hangs from the one above with a gap of at most 1.5 um.
     set top [lindex $box 3]
-    set hung [expr {[$core yMax] - $top < 0.1 * $dbu}]
+    set above ""
     foreach other $macros {
-      if {abs([[$other getBBox] yMin] - $top) <= 1 && [overlaps [list [lindex $box 0] [expr {$top - 1}] [lindex $box 2] [expr {$top + 1}]] [box_of [$other getBBox]]]} {
-        set hung 1
+      set other_box [box_of [$other getBBox]]
+      if {$other eq $macro || [lindex $other_box 1] < $top} continue
+      if {[lindex $other_box 0] >= [lindex $box 2] || [lindex $box 0] >= [lindex $other_box 2]} continue
+      if {$above eq "" || [lindex $other_box 1] < [lindex $above 1]} {
+        set above $other_box
       }
     }
-    if {!$hung} {
-      fail "$name is not hung from the north edge"
+    if {$above eq ""} {
+      if {[$core yMax] - $top > $flush} {
+        fail [format "%s tops a column %.3f um below the north edge of the core" $name [um [expr {[$core yMax] - $top}]]]
+      }
+    } elseif {[lindex $above 1] - $top > $stack_gap} {
+      fail [format "%s hangs %.3f um below the macro above, more than 1.5 um" $name [um [expr {[lindex $above 1] - $top}]]]
     }
     # the pin edge faces a canyon at least as wide as the shortest row and its halos
     set reach [expr {$shortest + 2 * $halo_x}]
@@ -284,7 +337,7 @@ if {[catch {
       }
     }
   }
-  pass "macro orientation, overlap and pin edges checked"
+  pass "macro orientation, overlap, columns and pin edges checked"
 
   # Keep-outs: no cell in a halo, no short row beside a macro without a blockage
   set halos {}
@@ -407,14 +460,19 @@ if {[catch {
   # Scan chains
   set chain_count [dict get $settings SCAN_CHAINS]
   set scan_flops 0
+  set latches 0
   foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^SDF} $cell]} {
       incr scan_flops
+    } elseif {[regexp {^(DLL|DHL)} $cell]} {
+      incr latches
     }
   }
   set lengths {}
-  set stitched 0
+  set on_chain {}
   set lockups 0
+  set passages 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -423,70 +481,125 @@ if {[catch {
     }
     set sinks [scan_sinks [$port getNet]]
     set length 0
+    set inversions 0
     set previous ""
+    set latch ""
     set ended 0
     while {1} {
       if {[llength $sinks] != 1} {
-        fail "chain $chain forks or breaks after $length flops ([llength $sinks] successors)"
+        set names [lmap entry [lrange $sinks 0 3] {terminal_name [lindex $entry 0]}]
+        set at [expr {$previous eq "" ? "scan_in" : [$previous getName]}]
+        fail "chain $chain forks or breaks after $length flops at $at ([llength $sinks] successors: $names)"
         break
       }
-      set sink [lindex $sinks 0]
+      lassign [lindex $sinks 0] sink link_inversions
+      incr inversions $link_inversions
       if {[string match "*dbBTerm*" $sink]} {
         if {[$sink getName] ne "scan_out\[$chain\]"} {
           fail "chain $chain ends on [$sink getName]"
+        } elseif {$latch ne ""} {
+          fail "chain $chain ends on lockup latch [$latch getName]"
         }
         set ended 1
         break
       }
       set inst [$sink getInst]
+
+      # Lockup latch: only on a passage between clocks, open while the launching clock is low
       if {[regexp {^DLL} [[$inst getMaster] getName]]} {
+        if {$latch ne "" || $previous eq ""} {
+          fail "chain $chain has lockup latch [$inst getName] after [expr {$latch ne "" ? "another latch" : "scan_in"}]"
+        } elseif {[clock_root $inst] ne [clock_root $previous]} {
+          fail "lockup latch [$inst getName] of chain $chain is clocked by [clock_root $inst], its launching flop by [clock_root $previous]"
+        }
+        set latch $inst
         incr lockups
-        set latched 1
         set sinks [scan_sinks [[$inst findITerm Q] getNet]]
         continue
       }
-      if {$previous ne "" && [clock_root $previous] ne [clock_root $inst] && ![info exists latched]} {
-        fail "chain $chain passes from [clock_root $previous] to [clock_root $inst] at [$inst getName] without a lockup latch"
+      if {$previous ne ""} {
+        set from [clock_root $previous]
+        set to [clock_root $inst]
+        if {$from ne $to} {
+          incr passages
+          if {$latch eq ""} {
+            fail "chain $chain passes from $from to $to at [$inst getName] without a lockup latch"
+          }
+        } elseif {$latch ne ""} {
+          fail "chain $chain has lockup latch [$latch getName] between two $from flops"
+        }
       }
-      unset -nocomplain latched
-      incr length
-      if {$length > $scan_flops} {
-        fail "chain $chain loops"
+      set latch ""
+      if {[dict exists $on_chain $inst]} {
+        fail "chain $chain reaches [$inst getName] a second time"
         break
       }
+      dict set on_chain $inst $chain
+      incr length
+      incr inversions
       set previous $inst
       set sinks [scan_sinks [[$inst findITerm QN] getNet]]
     }
-    if {$ended && $previous ne "" && [feeds_register $previous]} {
+    if {!$ended} continue
+    if {$previous ne "" && [feeds_register $previous]} {
       fail "chain $chain ends on [$previous getName], which drives another register like a synchronizer's first stage"
     }
+
+    # Every flop inverts, so an odd count of inverters on the links means repair changed the chain.
+    if {($inversions - $length) % 2 != 0} {
+      fail "chain $chain has an odd number of inverters on its links"
+    }
+    puts [format "info: chain %2d: %d flops, %s" $chain $length [expr {$inversions % 2 ? "inverting" : "not inverting"}]]
     lappend lengths $length
-    incr stitched $length
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest_chain [tcl::mathfunc::min {*}$lengths]
   if {[llength $lengths] == 16 && $chain_count == 16} {
-    pass "16 scan chains, $lockups lockup latches"
+    pass "16 scan chains, $lockups lockup latches on $passages passages between clocks"
   } else {
-    fail "[llength $lengths] scan chains, the plan has 16"
+    fail "[llength $lengths] whole scan chains, the plan has 16"
   }
-  if {$longest - $shortest_chain <= 1} {
-    pass "chains of $shortest_chain to $longest flops"
-  } else {
-    fail "chains of $shortest_chain to $longest flops differ by more than one"
+  if {[llength $lengths] > 0} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest_chain [tcl::mathfunc::min {*}$lengths]
+    if {$longest - $shortest_chain <= 1} {
+      pass "chains of $shortest_chain to $longest flops"
+    } else {
+      fail "chains of $shortest_chain to $longest flops differ by more than one"
+    }
   }
-  if {$stitched != $scan_flops} {
-    fail "$stitched of $scan_flops scan flops are on a chain"
+  if {[dict size $on_chain] != $scan_flops} {
+    fail "[dict size $on_chain] of $scan_flops scan flops are on a chain"
+  }
+  if {$latches != $lockups} {
+    fail "$latches latches in the design, $lockups of them lockup latches on a chain"
   }
 
   # Layers: signals up to M7, supply straps on M8 and M9 with rails and SRAM straps below
   set strap_layers {}
+  set signal_layers {}
+  set routed_nets 0
+  set high_nets 0
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type ni {POWER GROUND}} {
       set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        fail "signal net [$net getName] is routed at placement"
+      if {$wire eq "NULL"} continue
+      incr routed_nets
+      set high ""
+      $decoder begin $wire
+      for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+        set layer [$decoder getLayer]
+        if {$layer eq "NULL"} continue
+        dict incr signal_layers [$layer getName]
+        if {[$layer getRoutingLevel] > 7} {
+          set high [$layer getName]
+        }
+      }
+      if {$high ne ""} {
+        if {$high_nets < 5} {
+          fail "signal net [$net getName] is routed on $high"
+        }
+        incr high_nets
       }
       continue
     }
@@ -535,6 +648,13 @@ if {[catch {
     }
   }
   pass "supply straps: [dict keys $strap_layers]"
+  if {$high_nets > 0} {
+    fail "$high_nets signal nets routed above M7"
+  } elseif {$routed_nets > 0} {
+    pass "$routed_nets routed signal nets on [lsort [dict keys $signal_layers]]"
+  } else {
+    puts "info: no signal net is routed yet"
+  }
 
 } message]} {
   puts "FAIL: check stopped: $message"
