@@ -99,12 +99,15 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     # scan_en is held in the functional mode and only changes between shift and capture, which the shift mode times
     # at the tester clock's 5 ns. Timing it at 678 ps here would spend repair on a path that never switches at speed.
     set_false_path -setup -from [get_ports scan_en]
-    set scan_inputs [get_pins -quiet */SI]
-    if {[llength $scan_inputs] > 0} {
-        # A chain crosses between the two functional clocks only through a lockup latch, and shift runs both ports
-        # from one tester clock, so these scan-input paths are timed in the shift mode alone.
-        set_false_path -from [get_clocks cfg_clk] -through $scan_inputs -to [get_clocks clk]
-        # The same holds for a chain that passes from clk flops to cfg_clk flops.
-        set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks cfg_clk]
-    }
+}
+
+# Scan paths between the clocks
+# Scan inputs capture only in shift, where one tester clock drives both clock ports, so a chain's passage between
+# the two functional clocks (through its lockup latch) is timed in the shift mode alone.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] > 0} {
+    # cfg_clk flops into the clk flops of the same chain
+    set_false_path -from [get_clocks cfg_clk] -through $scan_inputs -to [get_clocks clk]
+    # scan_in is budgeted against clk, and chain 0 begins on cfg_clk flops
+    set_false_path -from [get_ports scan_in*] -to [get_clocks cfg_clk]
 }
