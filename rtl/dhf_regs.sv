@@ -85,8 +85,15 @@ module dhf_regs #(
           THRESHOLD: threshold <= wdata[11:0];
           BG_SHIFT:  bg_shift <= wdata[3:0];
           default: begin
+            // One constant slice per entry. The variable-base form reaches the
+            // mutation run's simulator as a part-select with a negative base,
+            // which that simulator reads as a right shift.
             if (addr[7:4] == BG_TABLE_PAGE) begin
-              bg_table[addr[3:0]*7 +: 7] <= table_entry;
+              for (int entry = 0; entry < 16; entry++) begin
+                if (addr[3:0] == 4'(entry)) begin
+                  bg_table[7*entry +: 7] <= table_entry;
+                end
+              end
             end
           end
         endcase
