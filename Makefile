@@ -75,8 +75,8 @@ unit:
 	@$(MAKE) --no-print-directory unit-benches
 
 # Sign-off runs
-# Mutants join the bench checks once every run of the testbench passes.
-BENCH_CHECKS ?= lock,design,bench
+# Mutants and coverage joined the bench checks once every run of the testbench passed.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench early early-placed signoff
 bench:
@@ -89,8 +89,19 @@ early-placed: $(PLACED_DEF)
 	$(SIGNOFF_RUN) $(CONFIG) --early $(PLACED_DEF)
 
 signoff: synth layout
-	$(SIGNOFF_RUN) $(CONFIG)
-	$(MAKE) --no-print-directory layout-check
+	$(SIGNOFF_RUN) $(CONFIG) --out build/signoff/full; status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Slack of the routed layout, from the flow's own final report. Negative slack fails unless signoff/pending lists
+# the slack check.
+.PHONY: layout-slack
+layout-slack: $(LAYOUT_REPORTS)/6_finish.rpt
+	@awk '/^(wns|tns) max/ { found++; print; if ($$3 + 0 < 0) bad = 1 } \
+	  END { if (found < 2) { print "no slack lines in " FILENAME; exit 2 } exit bad }' $<; status=$$?; \
+	if [ $$status -eq 1 ] && grep -qs '^dhf:slack' signoff/pending; then echo "negative slack, listed in signoff/pending"; \
+	elif [ $$status -eq 1 ]; then echo "negative slack in $< that signoff/pending does not list"; exit 1; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
 
 # Layout stages come from tools/layout.mk
 ifeq ($(wildcard tools/layout.mk),)
@@ -107,7 +118,7 @@ check: check-files
 	$(SIGNOFF) lock
 
 # Continuous integration: every step runs, and any failure fails the whole
-CI_STEPS ?= bench unit synth equiv layout early-placed layout-check
+CI_STEPS ?= bench unit synth equiv layout layout-slack early-placed checks
 .PHONY: ci
 ci:
 	@mkdir -p build; passed=0; failed=0; failures=; \
