@@ -14,6 +14,7 @@ unit: $(UNIT_LANES:%=unit-%)
 
 $(UNIT_LANES:%=unit-%): unit-%:
 	@rm -rf $(UNIT_BUILD)/lanes$*
+	@mkdir -p $(UNIT_BUILD)/lanes$*
 	verilator $(UNIT_FLAGS) -GLANES=$* -Mdir $(UNIT_BUILD)/lanes$* $(UNIT_GATE) $(UNIT_RTL) $(UNIT_BENCH)
 	timeout 60 $(UNIT_BUILD)/lanes$*/Vdhf_scatter_merge_tb $(UNIT_PLUSARGS) > $(UNIT_BUILD)/lanes$*.log 2>&1; \
 	  status=$$?; cat $(UNIT_BUILD)/lanes$*.log; \
