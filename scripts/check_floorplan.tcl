@@ -27,11 +27,12 @@ proc box_of {box} {
 
 # Buffers and delay cells, and inverters, which repair may put on a chain link
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|CKBUF)} [[$inst getMaster] getName]]
 }
 
+# Repair also uses the clock-class inverters (CKINVDC) on data nets
 proc is_inverter {inst} {
-  return [regexp {^INV} [[$inst getMaster] getName]]
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Scan successors of a net, each with the number of inversions on the way: SI
