@@ -20,6 +20,20 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [lsearch -exact [get_property [get_property $pin clocks] name] $clock] >= 0} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc mean_insertion {sinks scene} {
+  return [mean [lmap pin $sinks {clock_arrival $pin $scene}]]
+}
+
 # Clock ports that drive registers directly get a root buffer
 foreach port {clk cfg_clk} {
   set net [[$block findBTerm $port] getNet]
@@ -228,6 +242,39 @@ dict for {group branch} $branches {
 }
 close $report
 
+# cfg_clk root delay
+# Shift mode drives both clock ports from one tester clock, and the cfg_clk
+# tree is some 250 ps shorter than the clk tree. Its flops would then launch
+# into clk flops and reg_rdata well before the mean arrival that the port
+# budgets count from, so we add clock buffers at the cfg_clk root until its
+# mean insertion at the slow corner is within half a buffer of clk's. In the
+# functional mode cfg_clk is asynchronous to clk and its ports count from its
+# own mean arrival, so the longer insertion costs nothing there.
+set clk_mean [mean_insertion [clock_sinks clk] slow]
+set cfg_sinks [clock_sinks cfg_clk]
+set cfg_mean [mean_insertion $cfg_sinks slow]
+set root [lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0]
+lassign [$root getAvgXY] found root_x root_y
+set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+set delay_buffers 0
+set step 0
+while {$clk_mean - $cfg_mean > $step / 2} {
+  if {$delay_buffers == 24} {
+    utl::error FLW 957 [format "cfg_clk is still %.1f ps ahead of clk after %d delay buffers" \
+      [expr {$clk_mean - $cfg_mean}] $delay_buffers]
+  }
+  set buffer [insert_buffer -net cfg_clk -buffer_cell BUFx4_ASAP7_75t_L -location $root_location \
+    -buffer_name cfg_clk_delay_$delay_buffers -net_name cfg_clk_delay_$delay_buffers]
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  incr delay_buffers
+  estimate_parasitics -placement
+  set previous $cfg_mean
+  set cfg_mean [mean_insertion $cfg_sinks slow]
+  set step [expr {$cfg_mean - $previous}]
+}
+utl::info FLW 958 [format "cfg_clk got %d delay buffers, mean insertion %.1f ps against %.1f for clk at the slow corner" \
+  $delay_buffers $cfg_mean $clk_mean]
+
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 source $::env(RESULTS_DIR)/1_2_yosys.sdc
@@ -268,12 +315,7 @@ set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
 set ports [port_registers]
 puts $report [format "%-8s %-6s %7s %7s %7s %7s %7s %7s %7s" clock corner sinks min mean max skew ports port_off]
 foreach clock {clk cfg_clk} {
-  set sinks {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin is_register_clock] && [lsearch -exact [get_property [get_property $pin clocks] name] $clock] >= 0} {
-      lappend sinks $pin
-    }
-  }
+  set sinks [clock_sinks $clock]
   foreach scene {slow fast} {
     set times [lmap pin $sinks {clock_arrival $pin $scene}]
     set average [mean $times]

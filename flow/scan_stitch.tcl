@@ -90,8 +90,23 @@ proc place_near {inst location} {
   $inst setPlacementStatus PLACED
 }
 
-# Net that a port drives inside the block, past its input buffer
-proc port_load_net {port} {
+# Port buffers go on the west edge, level with their pin.
+proc place_at_pin {inst port} {
+  set pin [$port getBBox]
+  set height [[$inst getMaster] getHeight]
+  place_near $inst [list [[[ord::get_db_block] getCoreArea] xMin] [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]]
+}
+
+proc port_buffer {port name} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  place_at_pin $buffer $port
+  return $buffer
+}
+
+# Net that a scan input drives inside the block, behind a port buffer. The
+# flow's port buffering leaves these ports out because nothing reads them
+# before the stitch.
+proc port_load_net {port chain} {
   set block [ord::get_db_block]
   set net [$port getNet]
   if {$net eq "NULL"} {
@@ -100,9 +115,20 @@ proc port_load_net {port} {
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  return $net
+  set buffer [port_buffer $port scan_in_buffer_$chain]
+  set inside [odb::dbNet_create $block scan_in_${chain}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inside
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inside
+  # Timing repair removes buffers on paths that the functional mode leaves
+  # untimed, such as scan_in[0] into the cfg_clk flops, so these are kept.
+  $buffer setDoNotTouch 1
+  return $inside
 }
 
 # Remove cells left driving nothing, such as the ties that held scan_out low
@@ -272,13 +298,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Stitch
 set latch_cell [$db findMaster DLLx1_ASAP7_75t_L]
-set buffer_cell [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %7s %8s  %s" chain flops lockups "first / last flop"]
 set total_lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ordered [lindex $chains $chain]
-  set net [port_load_net [$block findBTerm "scan_in\[$chain\]"]]
+  set net [port_load_net [$block findBTerm "scan_in\[$chain\]"] $chain]
   set previous ""
   set lockups 0
   foreach entry $ordered {
@@ -304,16 +329,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $entry
   }
 
-  # Chain end to scan_out, through the port buffer or a new one
+  # Chain end to scan_out, through the port buffer or a new one at the pin
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
   set driver [driver_of $port_net]
   if {$driver ne "" && [is_buffer [$driver getInst]]} {
-    set input [[$driver getInst] findITerm A]
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
     set old [$input getNet]
     $input disconnect
     $input connect $net
     remove_dangling $old
+    place_at_pin $buffer $port
   } else {
     if {$driver ne ""} {
       set tie [$driver getInst]
@@ -322,10 +349,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         odb::dbInst_destroy $tie
       }
     }
-    set buffer [odb::dbInst_create $block $buffer_cell "scan_out_buffer_$chain"]
+    set buffer [port_buffer $port scan_out_buffer_$chain]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    place_near $buffer [lrange $previous 1 2]
   }
 
   incr total_lockups $lockups
