@@ -1,10 +1,10 @@
-# Layout picture of the placed design
+# Layout picture of the routed design, cells only
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 
-save_image -width 800 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
