@@ -117,7 +117,7 @@ layout-times:
 
 layout-image: doc/layout.png
 
-doc/layout.png: $(LAYOUT_RESULTS)/3_place.def flow/layout_image.tcl
+doc/layout.png: $(LAYOUT_DIR)/final.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(LAYOUT_LEFS)" DEF=$< IMAGE=$(abspath $@) \
 	  $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_LOGS)/layout_image.log 2>&1
 
