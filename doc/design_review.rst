@@ -55,7 +55,9 @@ each row, and a row stays open until its run has happened.
        in cycle 3. The latency is unchanged.
      - Placed timing at SS on the scatter paths, in the first placement run
        record.
-     - Open. No timing after placement has been run. The warp multiply has
+     - Pass. After placement, before repair, the worst path is -2.1 ps with
+       the sign-off constraints (layout records, commit f0ab1b9), and no
+       scatter or warp path is among the failing ones. The warp multiply has
        since given way to threshold compares (C3).
    * - 3
      - At 8 lanes the units come to about 100,000 to 130,000 synthesized
@@ -74,7 +76,9 @@ each row, and a row stays open until its run has happened.
        hold-buffer count in the runs table.
      - Synthesis done in the first synthesis record, with a count per unit.
        The block gave 113,828 cells at 8 lanes, over 110,000, so ``LANES`` is
-       7 (C1). Placed and hold-buffer counts open.
+       7 (C1). After routing the block holds about 107,000 standard cells
+       and 3,800 to 6,700 hold cells. In the first routed run one of the
+       3,858 SRAM inputs needed a hold buffer (layout records).
    * - 4
      - Every flop resets synchronously, but a closed clock gate gives no edge
        during reset. Camera A stalls after segment 2, the idle scatter is
@@ -88,8 +92,9 @@ each row, and a row stays open until its run has happened.
      - Testbench run with a core reset while one camera is stalled mid-row
        and units are gated. Gate-level runs from random start states. The
        four-state reset simulation.
-     - Pass on the current RTL in the top testbench run ``core_reset``.
-       Gate-level and four-state runs open.
+     - Pass in the top testbench run ``core_reset``, in sign-off's
+       gate-level runs of the synthesized and routed netlists from random
+       and all-ones starts, and in the four-state reset run.
    * - 5
      - "While either domain is in reset ``reg_ack`` stays low" cannot hold at
        every phase. The core finishes a write and raises its acknowledge
@@ -115,7 +120,10 @@ each row, and a row stays open until its run has happened.
        no chain ends on a synchronizer stage other than the last.
      - Crossing check in the first full sign-off run after scan insertion.
        The project's scan shift simulation.
-     - Open. As built, the chain-end rule of C6 takes the place of this fix.
+     - Pass. The crossing check of the first whole sign-off run passed on
+       the stitched layout, and the floorplan check finds no chain that ends
+       on a register driving another register. As built, the chain-end rule
+       of C6 takes the place of this fix.
    * - 7
      - BG_SHIFT was left out of the per-tile snapshot. Writing it from 0 to 4
        while pull is at quad 64 of 256 mixes two shifts in one tile, which no
@@ -157,15 +165,17 @@ each row, and a row stays open until its run has happened.
        the core width, and any short row left gets a placement blockage.
      - Tap rule of the early sign-off check on the placed floorplan. The
        project's placement check.
-     - Open for sign-off. The early run on a placed DEF passed its tap
-       rule.
+     - Pass. The early run on a placed DEF and the placement check of the
+       first whole sign-off run passed the tap rule.
    * - 11
      - The skew bound at the port registers reads as 5% of the period or
        30 ps, and 5% of 678 ps is 34 ps.
      - low
      - The specification budgets 30 ps.
      - Clock checks in sign-off.
-     - Open.
+     - Functional mode passes. In the first whole run the shift mode's port
+       skew was 0.254 ns against 0.25, from the cfg_clk tree's short
+       insertion; the cfg_clk tree is now balanced to clk's (run records).
    * - a
      - Clearing EN in mid-tile was undefined. A camera that stopped at its own
        tile boundary could leave the other camera's tile unfinished, which
