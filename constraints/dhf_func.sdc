@@ -85,9 +85,33 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Scan pins
+# Each scan input is budgeted against the clock of the flop that it drives, so that a chain that begins on cfg_clk
+# flops makes no crossing at its input. Before the chains are stitched every scan input counts against clk.
 set test_share 0.4
-set_input_delay {*}$core_edge -max [expr {$test_share * $clk_period}] [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
+set scan_inputs_cfg {}
+if {[llength [get_pins -quiet */SI]] > 0} {
+    set cfg_registers [lmap cell [all_registers -clock cfg_clk -cells] {get_full_name $cell}]
+    foreach port [get_ports scan_in*] {
+        foreach pin [get_fanout -from $port -endpoints_only] {
+            if {[get_full_name [get_property $pin instance]] in $cfg_registers} {
+                lappend scan_inputs_cfg [get_full_name $port]
+                break
+            }
+        }
+    }
+}
+set scan_inputs_clk {}
+foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ni $scan_inputs_cfg} {
+        lappend scan_inputs_clk [get_full_name $port]
+    }
+}
+set_input_delay {*}$core_edge -max [expr {$test_share * $clk_period}] [get_ports [concat scan_en $scan_inputs_clk]]
+set_input_delay {*}$core_edge -min 0 [get_ports [concat scan_en $scan_inputs_clk]]
+if {[llength $scan_inputs_cfg] > 0} {
+    set_input_delay {*}$cfg_edge -max [expr {$test_share * $clk_period}] [get_ports $scan_inputs_cfg]
+    set_input_delay {*}$cfg_edge -min 0 [get_ports $scan_inputs_cfg]
+}
 set_output_delay {*}$core_edge -max [expr {$test_share * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
@@ -102,12 +126,13 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
 }
 
 # Scan paths between the clocks
-# Scan inputs capture only in shift, where one tester clock drives both clock ports, so a chain's passage between
-# the two functional clocks (through its lockup latch) is timed in the shift mode alone.
-set scan_inputs [get_pins -quiet */SI]
-if {[llength $scan_inputs] > 0} {
-    # cfg_clk flops into the clk flops of the same chain
-    set_false_path -from [get_clocks cfg_clk] -through $scan_inputs -to [get_clocks clk]
-    # scan_in is budgeted against clk, and chain 0 begins on cfg_clk flops
-    set_false_path -from [get_ports scan_in*] -to [get_clocks cfg_clk]
+# Scan inputs capture only in shift, where one tester clock drives both clock ports. In the functional mode a
+# chain's passage between the two clocks is an asynchronous crossing like any other, so it keeps the core period as
+# its bound.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    # The lockup latch of a cfg_clk-to-clk passage launches on cfg_clk into the next clk flop's scan input.
+    set_max_delay $clk_period -ignore_clock_latency -from $lockup_latches
+    # That scan input may change at any phase of clk, so there is no hold check.
+    set_false_path -hold -from $lockup_latches
 }
