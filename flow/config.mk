@@ -12,6 +12,8 @@ export SYNTH_NETLIST_FILES = $(ROOT_DIR)/build/synth/dhf.v
 export SDC_FILE            = $(ROOT_DIR)/constraints/dhf_func.sdc
 # The constraints leave scan_en timed under this, so that shift paths get hold repair.
 export SCAN_ENABLE_FREE    = 1
+export SHIFT_SDC_FILE      = $(ROOT_DIR)/constraints/dhf_shift.sdc
+export SHIFT_MODE_TCL      = $(FLOW_DIR)/shift_mode.tcl
 
 # Libraries
 export ASAP7_USE_VT = LVT SLVT

@@ -4,3 +4,7 @@
 # where the other layers lose about a quarter, so it gets a smaller reserve on
 # top of that than the platform's 25%.
 set_global_routing_layer_adjustment M6 0.10
+
+# Repair after global routing sees the shift mode too.
+set ::clock_tree_built 1
+source $::env(SHIFT_MODE_TCL)

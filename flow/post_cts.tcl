@@ -288,6 +288,9 @@ repair_timing_helper -setup
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
+source $::env(SHIFT_MODE_TCL)
+estimate_parasitics -placement
+repair_timing_helper -hold
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
