@@ -29,10 +29,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export CORE_UTILIZATION  = 56
-export CORE_ASPECT_RATIO = 0.714286
-# bottom top left right: side margins 1.4 times the others keep the die at 1.4:1
-export CORE_MARGIN       = 2 2 2.8 2.8
+# Outline frozen at RTL freeze, as the specification derives it (section Outline): the cells and macros of the
+# frozen netlist over 56% at 1.4:1, in whole sites and rows.
+export DIE_AREA          = 0 0 314.874 224.91
+export CORE_AREA         = 2.808 2.16 312.066 222.75
 export FOOTPRINT_TCL     = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE    = $(FLOW_DIR)/dhf.pins
 export SOUTH_PIN_LAYER   = M5

@@ -178,21 +178,29 @@ if {[catch {
       dict set settings $name $value
     }
   }
-  foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER SCAN_CHAINS
+  foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER SCAN_CHAINS
                 MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROW_BESIDE_MACRO} {
     if {![dict exists $settings $name]} {
       error "$name is not set in $::env(CONFIG)"
     }
   }
-  if {[dict get $settings CORE_UTILIZATION] == 56} {
-    pass "CORE_UTILIZATION is 56"
-  } else {
-    fail "CORE_UTILIZATION is [dict get $settings CORE_UTILIZATION], the plan starts at 56"
-  }
-  if {abs([dict get $settings CORE_ASPECT_RATIO] - 1 / 1.4) < 0.001} {
-    pass "CORE_ASPECT_RATIO is 1/1.4"
-  } else {
-    fail "CORE_ASPECT_RATIO is [dict get $settings CORE_ASPECT_RATIO], not 1/1.4"
+
+  # Frozen outline: the die and core of the layout are those of the settings
+  foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+    set given [dict get $settings $name]
+    if {[llength $given] != 4 || [llength [lsearch -all -not -regexp $given {^[0-9]+(\.[0-9]+)?$}]] > 0} {
+      error "$name is not four numbers: $given"
+    }
+    set drawn [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set off 0.0
+    foreach a $given b $drawn {
+      set off [expr {max($off, abs($a - $b))}]
+    }
+    if {$off <= 0.001} {
+      pass "$name is the frozen [join $given { }]"
+    } else {
+      fail "$name of the layout is [join $drawn { }], the frozen outline is [join $given { }]"
+    }
   }
   if {[dict get $settings MAX_ROUTING_LAYER] eq "M7"} {
     pass "MAX_ROUTING_LAYER is M7"
