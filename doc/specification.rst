@@ -685,32 +685,37 @@ Outline
 -------
 
 The outline is a rectangle of 1.4:1 with its long edge south. The core sits
-inside the die with margins of 2 um on the south and north edges and 2.8 um on
-the west and east, so that the die keeps the same ratio. Utilization counts
-the cells and the macros together. The first cell figure is an estimate that
-synthesis replaces at RTL freeze, when the outline is recomputed once and then
-fixed.
+inside the die with margins of 8 rows (2.16 um) on the south and north edges
+and 52 sites (2.808 um) on the west and east. Utilization counts the cells and
+the macros together. The plan started from an estimate of 80,000 cells; at RTL
+freeze the outline was computed once from the synthesized netlist (97,175
+cells at 7 lanes) and is now fixed in the layout settings.
 
 ==========================  ====================================  ================
 Quantity                    Derivation                            Value
 ==========================  ====================================  ================
-cells                       80,000 x 0.154 um2 (estimate)         12,320 um2
+cells                       synthesized netlist, 97,175 cells     15,727 um2
 64x256 macros               14 x 33.25 x 46.8 um                  21,785 um2
 128x64 macros               2 x 16.72 x 21.6 um                   722 um2
-core at 56%                 (12,320 + 22,507) / 0.56              62,192 um2
-width                       sqrt(1.4 x 62,192)                    295.1 um
-height                      295.1 / 1.4                           210.8 um
+core at 56%                 (15,727 + 22,507) / 0.56              68,275 um2
+height                      sqrt(68,275 / 1.4), 817 rows          220.59 um
+width                       5,727 sites of 0.054 um               309.258 um
+core, as built              309.258 x 220.59                      68,219 um2
+utilization                 38,234 / 68,219                       56.05%
+die                         core and margins                      314.874 x 224.91 um
+die aspect                  314.874 / 224.91                      1.4000
 macro columns               6 x 33.25                             199.5 um
-canyon width                (295.1 - 199.5) / 3                   31.9 um
+canyon width                (309.3 - 199.5) / 3                   36.6 um
 level-0 column              3 x 46.8 + 2 x 1.0, from the north    142.4 um
-logic strip under columns   210.8 - 142.4                         68.4 um
+logic strip under columns   220.6 - 142.4                         78.2 um
 level-1 and 2 column        46.8 + 1.0 + 21.6, from the north     69.4 um
 space beside a 128x64       33.25 - 16.72, joins the canyon       16.5 um
 ==========================  ====================================  ================
 
-Width and height are rounded to the placement site (0.054 um) and the row
-(0.27 um). Every position below is computed from the core size by query and is
-never typed in.
+The height is the whole number of rows (0.27 um) nearest to 56% at 1.4:1. A
+row of height matches exactly 7 sites of width (1.4 x 0.27 um = 7 x 0.054 um),
+so the width follows in whole sites and the die keeps 1.4:1 exactly. Every
+position below is computed from the core size by query and is never typed in.
 
 Columns and canyons
 -------------------
@@ -772,15 +777,15 @@ The south pins are on M5 in the fabric router's order, west to east:
 0 to 11. The bits of a lane are adjacent with bit 0 westmost. The order is
 generated from the RTL port list into the pin order file and is never swapped.
 The pins are spread evenly over the core width, each on the first free M5
-track (0.048 um pitch) at or after its even position. At the estimated width
-of 295.1 um the step is 0.231 um, so neighbouring pins are four or five tracks
-apart (0.192 or 0.240 um). Camera A's pins then span about 0 to 120 um from
-the core's west edge, the eye's 120 to 176 um and camera B's 176 to 295 um.
+track (0.048 um pitch) at or after its even position. At the frozen width of
+309.258 um the step is 0.242 um, so neighbouring pins are five or six tracks
+apart (0.240 or 0.288 um). Camera A's pins then span about 0 to 125 um from
+the core's west edge, the eye's 125 to 184 um and camera B's 184 to 309 um.
 
 The west pins must stay below W1. They are placed on M4 tracks, spread evenly
 from 2 um above the core's south edge to 2 um below a third of the die height,
-in the order of the RTL port list from south to north. At the estimated
-outline that is about 0.59 um from pin to pin. The floorplan check fails a
+in the order of the RTL port list from south to north. On the frozen outline
+that is about 0.62 um from pin to pin. The floorplan check fails a
 west pin above the southern third.
 
 
