@@ -796,9 +796,11 @@ Standard-cell rails are on M1 and M2. The block's supply pins are vertical M9
 straps, 0.4 um wide at a 2.7 um pitch, which cover the whole block. The rails
 join them through M2 to M9 via stacks of at most two cut columns, kept narrow
 so that they block few M3 to M7 tracks. Over each SRAM, M5 straps (0.12 um
-wide, 4.8 um pitch) join its M4 supply pins, and horizontal M8 straps (1.6 um
-wide, 5.4 um pitch) join the M5 straps to M9. Even a 128x64, 21.6 um tall, has
-several M8 pairs over it. Signals use M1 to M7 only.
+wide, 4.8 um pitch) join its M4 supply pins, and horizontal M8 straps (0.544
+um wide, 5.4 um pitch) join the M5 straps to M9. The M8 straps are no wider,
+because the via stack from M5 to M8 leaves an M6 landing as tall as the strap
+is wide, and M6 may be at most 0.64 um wide across its direction. Even a
+128x64, 21.6 um tall, has several M8 pairs over it. Signals use M1 to M7 only.
 
 M8 runs only over the SRAMs. Over the standard-cell rows it would lie parallel
 to the rails, and a strap of one net would cut off every via stack of the
