@@ -69,10 +69,12 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc
 
 # Later stages, each redone when its own hooks change
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl \
+                             flow/shift_mode.tcl constraints/dhf_shift.sdc
 	$(LAYOUT_FLOW) do-cts
 
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route.tcl
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route.tcl flow/shift_mode.tcl \
+                               constraints/dhf_shift.sdc
 	$(LAYOUT_FLOW) do-5_1_grt
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/detail_route.tcl
