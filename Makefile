@@ -30,6 +30,7 @@ space = $(subst x,,x x)
 
 include tools/synth.mk
 -include tools/layout.mk
+-include tools/views.mk
 include scripts/checks.mk
 
 # The placed DEF that CI judges early

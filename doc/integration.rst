@@ -13,20 +13,35 @@ and the floorplan, power grid and clock tree in the specification
 Hand-off views
 ==============
 
-=====================  ============================================================
-View                   Contents
-=====================  ============================================================
-GDS                    the merged layout of the block
-LEF                    outline, pins with their layers, M9 supply straps, and
-                       obstructions on the routing layers
-Liberty, SS            0.63 V, 100 C, for setup and hold
-Liberty, FF            the kit's fast corner, for hold
-netlist                the routed Verilog netlist, scan chains included
-SPEF                   parasitics of the routed block
-SDC                    one file per mode, ``func`` and ``shift``
-pin order file         the south pins in order, generated from the RTL port list
-reference model        the SystemVerilog model of the eye output
-=====================  ============================================================
+The views are written from the routed layout by ``make views``, into
+``build/views``.
+
+===============  =================================  ==============================================
+View             File                               Contents
+===============  =================================  ==============================================
+GDS              ``dhf.gds``                        the merged layout of the block
+LEF              ``dhf.lef``                        outline, pins with their layers, M9 supply
+                                                    straps, and every layer in use blocked over
+                                                    the whole block
+Liberty, SS      ``dhf_ss.lib``                     0.63 V, 100 C, for setup and hold
+Liberty, FF      ``dhf_ff.lib``                     the kit's fast corner, for hold
+netlist          ``dhf.v``                          the routed Verilog netlist, scan chains
+                                                    included
+SPEF             ``dhf_ss.spef``, ``dhf_ff.spef``   parasitics of the routed block
+SDC              ``dhf_func.sdc``,                  one file per mode, ``func`` and ``shift``
+                 ``dhf_shift.sdc``
+pin order file   ``dhf.pins``                       the south pins in order, generated from the
+                                                    RTL port list
+reference model  kept with the sources              the SystemVerilog model of the eye output
+===============  =================================  ==============================================
+
+Each Liberty view is written in a router session of its own, with only its
+corner loaded. Both time the functional mode, so ``scan_en`` is held at 0 and
+has no arcs. They are written from a copy of the functional constraints
+without the input driving cell, so each arc starts at the block's pin and the
+top adds its own driver. The kit's extraction rules hold a single model, so
+the two SPEF files carry the same resistances and capacitances.
+``build/views/work`` holds that copy of the constraints and the logs.
 
 The SRAM macros come with a typical-only, abstract model. Every timing figure
 that passes through an SRAM, in the Liberty views as in the block's own
