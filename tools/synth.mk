@@ -108,3 +108,41 @@ build/equiv/verdict.txt: build/synth/run.stamp build/synth/dhf.v
 	  echo "budget_wall_s: 1800"; } > build/equiv/job.yaml
 	cd "$$(cd build/equiv && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.log | sed 's/.*Verdict/Verdict/' | tee verdict.txt; exit $$status
+
+# Proof of the routed netlist against the RTL
+# Scan is held off. scan_out, which the RTL ties low and the routed netlist drives from the chains, is taken off the
+# reference and turned into an inner wire of a copy of the netlist.
+EQUIV_ROUTED_NETLIST ?= build/layout/final.v
+# Repair gives some flops the SLVT flavour, which synthesis never picks.
+EQUIV_ROUTED_LIBS = $(EQUIV_LIBS) $(subst SEQ_LVT,SEQ_SLVT,$(filter %SEQ_LVT_SS_nldm_220123.lib,$(EQUIV_LIBS)))
+
+.PHONY: equiv-routed
+equiv-routed: build/equiv-routed/verdict.txt
+
+build/equiv-routed/verdict.txt: build/synth/run.stamp $(EQUIV_ROUTED_NETLIST)
+	rm -rf build/equiv-routed
+	mkdir -p build/equiv-routed/in
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, ports = re.subn(r",\s*scan_out\s*\)\s*;", ");", text, count=1); \
+	  text, wires = re.subn(r"^\s*output\s+\[15:0\]\s+scan_out\s*;", " wire [15:0] scan_out;", text, count=1, flags=re.M); \
+	  sys.exit("scan_out not found in the port list and declarations of " + sys.argv[1]) if (ports, wires) != (1, 1) else None; \
+	  open(sys.argv[2], "w").write(text)' $(EQUIV_ROUTED_NETLIST) build/equiv-routed/in/dhf.v
+	cp -r build/synth/run/stages build/equiv-routed/in/stages
+	$(GATESYN) ref --top dhf $(addprefix --lib ,$(EQUIV_BOXES)) --remove-port scan_out -o build/equiv-routed/in/ref.v \
+	  --findings build/equiv-routed/in/findings.txt $(SYNTH_SOURCES) > build/equiv-routed/ref.log 2>&1 \
+	  || { tail -n 20 build/equiv-routed/ref.log; exit 1; }
+	{ echo "input_paths: [in/ref.v, in/dhf.v]"; \
+	  echo "verilog_design1_top: dhf"; \
+	  echo "verilog_design2_top: dhf"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(EQUIV_ROUTED_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: [in/stages]"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; } > build/equiv-routed/job.yaml
+	cd "$$(cd build/equiv-routed && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log | sed 's/.*Verdict/Verdict/' | tee verdict.txt; exit $$status
