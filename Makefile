@@ -119,7 +119,7 @@ check: check-files
 	$(SIGNOFF) lock
 
 # Continuous integration: every step runs, and any failure fails the whole
-CI_STEPS ?= bench unit synth equiv layout layout-slack early-placed checks
+CI_STEPS ?= bench unit synth equiv layout equiv-routed layout-slack early-placed checks
 .PHONY: ci
 ci:
 	@mkdir -p build; passed=0; failed=0; failures=; \

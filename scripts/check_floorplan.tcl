@@ -586,13 +586,19 @@ if {[catch {
   set strap_layers {}
   set signal_layers {}
   set routed_nets 0
+  set unrouted {}
   set high_nets 0
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type ni {POWER GROUND}} {
       set wire [$net getWire]
-      if {$wire eq "NULL"} continue
+      if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend unrouted [$net getName]
+        }
+        continue
+      }
       incr routed_nets
       set high ""
       $decoder begin $wire
@@ -661,6 +667,11 @@ if {[catch {
     fail "$high_nets signal nets routed above M7"
   } elseif {$routed_nets > 0} {
     pass "$routed_nets routed signal nets on [lsort [dict keys $signal_layers]]"
+  }
+  if {$routed_nets > 0 && [llength $unrouted] > 0} {
+    fail "[llength $unrouted] signal nets with two or more pins are not routed, such as [lrange $unrouted 0 4]"
+  } elseif {$routed_nets > 0} {
+    pass "every signal net with two or more pins is routed"
   } else {
     puts "info: no signal net is routed yet"
   }
