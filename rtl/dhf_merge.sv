@@ -385,7 +385,7 @@ module dhf_merge #(
   always_ff @(posedge clk) begin
     if (rst) begin
       fe_done <= 1'b0;
-      fe_idle <= 1'b0;
+      fe_idle <= 1'b1;
     end else begin
       fe_done <= (even_valid | odd_valid) & word_last;
       fe_idle <= idle_a & idle_b & pace_idle & ~busy;
