@@ -57,7 +57,9 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-export PLACE_DENSITY        = 0.65
+# At 0.65 the merge region and the west canyon packed until global routing overflowed on 35 edges; at 0.55 on 12,
+# with setup still met at global route.
+export PLACE_DENSITY        = 0.55
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
