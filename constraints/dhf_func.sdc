@@ -93,7 +93,7 @@ if {[llength [get_pins -quiet */SI]] > 0} {
     set cfg_registers [lmap cell [all_registers -clock cfg_clk -cells] {get_full_name $cell}]
     foreach port [get_ports scan_in*] {
         foreach pin [get_fanout -from $port -endpoints_only] {
-            if {[get_full_name [get_property $pin instance]] in $cfg_registers} {
+            if {[get_full_name [get_cells -of_objects $pin]] in $cfg_registers} {
                 lappend scan_inputs_cfg [get_full_name $port]
                 break
             }
