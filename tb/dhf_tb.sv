@@ -11,6 +11,8 @@ localparam int KIND_EXTREME = 3;
 localparam int KIND_FULL = 4;
 localparam int KIND_MERGE = 5;
 localparam int KIND_SPARSE = 6;
+localparam int KIND_LATTICE_LOW = 7;
+localparam int KIND_LATTICE_HIGH = 8;
 
 // Source pixels of the planned tiles, a pure function of kind, seed and position
 class tile_source;
@@ -115,6 +117,14 @@ class tile_source;
         pixel[42] = h % 4 == 0;
         return pixel;
       end
+      // One visible pixel in every 2x2 quad, all at one depth and in one colour. With
+      // the light table every pull total is a multiple of 32 below 2048, and colours
+      // of 64, 128, 192 and 448 then bring the divider's partial remainder to within
+      // a few units of the divisor at quotient bits 7 and 6.
+      KIND_LATTICE_LOW:
+        return dhf_model::make_source(s % 2 == 0 && row % 2 == 0 && s >= 8 && s < 40, 1000, 128, 192, 64);
+      KIND_LATTICE_HIGH:
+        return dhf_model::make_source(s % 2 == 0 && row % 2 == 0 && s >= 8 && s < 40, 1000, 192, 128, 448);
       default:
         return scene_pixel(camera, seed, row, s);
     endcase
@@ -906,6 +916,53 @@ module dhf_tb;
       @(negedge clk);
   endtask
 
+  // First cfg_clk rising edge after time t
+  function automatic real cfg_edge_after(real t);
+    real first;
+    first = cfg_phase_ns + cfg_period_ns / 2.0;
+    return first + cfg_period_ns * ($floor((t - first) / cfg_period_ns + 1.0e-6) + 1.0);
+  endfunction
+
+  // Core reset timed against cfg_clk, then a STATUS read taken at the cfg_clk edge that
+  // puts it one core cycle behind a request held through the reset. It is performed at
+  // edge 39 after rst_n rises, where a held request is performed at edge 38.
+  task automatic status_after_reset();
+    logic [31:0] data;
+    bit acked;
+    real take_edge;
+    int waited;
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall_edge = cycle;
+    rst_fall_time = $realtime;
+    flush_pending = 1;
+    core_resets++;
+    repeat (8) @(negedge clk);
+    waited = 0;
+    forever begin
+      take_edge = cfg_edge_after($realtime + (CORE_HELD_REQUEST_ACK - 4.5) * period_ns);
+      if (take_edge > $realtime + (CORE_HELD_REQUEST_ACK - 4.5) * period_ns + 0.1 &&
+          take_edge < $realtime + (CORE_HELD_REQUEST_ACK - 3.5) * period_ns - 0.1)
+        break;
+      @(negedge clk);
+      waited++;
+      if (waited > 200)
+        bench_fail("bench: clock phase not found");
+    end
+    rst_n = 1'b1;
+    rst_rise_edge = cycle;
+    rst_rise_time = $realtime;
+    while (flush_pending)
+      @(negedge clk);
+
+    #(take_edge - cfg_period_ns + 0.05 - $realtime);
+    reg_access(0, REG_STATUS, '0, data, acked);
+    if (last_req_edge + 1 != longint'(int'((take_edge - cfg_phase_ns - cfg_period_ns / 2.0) / cfg_period_ns)) + 1)
+      bench_fail("bench: STATUS request not taken at the planned cfg_clk edge");
+    if (data !== 32'h1)
+      bench_fail($sformatf("STATUS read just after a core reset returned %h, expected 1", data));
+  endtask
+
   task automatic cfg_reset_assert();
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
@@ -977,12 +1034,14 @@ module dhf_tb;
     eye_block_until = cycle + 900;
     wait_cycles(1000);
 
-    // camera B stops for a long time inside tile 4 while A streams on
+    // Camera B stops for a long time inside tile 4 while A streams on. The stop is at
+    // an odd beat of segment 1, so the oldest beat that A holds sits in its second
+    // port entry and carries sources inside the tile.
     cam_stop_plan[1] = 4;
-    cam_stop_beat[1] = 70;
-    wait_beat(1, 5, 70);
+    cam_stop_beat[1] = 69;
+    wait_beat(1, 5, 69);
     wait_cycles(1200);
-    if (cam_started[0] != 5 || cam_beat[0] < 70)
+    if (cam_started[0] != 5 || cam_beat[0] < 69)
       bench_fail("bench: camera A did not run ahead of the stalled camera");
     cam_stop_plan[1] = -1;
 
@@ -1037,12 +1096,33 @@ module dhf_tb;
     check_tiles_out();
     check_all_registers();
 
+    // STATUS just after a core reset
+    restart_plan = 6;
+    status_after_reset();
+    restart_plan = -1;
+
     // new tiles after the reset
     write_scene_settings();
     reg_write(REG_THRESHOLD, 32'h030);
     enable();
     wait_tiles_out(4, 4000);
     check_tiles_out();
+
+    // STATUS read held through a core reset taken with tiles in the block
+    if (ring_head == ring_tail && cam_beat[0] == 0 && cam_beat[1] == 0)
+      bench_fail("bench: block empty before the core reset");
+    fork
+      core_reset(24);
+      begin
+        wait_cycles(12);
+        reg_access(0, REG_STATUS, '0, data, acked);
+        if (!acked || data !== 32'h1)
+          bench_fail($sformatf("STATUS read held through a core reset returned %h, expected 1", data));
+        check_held_request("STATUS read held through a core reset");
+      end
+    join
+    if (tiles_out != 0)
+      bench_fail("bench: scoreboard not cleared");
     disable_and_drain();
   endtask
 
@@ -1391,6 +1471,10 @@ module dhf_tb;
     plan_tiles(3, KIND_SCENE, 13);
     plan_tiles(1, KIND_INVISIBLE, 14);
     plan_tiles(3, KIND_SPARSE, 18);
+    plan_tiles(1, KIND_FULL, 20);
+    plan_tiles(1, KIND_MERGE, 21);
+    plan_tiles(1, KIND_LATTICE_LOW, 22);
+    plan_tiles(1, KIND_LATTICE_HIGH, 23);
     start_limit = 0;
 
     // all invisible: zero total weight everywhere
@@ -1418,9 +1502,15 @@ module dhf_tb;
     program_tile(14, 256, -256, 64, 4, table_light);
     program_tile(15, 200, -320, 64, 2, table_mixed);
     program_tile(16, 256, -256, 64, 6, table_light);
+    // camera B with positive gains: offset 3 at every source, then random depths
+    program_tile(17, -400, 400, 64, 4, table_default);
+    program_tile(18, 128, 256, 64, 4, table_default);
+    // pull totals and colours that meet the divisor exactly at every level above 1
+    program_tile(19, 0, 0, 64, 4, table_light);
+    program_tile(20, 0, 0, 64, 4, table_light);
     start_limit = NEVER;
 
-    wait_tiles_out(17, 8000);
+    wait_tiles_out(21, 8000);
     check_tiles_out();
     disable_and_drain();
   endtask
