@@ -70,15 +70,32 @@ Synthesis builds that adder as a ripple chain because its estimate met the
 clock with little to spare, and the flow repairs it after the tree. The final
 design area is 41,015 um2 of cells and macros at 61% utilization.
 
+Final layout
+------------
+
+Commit f0ab1b9 shortened the paths above in the RTL (the pull parent's
+lookup split over two stages, the blend's parent and Booth digits
+registered, the warp's divider compare a cycle late, a register before the
+eye select), and commit 3c9093c balanced the cfg_clk tree and buffered the
+scan ports. On the netlist of commit 189bfd8 (97,191 cells, 4.6% SLVT):
+
+==================================  =========
+Figure                              Value
+==================================  =========
+Setup WNS after placement (ps)      -2.0
+Setup WNS / TNS final               0.0 / 0.0
+Hold cells inserted                 6,693
+Global-route overflow (tracks)      46
+Router violations                   0
+Cell and macro area (um2)           41,733
+Die (um)                            314.5 x 224.7
+==================================  =========
+
 Still open
 ----------
 
-* Global routing ends with 88 tracks of overflow on 88 gcell edges, all with
+* Global routing ends with 46 tracks of overflow on 46 gcell edges, all with
   free tracks on the edge, and detailed routing is clean. The target of no
   overflow is not met.
-* Placed WNS (-67 ps) is outside the -34 ps that the placement stage aims
-  for. The failing paths are the merge average and the pull parent's table
-  lookup (the local ``bg_shift`` copy, the shift and the 16-entry lookup in
-  one stage).
 * The plan's M8 mesh over the standard-cell rows is not built (M8 runs over
   the SRAMs only), see the specification's power grid section.

@@ -1,2 +1,9 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 001,2026-12-22,8c45470,synthesis,0.000,,,,,39303,113828
+002,2026-12-22,58c7ce7,detailed route,-0.082,-125.7,,157,0,,
+003,2026-12-22,39eaf2c,detailed route,-0.055,,0.004,44,0,,
+004,2026-12-22,8a9470c,detailed route,-0.035,-1.48,,53,0,41198,
+005,2026-12-22,4a4364d,GDS,0.000,0.000,-0.238,88,0,41015,95527
+006,2026-12-22,f0ab1b9,GDS,0.000,0.000,,40,0,41708,97191
+007,2026-12-22,3c9093c,GDS,0.000,0.000,,46,0,41733,97191
+008,2026-12-22,3c9093c,sign-off,0.018,0.000,-0.052,46,57,41733,97175
