@@ -275,6 +275,46 @@ while {$clk_mean - $cfg_mean > $step / 2} {
 utl::info FLW 958 [format "cfg_clk got %d delay buffers, mean insertion %.1f ps against %.1f for clk at the slow corner" \
   $delay_buffers $cfg_mean $clk_mean]
 
+# Port buffers
+# Placement buffers the signal ports once, but its timing repair may size a
+# port's logic in place of the buffer or leave a port with none, and the
+# hand-off rule is a buffer between every signal port and the logic. A port
+# found without one gets it here, ahead of repair.
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || $port in {clk cfg_clk}} continue
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
+  } else {
+    set drivers [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
+    if {[llength $iterms] != 1 || [llength $drivers] != 1} {
+      utl::error FLW 959 "Output port $port shares its net with [expr {[llength $iterms] - 1}] other pins"
+    }
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  utl::info FLW 960 "Port $port met logic without a buffer and got port_buffer_$port_buffers"
+  incr port_buffers
+}
+utl::info FLW 961 "$port_buffers ports got a buffer after the tree"
+# The later repairs rebuild logic cones and can take a port buffer into them,
+# so each net between a signal port and its buffer is kept as it is. Repair
+# still sizes the buffer, and hold cells go behind it.
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk}} continue
+  [$bterm getNet] setDoNotTouch 1
+  incr kept
+}
+utl::info FLW 962 "$kept port nets are kept from repair"
+
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 source $::env(RESULTS_DIR)/1_2_yosys.sdc
