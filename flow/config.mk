@@ -57,11 +57,15 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-# At 0.65 the merge region and the west canyon packed until global routing overflowed on 35 edges; at 0.55 on 12,
+# At 0.65 the merge region and the west canyon packed until global routing overflowed on 35 edges; at 0.55 on 22,
 # with setup still met at global route.
 export PLACE_DENSITY        = 0.55
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's routing estimate put its hottest 1% of bins at 0.95 of the target, so it inflated no cell, and those
+# bins (the merge's select logic by the south edge, the SRAM pin edges) are where global routing overflowed. A target
+# of 0.9 puts them over it: 14 edges of overflow at global route in place of 22.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # Clock tree. The scan chains are stitched behind it, along its leaves.
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts.tcl
@@ -73,7 +77,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
                   -root_buf BUFx24_ASAP7_75t_L
 
 # Timing repair, in ps
-export HOLD_SLACK_MARGIN = 5
+# Sign-off counts an input's budget from a register of its own choosing at the mean clock arrival, some 5 ps from the
+# one that the flow's timer picks, and routing takes a few ps more: at 5 ps a camera input missed hold at FF by
+# 0.7 ps in sign-off. At 10 ps the flow inserted 5,566 hold cells in place of 5,378.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
