@@ -109,7 +109,8 @@ foreach port [get_ports scan_in*] {
 set_input_delay {*}$core_edge -max [expr {$test_share * $clk_period}] [get_ports [concat scan_en $scan_inputs_clk]]
 set_input_delay {*}$core_edge -min 0 [get_ports [concat scan_en $scan_inputs_clk]]
 if {[llength $scan_inputs_cfg] > 0} {
-    set_input_delay {*}$cfg_edge -max [expr {$test_share * $clk_period}] [get_ports $scan_inputs_cfg]
+    # A scan input into cfg_clk flops takes the same share of the cfg_clk period.
+    set_input_delay {*}$cfg_edge -max [expr {$test_share * $cfg_clk_period}] [get_ports $scan_inputs_cfg]
     set_input_delay {*}$cfg_edge -min 0 [get_ports $scan_inputs_cfg]
 }
 set_output_delay {*}$core_edge -max [expr {$test_share * $clk_period}] [get_ports scan_out*]
