@@ -521,6 +521,9 @@ if {[catch {
         } elseif {[clock_root $inst] ne [clock_root $previous]} {
           fail "lockup latch [$inst getName] of chain $chain is clocked by [clock_root $inst], its launching flop by [clock_root $previous]"
         }
+        if {$previous ne "" && [feeds_register $previous]} {
+          fail "chain $chain leaves [clock_root $previous] at [$previous getName], which drives another register like a synchronizer's first stage"
+        }
         set latch $inst
         incr lockups
         set sinks [scan_sinks [[$inst findITerm Q] getNet]]
