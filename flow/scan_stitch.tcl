@@ -276,22 +276,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ordered [lrange $walk $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # never end on a synchronizer stage that feeds another
-  set last [expr {[llength $ordered] - 1}]
-  set end_domain [lindex $ordered end 3]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    set flop [lindex $ordered $index]
-    if {[lindex $flop 3] ne $end_domain} {
-      set index -1
-      break
+  # Never end a chain, or leave a clock domain through a lockup latch, on a
+  # synchronizer stage that feeds another: the scan path would become a second
+  # load of that stage. Each stretch of one domain therefore ends on a flop
+  # that feeds no register, moved there from within the stretch.
+  set index 0
+  while {$index < [llength $ordered]} {
+    set domain [lindex $ordered $index 3]
+    set first $index
+    while {$index + 1 < [llength $ordered] && [lindex $ordered [expr {$index + 1}] 3] eq $domain} {
+      incr index
     }
-    if {![feeds_register [lindex $flop 0]]} break
-  }
-  if {$index < 0} {
-    utl::error FLW 943 "Chain $chain has no flop that may end it"
-  }
-  if {$index != $last} {
-    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+    set end $index
+    for {set pick $end} {$pick >= $first} {incr pick -1} {
+      if {![feeds_register [lindex $ordered $pick 0]]} break
+    }
+    if {$pick < $first} {
+      utl::error FLW 943 "Chain $chain has no $domain flop that may end its stretch of that domain"
+    }
+    if {$pick != $end} {
+      set moved [lindex $ordered $pick]
+      set ordered [linsert [lreplace $ordered $pick $pick] $end $moved]
+    }
+    incr index
   }
   lappend chains $ordered
 }
