@@ -89,6 +89,8 @@ early: synth
 early-placed: $(PLACED_DEF)
 	$(SIGNOFF_RUN) $(CONFIG) --early $(PLACED_DEF)
 
+# The whole sign-off run. The design is one flat level with no hardened partition, so the timing of this run is
+# already the block's flat timing, and there is no separate flat-timing step.
 signoff: synth layout
 	$(SIGNOFF_RUN) $(CONFIG) --out build/signoff/full; status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -120,10 +120,13 @@ each row, and a row stays open until its run has happened.
        no chain ends on a synchronizer stage other than the last.
      - Crossing check in the first full sign-off run after scan insertion.
        The project's scan shift simulation.
-     - Pass. The crossing check of the first whole sign-off run passed on
-       the stitched layout, and the floorplan check finds no chain that ends
-       on a register driving another register. As built, the chain-end rule
-       of C6 takes the place of this fix.
+     - Pass in the whole sign-off run on the layout of commit d32fdcc
+       (run records). An earlier layout failed the crossing check where chain
+       0 left cfg_clk through its lockup latch at the configuration reset
+       synchronizer's first stage, so the rule of C6 now holds at the end of
+       each clock domain's stretch of a chain as well as at the chain's end,
+       and the floorplan check tests both. As built, that rule takes the
+       place of this fix.
    * - 7
      - BG_SHIFT was left out of the per-tile snapshot. Writing it from 0 to 4
        while pull is at quad 64 of 256 mixes two shifts in one tile, which no
@@ -173,9 +176,10 @@ each row, and a row stays open until its run has happened.
      - low
      - The specification budgets 30 ps.
      - Clock checks in sign-off.
-     - Functional mode passes. In the first whole run the shift mode's port
-       skew was 0.254 ns against 0.25, from the cfg_clk tree's short
-       insertion; the cfg_clk tree is now balanced to clk's (run records).
+     - Pass in the whole sign-off run on the layout of commit d32fdcc: the
+       clk registers at the south ports lie within 8.3 ps of their mean
+       arrival at SS, and the shift mode's port skew is 15.8 ps against
+       250 ps, with the cfg_clk tree balanced to clk's (run records).
    * - a
      - Clearing EN in mid-tile was undefined. A camera that stopped at its own
        tile boundary could leave the other camera's tile unfinished, which
@@ -281,8 +285,9 @@ is safe, or the failing case that it avoids, and a run that covers it.
        eye beats would take 256 cycles against 200. The synthesis estimate
        leaves 26 ps on this input path after its 250 ps budget.
      - Push unit testbench with back-pressure patterns, 150 cycles a tile with
-       ``eye_ready`` high. Top testbench run ``backpressure``. Placed timing of
-       the path open.
+       ``eye_ready`` high. Top testbench run ``backpressure``. Sign-off slack
+       on the layout of commit d32fdcc passes; ``eye_ready`` is the worst
+       setup path at TT and FF, +0.134 and +0.186 ns.
    * - C5
      - The register port takes no request in the cycle of ``reg_ack``.
      - A short core reset right after an access cleared the acknowledge level
@@ -298,10 +303,12 @@ is safe, or the failing case that it avoids, and a run that covers it.
        stands at the passage from ``cfg_clk`` to ``clk``.
      - Stitched by location, 37% of links shared a clock leaf, and 7,287
        scan inputs missed hold at FF. Along the tree 94% share one. The case
-       of row 6 is kept away by a rule of its own, in that no chain ends on a
-       flop that feeds another flop's data input.
-     - The layout flow's scan chain report. Crossing check and scan shift
-       simulation in sign-off open.
+       of row 6 is kept away by a rule of its own, in that no chain ends, and
+       no chain leaves a clock domain through its lockup latch, on a flop
+       that feeds another flop's data input.
+     - The layout flow's scan chain report. The project's scan flush
+       simulation passes on the routed netlist, and the crossing check
+       passes in the whole sign-off run on the layout of commit d32fdcc.
    * - C7
      - The power grid has M8 straps only over the SRAMs. The rails join the
        M9 straps (0.4 um at a 2.7 um pitch), which are the supply pins,
@@ -309,4 +316,6 @@ is safe, or the failing case that it avoids, and a run that covers it.
      - Over the standard-cell rows an M8 strap lies parallel to the rails, and
        a strap of one net cuts off every via stack of the other net's rails
        beneath it, so the full M8 mesh of the plan was left out.
-     - Static IR analysis at SS in sign-off, 3% per rail. Open.
+     - Static IR analysis at SS in sign-off, 3% per rail: 1.67% on VDD and
+       1.78% on VSS on the layout of commit d32fdcc (estimates, with the
+       SRAMs' abstract power).

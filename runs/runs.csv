@@ -7,3 +7,10 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 006,2026-12-22,f0ab1b9,GDS,0.000,0.000,,40,0,41708,97191
 007,2026-12-22,3c9093c,GDS,0.000,0.000,,46,0,41733,97191
 008,2026-12-22,3c9093c,sign-off,0.018,0.000,-0.052,46,57,41733,97175
+009,2026-12-22,be8a6db,GDS,0.000,0.000,,22,0,41722,97864
+010,2026-12-22,be8a6db,sign-off,0.022,0.000,-0.001,22,0,,97848
+011,2026-12-22,be8a6db,global route,0.000,0.000,,20,,,97864
+012,2026-12-22,be8a6db,global route,0.000,0.000,,14,,,97864
+013,2026-12-22,6c5dfb6,GDS,0.000,0.000,,13,0,,97864
+014,2026-12-22,d32fdcc,GDS,0.000,0.000,,7,0,41692,97864
+015,2026-12-22,d32fdcc,sign-off,0.019,0.000,0.007,7,0,41692,97848
