@@ -90,8 +90,13 @@ With the domain-end stitch rule           7         layout of commit d32fdcc
 The placer's estimate put its hottest 1% of bins at 0.95 of its target, so
 before the change it inflated no cell there. The remaining spots are a few
 gcells each, at the edges of the SRAM obstructions and in the merge's select
-trees, and are not reached by a uniform layer reserve or density. The target
-stays open with 7 edges as its best figure.
+trees, and are not reached by a uniform layer reserve or density. On the
+layout of commit d32fdcc each of the 7 edges exceeds only the router's
+reserve (25% on most layers, 10% on M6) and still has free tracks; the router
+ended its extra passes at the seventh of 30, and the tightest area, at the
+pin edge of the east canyon's SRAM column (x 239.4 to 241.7 um, y 103.7 to
+106.0 um), stands at 118% of what detailed routing can fill. The target stays
+open with 7 edges as its best figure.
 
 Layout of commit 6c5dfb6
 ------------------------

@@ -65,8 +65,11 @@ Open:
 * Global-route overflow: 7 edges, each one track short, in a few gcells at
   the merge's select logic by the south edge and at the SRAM pin edges. Three
   changes were tried (density, M6 reserve, placer routing target; `runs/005`);
-  two are kept, and with later changes it went from 35 to 7. Detailed routing
-  is clean.
+  two are kept, and with later changes it went from 35 to 7. Each of the 7
+  edges is over only the router's reserve and still has free tracks; the
+  tightest area, at the pin edge of the east canyon's SRAM column (x 239.4 to
+  241.7 um, y 103.7 to 106.0 um), is at 118% of what detailed routing can
+  fill. Detailed routing is clean.
 * Four mutants survive the bench: 23 (a depth bit of the parent word written
   for a hole, whose coverage is 0), 94 (the pace unit's lower-half issue flag
   held at 1, which adds issues of nothing), 100 (a stage inverted in a pull
