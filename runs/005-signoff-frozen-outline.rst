@@ -95,8 +95,12 @@ layout of commit d32fdcc each of the 7 edges exceeds only the router's
 reserve (25% on most layers, 10% on M6) and still has free tracks; the router
 ended its extra passes at the seventh of 30, and the tightest area, at the
 pin edge of the east canyon's SRAM column (x 239.4 to 241.7 um, y 103.7 to
-106.0 um), stands at 118% of what detailed routing can fill. The target stays
-open with 7 edges as its best figure.
+106.0 um), stands at 118% of what detailed routing can fill. Three of the 7 edges lie
+2.1 to 4.9 um inside an SRAM column's pin edge (x 74.7, 77.0 and 239.4 um),
+over the macro, where the SRAM grid's M5 straps and their via stacks to M8
+stand beside the pins. Keeping those straps further from the pin edges is the
+next change to try there; it has not been run. The four by the merge need a
+local remedy. The target stays open with 7 edges as its best figure.
 
 Layout of commit 6c5dfb6
 ------------------------
