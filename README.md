@@ -10,7 +10,10 @@ flat ASAP7 macro, level and top `dhf`, at 1.475 GHz (678 ps), with 16 SRAMs.
 
 ![dhf layout, routed, cells only](doc/layout.png)
 
-**Status: signed off (SIGNOFF PASS).** The whole sign-off run on the layout of commit d32fdcc passed all 28 checks that apply, in both modes at SS, TT and FF, with nothing pending (`runs/005`, run B). Global-route overflow and four mutant survivors stay open below.
+**Status: signed off (SIGNOFF PASS).** The whole sign-off run on the layout
+of commit d32fdcc passed all 28 checks that apply, in both modes at SS, TT and
+FF, with nothing pending (`runs/005`, run B). Global-route overflow and four
+mutant survivors stay open below.
 
 The figures below come from the layout of commit d32fdcc (RTL of commit
 568e9d2) and the whole sign-off run on it, `runs/005` run B, unless a row
@@ -39,10 +42,11 @@ names another run.
 | Power at the workload | none | 152.2 mW (estimate, abstract SRAM power) | `runs/005` B |
 
 Every SRAM path and the SRAMs' power rest on the fakeram's abstract,
-typical-only model, so those figures are estimates. The locked limits count
-up to 160,000 cells for the level; the plan's estimate of about 80,000 placed
-cells was passed at 7 lanes, the nearest to it that the 110,000 synthesized
-cells allow (`runs/001`).
+typical-only model, so those figures are estimates. The locked limits allow
+up to 160,000 cells for the level. The plan's estimate of about 80,000 placed
+cells is exceeded at every lane count: 8 lanes synthesize to 113,828 cells,
+over 110,000, and 5 to 7 lanes lie within 2.6% of each other, so 7 lanes keep
+the throughput (`runs/001`, review table row C1).
 
 The design is one flat level with no hardened partition, so the timing that
 sign-off runs on the whole layout is already its flat timing; there is no
