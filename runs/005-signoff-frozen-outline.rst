@@ -160,5 +160,34 @@ covers all of them); the crossing check searched the functional mode only;
 the four mutant survivors 23, 94, 100 and 104 are noted and have no killing
 test (see the README).
 
+Mutant survivors
+----------------
+
+The mutation run passes, and four mutants survive it. Each was read against
+the RTL, the specification and the model, and none can change the ports
+under legal stimulus, by the reasoning below. This is no formal proof. A
+copy of the RTL with all four applied (23 and 104 made a little wider)
+passed all 11 bench runs, with counters showing that the mutated logic was
+reached: 27 split issues in ``backpressure``, 298 hole parents in
+``extremes`` and a read burst cut short by a core reset in ``after_reset``.
+
+* 23 sets depth bit 8 in the all-zero word that the level-2 to level-5
+  engine writes for a hole. Push reads only coverage and colours from the
+  parent words, and the engine ranks a covered child above any depth, while
+  a hole child's coverage of 0 gives it no weight.
+* 94 lets the upper issue of a split group (groups 1 and 3 at 7 lanes)
+  rewrite the lower word that the lower issue already wrote. The lower
+  slots read only banks that the upper slots also read, no bank reloads
+  between the two issues, and the threshold and sign are the same, so the
+  data written again is the same.
+* 100 inverts stage 5 in the busy term of the west level-0 engine. Busy is
+  then wrongly 0 only with an item in stage 5 alone and no request, that is
+  after a read burst of one cycle. The read burst is 128 unbroken cycles a
+  tile at 7 lanes, and only a core reset cuts it short, which opens the
+  clock gate and clears the pipeline.
+* 104 forces the enable of one level-1 word. Every reader uses the word in
+  the cycle after its legal write, so the extra writes land after the
+  reads.
+
 The fakeram views are typical only, so every SRAM path, the SRAM power and
 the IR drop are estimates.

@@ -74,14 +74,15 @@ Open:
   tightest area, at the pin edge of the east canyon's SRAM column (x 239.4 to
   241.7 um, y 103.7 to 106.0 um), is at 118% of what detailed routing can
   fill. Detailed routing is clean.
-* Four mutants survive the bench: 23 (a depth bit of the parent word written
-  for a hole, whose coverage is 0), 94 (the pace unit's lower-half issue flag
-  held at 1, which adds issues of nothing), 100 (a stage inverted in a pull
-  parent's busy flag, which feeds only its quad's clock-gate enable) and 104
-  (level-1 words written on cycles whose word is never read). Each is reasoned
-  to be unobservable at the ports; none is proven so, and none has a test
-  that kills it. The mutation run passes with them (29 of 30 in all, 17 of 20
-  in control logic).
+* Four mutants survive the bench and are reasoned to be unobservable at the
+  ports, without a formal proof (`runs/005`): 23 sets a depth bit in the word
+  written for a hole, which push and the parent engine never read at zero
+  coverage; 94 makes a split group's upper issue rewrite the lower word with
+  the same data; 100 can close the pull quad's clock gate only with a single
+  item in the engine and no request, which the unbroken 128-cycle read burst
+  never leaves; 104 adds writes to a level-1 word only after every read of
+  it. A copy of the RTL with all four applied passed all 11 bench runs. The
+  mutation run passes with them (29 of 30 in all, 17 of 20 in control logic).
 * The plan's M8 mesh over the standard-cell rows is not built: M8 runs over
   the SRAMs only, and the rails reach M9 directly (specification, power grid
   section).
