@@ -1,5 +1,5 @@
 # Project checks beside sign-off: floorplan and scan rules of the layout, scan
-# flush on the routed netlist, four-state reset run
+# flush on the routed netlist, four-state reset run, scan_en settling time
 
 CHECKS_DIR ?= build/checks
 CHECK_SEED ?= 1
@@ -15,6 +15,13 @@ SCAN_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v
 SCAN_CHAINS_REPORT ?= $(CHECK_LAYOUT_DIR)/reports/scan_chains.rpt
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_NETLIST ?= build/synth/dhf.v
+SCAN_EN_DIR ?= build/scan-en
+SCAN_EN_DEF ?= $(CHECK_LAYOUT_DIR)/final.def
+SCAN_EN_LEFS ?= $(LAYOUT_LEFS)
+SIGNOFF_RUN_DIR ?= build/signoff/full
+# Empty picks the parasitics in check-scan-en
+SCAN_EN_SPEF ?=
+SHIFT_PERIOD_NS ?= 5.0
 
 # Simulation models
 RTL_SIM_MODELS = $(wildcard sim/*.v)
@@ -24,11 +31,11 @@ KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7s
 
 -include tools/checks.mk
 
-.PHONY: checks check-floorplan check-scan check-xprop
+.PHONY: checks check-floorplan check-scan check-xprop check-scan-en
 
 checks:
 	@failed=; \
-	for check in check-floorplan check-scan check-xprop; do \
+	for check in check-floorplan check-scan check-xprop check-scan-en; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -89,3 +96,42 @@ check-xprop: $(CELL_MODELS)
 	done; \
 	if [ -z "$$failed" ]; then echo "$@: PASS in $$((SECONDS - start)) s"; \
 	else echo "$@: FAIL in $$((SECONDS - start)) s on$$failed, logs in $(CHECKS_DIR)/xprop"; exit 1; fi
+
+# Latest scan_en arrival at every SE pin of the routed layout at SS, against one shift cycle
+# Parasitics: sign-off's SS extraction if its record holds this DEF's checksum, else the layout flow's own
+# extraction of it, else a placement estimate, which the report then names.
+SCAN_EN_REPORT_LINES = parasitics:;scan flops in the netlist:;clock gates in the netlist:;SE pins reached from scan_en:
+SCAN_EN_REPORT_LINES += ;latest at a scan flop:;latest at a clock gate:;shift cycle:;scan_en_timing: PASS
+
+check-scan-en:
+	@start=$$SECONDS; mkdir -p $(SCAN_EN_DIR); rm -f $(SCAN_EN_DIR)/scan_en.log $(SCAN_EN_DIR)/scan_en.rpt; \
+	[ -n "$(SCAN_EN_LEFS)" ] || { echo "$@: FAIL, no LEF is named"; exit 1; }; \
+	$(call need_files,$@,$(SCAN_EN_DEF) $(SCAN_EN_LEFS)); \
+	libs=$$(MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(SCAN_EN_DIR))/flow print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \
+	[ -n "$$libs" ] || { echo "$@: FAIL, the layout flow names no slow-corner Liberty"; exit 1; }; \
+	$(call need_files,$@,$$libs); \
+	signoff_spef=$(SIGNOFF_RUN_DIR)/parasitics/SS.spef; flow_spef=$(dir $(SCAN_EN_DEF))results/6_final.spef; \
+	signoff_def_sum=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"]["build/layout/final.def"])' \
+	  $(SIGNOFF_RUN_DIR)/report.json 2>/dev/null); \
+	if [ -n "$(SCAN_EN_SPEF)" ]; then \
+	  $(call need_files,$@,$(SCAN_EN_SPEF)); spef=$(SCAN_EN_SPEF); source="given SPEF"; \
+	elif [ -s $$signoff_spef ] && [ -n "$$signoff_def_sum" ] && \
+	     [ "$$(sha256sum < $(SCAN_EN_DEF) | cut -d' ' -f1)" = "$$signoff_def_sum" ]; then \
+	  spef=$$signoff_spef; source="sign-off extraction of this DEF at SS"; \
+	elif [ -s $$flow_spef ] && ! [ $$flow_spef -ot $(SCAN_EN_DEF) ]; then \
+	  spef=$$flow_spef; source="the layout flow's extraction of this layout"; \
+	else spef=; source=estimate; fi; \
+	LEFS="$(SCAN_EN_LEFS)" LIBS="$$libs" DEF=$(SCAN_EN_DEF) SPEF="$$spef" PARASITICS="$$source" \
+	  RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl SHIFT_PERIOD_NS=$(SHIFT_PERIOD_NS) REPORT=$(SCAN_EN_DIR)/scan_en.rpt \
+	  timeout 900 $(OPENROAD) -threads 4 -no_init -exit scripts/scan_en_timing.tcl > $(SCAN_EN_DIR)/scan_en.log 2>&1; \
+	status=$$?; \
+	[ -f $(SCAN_EN_DIR)/scan_en.rpt ] && cat $(SCAN_EN_DIR)/scan_en.rpt; \
+	lines='$(subst $(space);,;,$(SCAN_EN_REPORT_LINES))'; lost=; IFS=';'; for line in $$lines; do \
+	  grep -q "^$$line" $(SCAN_EN_DIR)/scan_en.rpt 2>/dev/null || lost="$$lost '$$line'"; \
+	done; unset IFS; \
+	if [ $$status -eq 0 ] && [ -z "$$lost" ] && ! grep -q '^FAIL' $(SCAN_EN_DIR)/scan_en.rpt; then \
+	  echo "$@: PASS in $$((SECONDS - start)) s"; \
+	else \
+	  [ -z "$$lost" ] || echo "$@: report lacks$$lost"; \
+	  echo "$@: FAIL in $$((SECONDS - start)) s (exit $$status), log in $(SCAN_EN_DIR)/scan_en.log"; exit 1; fi

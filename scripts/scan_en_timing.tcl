@@ -1,0 +1,175 @@
+# Latest arrival of a scan_en change at every scan enable of the routed layout, slow corner
+
+set report [open $::env(REPORT) w]
+
+proc say {line} {
+  puts $line
+  puts $::report $line
+}
+
+proc stop {message} {
+  say "FAIL: $message"
+  close $::report
+  exit 1
+}
+
+if {[catch {
+
+  # Layout and slow-corner libraries
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  read_def $::env(DEF)
+  set_cmd_units -time ns
+
+  # Parasitics
+  if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    say "parasitics: $::env(PARASITICS), $::env(SPEF)"
+  } else {
+    source $::env(RC_TCL)
+    estimate_parasitics -placement
+    say "parasitics: estimate from placement with the platform's layer RC, no SPEF matches this layout"
+  }
+
+  # scan_en free, switching at 0 ns with no clock
+  # The port driver and the derates are those of the mode constraints, so the arrival reads like a sign-off one.
+  set scan_en [get_ports scan_en]
+  if {[llength $scan_en] != 1} {
+    stop "the layout has no port scan_en"
+  }
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $scan_en
+  set_input_delay 0 $scan_en
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+
+  # Scan enables in the netlist
+  set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  say "scan flops in the netlist: [llength $flops]"
+  say "clock gates in the netlist: [llength $gates]"
+  if {[llength $flops] == 0 || [llength $gates] == 0} {
+    stop "no scan flop or no clock gate in [file tail $::env(DEF)]"
+  }
+  set expected {}
+  foreach cell [concat $flops $gates] {
+    dict set expected "[get_full_name $cell]/SE" [expr {[lsearch -exact $gates $cell] >= 0 ? "gate" : "flop"}]
+  }
+
+  # Pins that scan_en reaches
+  set reached {}
+  set others {}
+  foreach pin [get_fanout -from $scan_en -endpoints_only] {
+    set name [get_full_name $pin]
+    if {[dict exists $expected $name]} {
+      dict set reached $name 1
+    } else {
+      lappend others $name
+    }
+  }
+  say "SE pins reached from scan_en: [dict size $reached] of [dict size $expected]"
+  if {[llength $others] > 0} {
+    say "info: scan_en also reaches [llength $others] other endpoints, such as [lrange $others 0 4]"
+  }
+  set missing [lmap name [dict keys $expected] {expr {[dict exists $reached $name] ? [continue] : $name}}]
+  if {[llength $missing] > 0} {
+    stop "scan_en does not reach [llength $missing] SE pins, such as [lrange $missing 0 4]"
+  }
+
+  # Every net of the tree carries extracted parasitics
+  if {$::env(SPEF) ne ""} {
+    set tree_drivers [list scan_en]
+    set pending [get_nets -of_objects [get_pins [dict keys $reached]]]
+    set seen {}
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [get_full_name $net]]} continue
+      dict set seen [get_full_name $net] 1
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend tree_drivers [get_full_name $driver]
+        set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $inputs] == 1} {
+          lappend pending {*}[get_nets -quiet -of_objects $inputs]
+        } else {
+          say "info: scan_en passes [get_full_name $driver], a cell of [llength $inputs] inputs, which ends the annotation walk"
+        }
+      }
+    }
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set unannotated [lmap line [split $annotation \n] {string trim $line}]
+    set bare [lmap driver $tree_drivers {expr {$driver in $unannotated ? $driver : [continue]}}]
+    if {[llength $bare] > 0} {
+      stop "the SPEF leaves [llength $bare] nets of the scan_en tree without parasitics, such as [lrange $bare 0 4]"
+    }
+    say "scan_en tree: [llength $tree_drivers] driven nets, all annotated"
+  }
+
+  # Latest and earliest arrival at each kind of pin
+  set latest [dict create flop {0 ""} gate {0 ""}]
+  set earliest ""
+  dict for {name kind} $expected {
+    set pin [get_pins $name]
+    set late {}
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        lappend late $value
+      }
+    }
+    if {[llength $late] == 0} {
+      stop "no arrival at $name"
+    }
+    set late [tcl::mathfunc::max {*}$late]
+    if {$late > [lindex [dict get $latest $kind] 0]} {
+      dict set latest $kind [list $late $name]
+    }
+    foreach property {arrival_min_rise arrival_min_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && abs($value) < 1e6
+          && ($earliest eq "" || $value < [lindex $earliest 0])} {
+        set earliest [list $value $name]
+      }
+    }
+  }
+  lassign [dict get $latest flop] flop_arrival flop_pin
+  lassign [dict get $latest gate] gate_arrival gate_pin
+  say [format "latest at a scan flop: %.3f ns at %s" $flop_arrival $flop_pin]
+  say [format "latest at a clock gate: %.3f ns at %s" $gate_arrival $gate_pin]
+  say [format "earliest at any SE pin: %.3f ns at %s" {*}$earliest]
+
+  # The worst pin's path, which must agree with the arrival above
+  set worst_pin [expr {$flop_arrival >= $gate_arrival ? $flop_pin : $gate_pin}]
+  set worst [expr {max($flop_arrival, $gate_arrival)}]
+  set paths [find_timing_paths -from $scan_en -to [get_pins $worst_pin] -unconstrained -path_delay max]
+  if {[llength $paths] != 1} {
+    stop "no path from scan_en to $worst_pin"
+  }
+  set end [lindex [get_property [lindex $paths 0] points] end]
+  if {abs([get_property $end arrival] - $worst) > 0.001} {
+    stop "the path to $worst_pin arrives at [get_property $end arrival] ns, not $worst ns"
+  }
+  report_checks -from $scan_en -to [get_pins $worst_pin] -unconstrained -path_delay max \
+    -fields {slew cap fanout} -digits 3
+  report_checks -from $scan_en -to [get_pins $gate_pin] -unconstrained -path_delay max \
+    -fields {slew cap fanout} -digits 3
+
+  # Against one shift cycle
+  set cycle $::env(SHIFT_PERIOD_NS)
+  say [format "shift cycle: %.3f ns, latest arrival %.3f ns, %.3f ns to spare" $cycle $worst [expr {$cycle - $worst}]]
+  if {$worst > $cycle} {
+    stop [format "scan_en settles %.3f ns after it changes, longer than a shift cycle of %.3f ns" $worst $cycle]
+  }
+
+} message]} {
+  stop "check stopped: $message"
+}
+
+say "scan_en_timing: PASS"
+close $report
+exit 0
