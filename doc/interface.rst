@@ -415,3 +415,69 @@ registers, the tiles in flight and the streaming ports are not affected.
 The front end stays in reset for at least 5 cycles, so an acknowledge that the
 core still returns for a dropped request has cleared before a new request can
 be taken.
+
+
+Scan
+====
+
+The block has 16 scan chains, chain ``i`` running from ``scan_in[i]`` to
+``scan_out[i]``. While ``scan_en`` is 1 every scan flop takes its scan input
+and every clock gate is open, and one tester clock (``scan_clk``) of at most
+200 MHz drives both ``clk`` and ``cfg_clk``. ``scan_en`` must be 0 in
+functional mode. The chains are stitched along the clock tree, so the chain
+order, like the cell names, is that of the routed netlist.
+
+=======  =======================  =====================================================
+Chains   Flops                    Notes
+=======  =======================  =====================================================
+0        1,624                    starts on the ``cfg_clk`` flops and passes to ``clk``
+                                  flops through one lockup latch
+1 to 15  1,623 each               ``clk`` flops only
+=======  =======================  =====================================================
+
+The lengths are those of the layout of commit d32fdcc (25,969 scan flops in
+all). Every scan flop has an inverting output only, so the shifted data is
+inverted at each flop, and a pattern must count the flops of its chain. The
+lockup latch (``scan_lockup_0_0``) is transparent while ``cfg_clk`` is low and
+does not invert. It holds the last ``cfg_clk`` flop's data for the first
+``clk`` flop, whose clock arrives later in shift.
+
+Switching scan_en
+-----------------
+
+``scan_en`` fans out through a buffer tree to the SE pin of every scan flop
+and clock gate, so a change at the pin needs time to settle before the next
+clock edge. Neither signed-off mode times it, because each holds ``scan_en``
+constant. The project's ``check-scan-en`` times it on the routed layout at
+SS, with ``scan_en`` switching at 0 ns at the pin behind the BUFx2 driver
+that the constraints assume and with their 5% late derate. On the layout of
+commit d32fdcc, with the SS parasitics that sign-off extracted in run B (run
+record Sign-off on the frozen outline, section Run B), it reaches all 26,033
+SE pins (25,969 scan flops and 64 clock gates).
+
+=========================================================  ==========
+Quantity                                                   Value
+=========================================================  ==========
+latest arrival at a scan flop's SE                         1.830 ns
+latest arrival at a clock gate's SE                        1.648 ns
+earliest arrival at any SE                                 0.167 ns
+SE setup, worst entry of the SS Liberty tables (clock      0.117 ns
+gate), no credit taken for the clock tree's delay
+setup uncertainty of ``scan_clk``                          0.120 ns
+time needed before the edge at the pins                    2.067 ns
+margin                                                     0.933 ns
+settling time                                              3.0 ns
+=========================================================  ==========
+
+The tester must therefore hold ``scan_en`` at its new value for at least
+3.0 ns before the first capture edge after a shift, and before the first
+shift edge after a capture. The margin, about 45% of the time needed, covers
+a refreshed layout, whose check fails only beyond a whole shift cycle of
+5 ns, and the skew between the tester's ``scan_en`` and clock pins.
+
+The early side is not timed. Some SE pins see a change 0.167 ns after the
+pin, before the clock tree delivers the edge to the flops (0.336 ns mean
+arrival at SS in run B), so ``scan_en`` must not change until 1 ns after the
+preceding clock edge. At 200 MHz that leaves 1 ns to 2 ns after an edge for
+the change. A tester that cannot place it there stops the clock for one cycle
+around it.
