@@ -170,7 +170,9 @@ sum of the weights, a parent with ``W = 0`` is a hole. Otherwise each of R, G,
 B and depth is ``floor((2 * sum(w * v) + W) / (2 * W))``, which is the weighted
 mean rounded to nearest with ties up, and the parent coverage is
 ``min(64, W >> 6)``. The same rule forms every level from 1 to 5 from the level
-below, with the tile's own settings.
+below, with the tile's own settings. A hole parent is stored as all zeros at
+every level, depth included, even though push and the next level use only
+its coverage.
 
 As an example take the default settings (``BG_SHIFT`` 4, table 64, 56, 48, ...)
 and four level-0 children with depths 1000, 1000, 900 and a hole, and red 800,
@@ -668,14 +670,23 @@ macros (three buffers times two row parities). A quad never spans two halves,
 so each half's pull reads and computes alone.
 
 Merge writes two banks a cycle, the row's parity with both word parities. Each
-word is written once, when its four pixels are merged. Pull reads all four
-banks of one buffer at address ``{Y, k}``, which gives 16 children in rows 2Y
-and 2Y+1 and four level-1 parents, exactly one level-1 word. Level 2 and above
-are formed from the level-1 results while they pass, so levels 1 and 2 are
-written for push and never read back by pull. Push computes levels 4 and 3 at
-tile start, a pushed level-2 row every four output rows and a pushed level-1
-row every two, holds them in line buffers, and reads the two level-0 banks of
-the current row at 8 pixels a cycle.
+word is written once a tile, when its four pixels are merged. A group that
+issues in two parts (see Scatter and merge pipeline) writes the words below
+its split with the lower issue and only the rest with the upper issue.
+
+Pull reads all four banks of one buffer at address ``{Y, k}``, which gives 16
+children in rows 2Y and 2Y+1 and four level-1 parents, exactly one level-1
+word. At 5 to 7 lanes each quad forms one parent a cycle, so the word reaches
+the pull stream in two halves, pixels 0 and 2 first and pixels 1 and 3 in the
+next cycle. The stream's word register takes each half only in the cycle in
+which it arrives and holds it otherwise, and the whole word is written to the
+level-1 SRAM in the cycle after the second half. Every level-1 and level-2 word
+is written once a tile. Level 2 and above are formed from the level-1 results
+while they pass, so levels 1 and 2 are written for push and never read back by
+pull. Push computes levels 4 and 3 at tile start, a pushed level-2 row every
+four output rows and a pushed level-1 row every two, holds them in line
+buffers, and reads the two level-0 banks of the current row at 8 pixels a
+cycle.
 
 
 Floorplan
@@ -842,6 +853,12 @@ under about 300 ps.
 Clock gates sit at unit level, on the pull engines, the push line buffers, the
 level-3 to level-5 flops and an idle scatter network. Each enable is ORed with
 the unit's reset copy.
+
+The gate of a level-0 pull engine is enabled while a read of its quad is on
+its way to the engine or an item is in any stage of the engine, and is closed
+at all other times outside reset. Pull reads in unbroken bursts, but a quad
+takes a read in any cycle. A lone read keeps the gate open for 14 cycles, from
+the cycle of the read to the one in which its parent leaves the engine.
 
 
 Scan
