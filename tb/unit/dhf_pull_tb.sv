@@ -238,6 +238,53 @@ module dhf_pull_tb #(
     end
   endtask
 
+  // Engine words and level-1 writes, read on falling edges while the
+  // registers hold still
+  int level1_writes [64];
+  int level2_writes [64];
+  logic [3:0][48:0] word_before;
+  logic first_half = 1'b0;
+  logic second_half = 1'b0;
+
+  task automatic report(string text);
+    if (errors < 20)
+      $display("ERROR %s at cycle %0d", text, cycle);
+    errors++;
+  endtask
+
+  function automatic bit bad_hole(logic [48:0] word);
+    return word[48:42] == '0 && word != '0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      // A hole is all zeros at every level
+      if (|dut.u_engine.out_valid && bad_hole(dut.u_engine.out_parent))
+        report($sformatf("level 2 to 5 hole word %h", dut.u_engine.out_parent));
+      if (west_valid && (bad_hole(west_parent[48:0]) || bad_hole(west_parent[112:64])))
+        report($sformatf("level 1 west hole word %h", west_parent));
+      if (east_valid && (bad_hole(east_parent[48:0]) || bad_hole(east_parent[112:64])))
+        report($sformatf("level 1 east hole word %h", east_parent));
+
+      // At 5 to 7 lanes each pixel of the level-1 word register changes only
+      // with its own half of the word
+      if (LANES != 8)
+        for (int j = 0; j < 4; j++)
+          if (dut.level1_word[j] !== word_before[j] && !((j % 2 == 0) ? first_half : second_half))
+            report($sformatf("level-1 word pixel %0d written outside its half", j));
+    end
+    word_before = dut.level1_word;
+    first_half = west_valid && !dut.level1_half;
+    second_half = west_valid && dut.level1_half;
+
+    for (int set = 0; set < 2; set++) begin
+      if (dut.l1_we[set])
+        level1_writes[dut.l1_addr[set]]++;
+      if (dut.l2_we[set])
+        level2_writes[dut.l2_addr[set][5:0]]++;
+    end
+  end
+
   // Stimulus changes on falling edges, away from the gated clocks
   // Merge side: writes tile n into level-0 buffer n mod 3
   task automatic write_tile(int n);
@@ -261,6 +308,8 @@ module dhf_pull_tb #(
   task automatic pull_tile(int n);
     int begin_cycle;
     @(negedge clk);
+    level1_writes = '{default: 0};
+    level2_writes = '{default: 0};
     pull_buf <= 2'(n % 3);
     bg_shift <= tiles[n].shift;
     bg_table <= tiles[n].weights;
@@ -272,6 +321,11 @@ module dhf_pull_tb #(
       @(negedge clk);
     while (!done);
     pull_cycles[n] = cycle - begin_cycle;
+    // Every level-1 and level-2 word written once
+    for (int a = 0; a < 64; a++)
+      if (level1_writes[a] != 1 || level2_writes[a] != 1)
+        report($sformatf("tile %0d address %0d: %0d level-1 and %0d level-2 writes", n, a,
+                         level1_writes[a], level2_writes[a]));
     // Scramble the settings once the tile is done
     bg_shift <= 4'($urandom);
     bg_table <= {4{28'($urandom)}};

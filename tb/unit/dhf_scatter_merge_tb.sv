@@ -330,6 +330,7 @@ module dhf_scatter_merge_tb;
   int  loads = 0;
   int  load_cycle [TILES][32][4];
   int  merged_tile = 0;
+  int  split_groups = 0;
 
   task automatic check_word(logic valid, logic [4:0] row, logic [1:0] word, int parity, logic [255:0] data);
     int w;
@@ -407,6 +408,9 @@ module dhf_scatter_merge_tb;
             end
           end
         end
+        if (u_merge.mp_lower && !u_merge.mp_upper) begin
+          split_groups++;
+        end
         if (u_merge.mp_last) begin
           merged_tile++;
         end
@@ -478,6 +482,12 @@ module dhf_scatter_merge_tb;
       fail("not idle after the last tile");
     end
     $display("FIGURE worst_latency %0d", worst_latency);
+    $display("FIGURE split_groups %0d", split_groups);
+    // The once-only write check means little unless some group was split.
+    // At 6 lanes all slots of a group need the same last segment, so none splits.
+    if (split_groups == 0 && LANES != 6) begin
+      fail("no group issued in two parts");
+    end
     $display("FIGURE cycles %0d", cycle);
     if (worst_latency > latency_limit) begin
       fail($sformatf("worst latency %0d above %0d", worst_latency, latency_limit));
