@@ -86,3 +86,9 @@ max = 1400
 figure = "bench_lanes"
 min = 5
 max = 8
+
+# outline frozen at RTL freeze: die 314.874 x 224.910 um, 1.4:1, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 70817
+max = 70819
