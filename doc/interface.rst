@@ -455,25 +455,26 @@ commit d32fdcc, with the SS parasitics that sign-off extracted in run B (run
 record Sign-off on the frozen outline, section Run B), it reaches all 26,033
 SE pins (25,969 scan flops and 64 clock gates).
 
-=========================================================  ==========
-Quantity                                                   Value
-=========================================================  ==========
-latest arrival at a scan flop's SE                         1.830 ns
-latest arrival at a clock gate's SE                        1.648 ns
-earliest arrival at any SE                                 0.167 ns
-SE setup, worst entry of the SS Liberty tables (clock      0.117 ns
-gate), no credit taken for the clock tree's delay
-setup uncertainty of ``scan_clk``                          0.120 ns
-time needed before the edge at the pins                    2.067 ns
-margin                                                     0.933 ns
-settling time                                              3.0 ns
-=========================================================  ==========
+================================================  ==========
+Quantity                                          Value
+================================================  ==========
+latest arrival at a scan flop's SE                1.830 ns
+latest arrival at a clock gate's SE               1.648 ns
+earliest arrival at any SE                        0.167 ns
+SE setup, worst entry of the SS Liberty tables    0.117 ns
+setup uncertainty of ``scan_clk``                 0.120 ns
+time needed before the edge at the pins           2.067 ns
+margin                                            0.933 ns
+settling time                                     3.0 ns
+================================================  ==========
 
-The tester must therefore hold ``scan_en`` at its new value for at least
-3.0 ns before the first capture edge after a shift, and before the first
-shift edge after a capture. The margin, about 45% of the time needed, covers
-a refreshed layout, whose check fails only beyond a whole shift cycle of
-5 ns, and the skew between the tester's ``scan_en`` and clock pins.
+The worst SE setup is that of a clock gate, and the clock tree's delay to the
+flops (about 0.34 ns at SS) is not counted in the block's favour. The tester
+must therefore hold ``scan_en`` at its new value for at least 3.0 ns before
+the first capture edge after a shift, and before the first shift edge after a
+capture. The margin, about 45% of the time needed, covers a refreshed layout,
+whose check fails only beyond a whole shift cycle of 5 ns, and the skew
+between the tester's ``scan_en`` and clock pins.
 
 The early side is not timed. Some SE pins see a change 0.167 ns after the
 pin, before the clock tree delivers the edge to the flops (0.336 ns mean
