@@ -9,6 +9,10 @@ their behaviour are given in the interface document (dalhousie-dhf interface),
 and the floorplan, power grid and clock tree in the specification
 (dalhousie-dhf specification).
 
+Each figure below names its source. Most come from the layout of commit
+d32fdcc and the whole sign-off run on it, run B of the run record Sign-off on
+the frozen outline, and they will be refreshed on the final layout.
+
 
 Hand-off views
 ==============
@@ -48,104 +52,380 @@ that passes through an SRAM, in the Liberty views as in the block's own
 reports, is therefore an estimate.
 
 
-South edge
-==========
+Outline and pins
+================
 
-The fabric router abuts the south edge and its pins are fixed, so the block
-matches them one for one and never swaps a pin. The south pins run from west to
-east as camera A, the eye port and camera B, each with its valid and ready pins
-first and its lanes in order, bit 0 westmost. They sit on M5 in one row, spread
-evenly over the core width with each pin on an M5 track, as derived in the
-specification (section Pins). The exact positions are fixed with the outline at
-RTL freeze and are those of the LEF and the pin order file, which the router
-must follow.
+The block is a rectangle of 1.4:1 with its long edge south, frozen at RTL
+freeze. Its pins sit on the south and west edges only, each a 0.024 um wide
+shape that reaches 0.084 um into the block from the die edge.
+
+==========================  ============================================
+Item                        Value
+==========================  ============================================
+die                         314.874 x 224.910 um, origin at the
+                            south-west corner
+core                        309.258 x 220.590 um, 2.808 um in from west
+                            and east, 2.160 um from south and north
+south pins                  1,278 on M5, from x 2.928 to 311.976 um,
+                            0.240 or 0.288 um apart (five or six M5
+                            tracks of 0.048 um)
+west pins                   112 on M4, from y 4.464 to 72.696 um,
+                            0.576 or 0.624 um apart
+north and east edges        no pins
+signal layers inside        M1 to M7
+==========================  ============================================
+
+The figures are read from the LEF view of the layout of commit d32fdcc. The
+derivation of the outline and the pin spacing is in the specification
+(dalhousie-dhf specification, sections Outline and Pins).
+
+The fabric router abuts the south edge with fixed pins, so the block matches
+them one for one. From west to east the south pins run in the router's order:
+
+===========================  =====  ==========================================
+Group                        Pins   Order
+===========================  =====  ==========================================
+camera A                     518    ``cam_a_valid``, ``cam_a_ready``, lanes 0
+                                    to 11 of ``cam_a_data``
+eye                          242    ``eye_valid``, ``eye_ready``, lanes 0 to 7
+                                    of ``eye_data``
+camera B                     518    ``cam_b_valid``, ``cam_b_ready``, lanes 0
+                                    to 11 of ``cam_b_data``
+===========================  =====  ==========================================
+
+The bits of a lane are adjacent with bit 0 westmost. The order is generated
+from the RTL port list into the pin order file and is never swapped, neither
+by the block's router nor by the top, because each pin meets its partner on
+the router by position. The floorplan check of ``make checks`` compares every
+south pin with the pin order file and found all 1,278 in order on the layout
+of commit d32fdcc. The west pins follow the RTL port list from south to
+north, from ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n`` through the
+register port to ``scan_out[15]``, and stay within the southern third of the
+edge.
 
 
 Supply
 ======
 
-The block's supply pins are its VDD and VSS straps on M9, 0.4 um wide at a
-2.7 um pitch, which cover the whole block. The top connects its own grid to
-them along their length.
+The block's supply pins are its M9 straps, vertical, 0.4 um wide, running
+over the core from y 2.12 to 222.76 um. Each net has one strap every 2.7 um,
+and the VDD and VSS straps alternate 1.35 um apart.
 
-Static IR drop inside the block stays within the specification's 3% per rail,
-measured from the M9 pins. The top's own drop up to those pins adds to it, so
-the chip's budget must be shared out between the two levels.
+======  =======  ===================  =======================
+Net     Straps   First and last x     Pitch
+======  =======  ===================  =======================
+VDD     114      4.633 to 309.733 um  2.7 um
+VSS     115      3.283 to 311.083 um  2.7 um
+======  =======  ===================  =======================
+
+The LEF view blocks M1 to M9 over the whole die, so the top routes no signal
+across the block and places nothing over it. The top connects its own grid to
+the straps from above, through V9 from the Pad layer, along their length. The
+straps end at the core edge, short of the die edge, so they cannot be joined
+by abutment.
+
+The specification allows 3% static IR drop per rail at SS (18.9 mV at
+0.63 V). Sign-off measures the block's drop from its M9 pins, and the top's
+own drop up to those pins adds to it, so we split the 3% between the two
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Share
+     - VDD
+     - VSS
+     - Source
+   * - specification's limit, whole chip
+     - 3% (18.9 mV)
+     - 3% (18.9 mV)
+     - specification, section Power grid
+   * - block, measured from its M9 pins (estimate)
+     - 1.67% (10.5 mV)
+     - 1.78% (11.2 mV)
+     - run B, static, with ideal supplies at the M9 pins
+   * - block's budget
+     - 2.0% (12.6 mV)
+     - 2.0% (12.6 mV)
+     - this document
+   * - top, from its supply to the M9 pins
+     - 1.0% (6.3 mV)
+     - 1.0% (6.3 mV)
+     - this document
+
+Run B is the second whole sign-off run in the run record Sign-off on the
+frozen outline, on the layout of commit d32fdcc. Its drop rests on the SRAMs'
+typical-only power figures, so it is an estimate, and the block's budget keeps
+about 0.2% above it for that and for a later layout. The top must show a drop
+of at most 1.0% per rail at the block's M9 pins with the block drawing its
+workload power (152.2 mW in run B, also an estimate).
 
 
 Clocks
 ======
 
-=============  ==========  ==========================================================
-Clock          Frequency   Source and notes
-=============  ==========  ==========================================================
-``clk``        1.475 GHz   core clock, the same one that times the fabric router's
-                           ports, since all south ports are synchronous to it
-``cfg_clk``    250 MHz     register fabric clock, asynchronous to ``clk``
-tester clock   200 MHz     drives both ``clk`` and ``cfg_clk`` in scan shift
-=============  ==========  ==========================================================
+=============  ==========  =========================================================
+Clock          Frequency   Notes
+=============  ==========  =========================================================
+``clk``        1.475 GHz   678 ps, the core clock and the clock of every south port,
+                           which the fabric router's ports share
+``cfg_clk``    250 MHz     4.0 ns, the register port's clock
+tester clock   200 MHz     5.0 ns, drives both ``clk`` and ``cfg_clk`` in scan shift
+=============  ==========  =========================================================
 
-The ``clk`` tree starts at the west pin. Its insertion delay to the port
-registers is given in the Liberty views, and the top must balance the router's
-clock against it. Inside the block the port registers are balanced to a common
-arrival (specification, section Clock tree).
+``clk`` and ``cfg_clk`` are asynchronous. The register port carries every
+crossing through two-flop synchronizers inside the block, so the top declares
+the two clocks asynchronous and never balances one against the other. In
+scan shift both pins carry the same tester clock. For that the layout flow
+delays the ``cfg_clk`` root until its mean insertion at SS is close to that of
+``clk``, and the lockup latch covers the rest (specification, section Scan).
 
+Each clock tree starts at its west pin. The top balances its own clock tree
+(for ``clk``, the fabric router's clock) against the block's insertion delay.
+The Liberty views give it as the shortest and longest clock path from the pin
+to a clock pin inside, and the top's timer reads them from there. The table
+gives them for a rising edge with 20 ps of transition at the pin, beside the
+mean clock arrival at the registers that sign-off measured.
 
-Resets
-======
+===========  ======  ==================  ==================  ==================
+Clock        Corner  Shortest path       Longest path        Mean at registers
+                     (Liberty view)      (Liberty view)      (run B)
+===========  ======  ==================  ==================  ==================
+``clk``      SS      228 ps              336 ps              336 ps
+``clk``      FF      148 ps              214 ps              208 ps
+``cfg_clk``  SS      324 ps              332 ps              352 ps
+``cfg_clk``  FF      193 ps              197 ps              203 ps
+===========  ======  ==================  ==================  ==================
 
-``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins, and
-each is synchronized inside the block in its own domain. They may be asserted
-and released at any time and in any order, and either domain may be reset
-alone. Both clocks must run while their reset is asserted, because every
-flip-flop resets synchronously. The minimum pulse and the latencies in cycles
-are given in the interface document, section Resets.
-
-After a core reset the block holds its camera ``ready`` outputs and
-``eye_valid`` low until it has left reset, and register requests wait until
-then. Every register is back at its reset value and CTRL.EN is 0. Software
-then writes the gains, threshold and background table and sets EN. The camera
-sources must start again with beat 0 of a tile, and the eye sink must drop any
-tile that it had only partly received.
-
-A configuration reset clears only the register port's front end. A request
-that was in flight without ``reg_ack`` must be issued again.
-
-
-Scan
-====
-
-The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-the west edge, balanced to within one flop. In shift, ``scan_en`` is 1 and one
-tester clock of at most 200 MHz drives both clock pins. ``scan_en`` also forces
-every clock gate open, and it must be 0 in functional mode. One chain passes
-from ``cfg_clk`` flops to ``clk`` flops, through a lockup latch, so the chains
-need no special clocking. Every scan flop has an inverting output, so the
-shifted data inverts at each flop, and the test patterns must follow the chain
-order of the routed netlist. Only the functional and shift modes are signed
-off, so capture timing belongs to the chip's test plan.
+The Liberty figures are from the SS and FF views (``dhf_ss.lib`` and
+``dhf_ff.lib``) of the layout of commit d32fdcc, and run B's from the
+functional mode of that run. Sign-off's figure includes the BUFx2 that the
+constraints put in front of each input, which the views leave to the top.
+Inside the block the south port registers lie within 8.3 ps of their mean
+arrival at SS (run B).
 
 
-What the top must budget
-========================
+Port timing
+===========
+
+The block's constraints budget each port against the mean clock arrival at
+its registers, as the specification's limits require. These budgets hold the
+block's own paths, and the top must meet them from outside.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Interface
-     - Budget at the block's pins
+   * - Ports
+     - Budget at the block's pins, from the mean clock arrival
    * - ``cam_*_data``, ``cam_*_valid``, ``eye_ready``
-     - arrive by 250 ps after the ``clk`` edge
+     - arrive at most 250 ps and at least 0 ps after the ``clk`` edge
    * - ``eye_data``, ``eye_valid``, ``cam_*_ready``
-     - the top keeps 270 ps before the next ``clk`` edge to capture them
+     - the top keeps 270 ps before the next ``clk`` edge to capture them, and
+       needs no hold time after the edge
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - arrive by 1.8 ns after the ``cfg_clk`` edge
+     - arrive at most 1.8 ns and at least 0 ns after the ``cfg_clk`` edge
    * - ``reg_ack``, ``reg_rdata``
      - the top keeps 1.8 ns before the next ``cfg_clk`` edge
-   * - clocks, resets and scan pins
-     - 40% of the clock period in and out
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 40% of the ``clk`` period in functional mode (``scan_in[0]``, which
+       meets ``cfg_clk`` flops, 40% of the ``cfg_clk`` period), and 40% of
+       the tester clock's period in shift
+   * - ``rst_n``, ``cfg_rst_n``
+     - asynchronous, and the block bounds its own path from each pin to its
+       synchronizer by one ``clk`` period
 
-These budgets assume a BUFx2_ASAP7_75t_L driving each input and 3 fF on each
-output. A stronger load or a weaker driver must be agreed before the views
-are used.
+The budgets assume a BUFx2_ASAP7_75t_L driving each input and 3 fF on each
+output. A weaker driver or a larger load must be agreed before the views are
+used.
+
+The top's timer reads the Liberty views, which count from the clock pin
+instead. The table gives the worst entries of each port group, at 20 ps of
+transition on clock and data and at the smallest load of the tables (about
+5 fF), beside the budget that each one serves. A negative setup lets the data
+arrive after the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports and arc from the clock pin
+     - SS
+     - FF
+     - Budget it meets
+   * - camera inputs and ``eye_ready``, setup
+     - at most 10 ps
+     - at most -9 ps
+     - arrive by 250 ps
+   * - camera inputs and ``eye_ready``, hold
+     - at most 271 ps
+     - at most 180 ps
+     - 0 ps minimum
+   * - eye outputs and camera ``ready``, clock to output
+     - 417 to 549 ps
+     - 250 to 324 ps
+     - 270 ps kept by the top
+   * - register port inputs, setup
+     - at most 37 ps
+     - at most 5 ps
+     - arrive by 1.8 ns
+   * - register port inputs, hold
+     - at most 273 ps
+     - at most 169 ps
+     - 0 ns minimum
+   * - ``reg_ack`` and ``reg_rdata``, clock to output
+     - 429 to 505 ps
+     - 247 to 285 ps
+     - 1.8 ns kept by the top
+
+These come from the views of the layout of commit d32fdcc and agree with the
+budgets. For example, a camera input that arrives 250 ps after the mean
+arrival at SS reaches the pin 586 ps after the ``clk`` edge there, which the
+view's setup of 10 ps allows up to 668 ps. Its hold of up to 271 ps after the
+pin edge lies before the mean arrival of 336 ps, where the budget's 0 ps
+minimum counts from. The long hold times come from the block's clock tree.
+Once the top balances its own tree against the block's insertion delay, the
+router launches its data about that much after the edge at the block's pin,
+which covers them. Both views time the functional mode only, with
+``scan_en`` held at 0, so ``scan_en`` has no arcs in them.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port's front end.
+Both are active low and asynchronous at the pins, and each passes a two-flop
+synchronizer in its own clock domain. They may be asserted and released at
+any time and in any order, and either domain may be reset alone. Every
+flip-flop resets synchronously, so both clocks must run while their reset is
+asserted. The latencies are given in the interface document (dalhousie-dhf
+interface, section Resets), counted from the synchronized reset, which changes
+at the second clock edge after the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Reset
+     - Minimum pulse
+     - What it alone does
+     - First access after it
+   * - ``rst_n``
+     - 2 ``clk`` cycles, ``clk`` running
+     - Returns every register to its reset value, clears CTRL.EN, sets every
+       camera count to 0 and empties the block. The camera ``ready`` outputs
+       and ``eye_valid`` are 0 from 2 cycles after the synchronized reset
+       falls until 34 cycles after it rises. The register port's front end is
+       not touched.
+     - A request held through the reset is performed 36 core cycles after
+       the synchronized reset rises. The core acknowledges it at 37 cycles,
+       and ``reg_ack`` follows at the third or fourth ``cfg_clk`` edge after
+       that.
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles, ``cfg_clk`` running
+     - Clears only the register port's front end. Registers, tiles in flight
+       and the streaming ports go on. A request not yet acknowledged gets no
+       ``reg_ack``, and the core may or may not have performed it.
+     - A request held high is taken 6 ``cfg_clk`` cycles after the
+       synchronized reset rises, and its ``reg_ack`` follows 3 or 4 cycles
+       later.
+
+At power-up both resets are asserted with both clocks running, and released in
+any order. Software then reads ID (0x000DF107 at 7 lanes) to see the port
+answer, writes the gains, threshold and background table, and sets CTRL.EN.
+The cameras must start again with beat 0 of a tile after every core reset,
+and the eye sink must drop any tile that it had only partly received. A
+request that was in flight without ``reg_ack`` during a configuration reset
+must be issued again.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - Value
+     - Source
+   * - chains
+     - 16, ``scan_in[i]`` to ``scan_out[i]`` on the west edge
+     - layout of commit d32fdcc
+   * - chain lengths
+     - chain 0 1,624 flops, chains 1 to 15 1,623 flops, 25,969 in all
+     - scan chain report of the layout of commit d32fdcc
+   * - lockup latch
+     - one DLLx1 on ``cfg_clk``, transparent while ``cfg_clk`` is low, where
+       chain 0 passes from the ``cfg_clk`` flops to ``clk`` flops
+     - the same report
+   * - shift clock
+     - one tester clock of at most 200 MHz on both ``clk`` and ``cfg_clk``
+     - constraints of the shift mode
+   * - ``scan_en`` latest arrival at SS
+     - 1.830 ns at a scan flop, 1.648 ns at a clock gate, all 26,033 SE pins
+       reached
+     - ``make check-scan-en`` on the layout of commit d32fdcc with run B's
+       SS parasitics
+   * - ``scan_en`` settling time
+     - 3.0 ns before the first capture edge after a shift and before the
+       first shift edge after a capture, and no change until 1 ns after the
+       edge before it
+     - interface, section Switching scan_en
+
+In shift ``scan_en`` is 1, and it also forces every clock gate open. It must
+be 0 in functional mode. Every scan flop has an inverting output, so the
+shifted data inverts at each flop, and the patterns must follow the chain
+order and cell names of the routed netlist. Only the functional and shift
+modes are signed off, so capture timing belongs to the chip's test plan.
+
+
+What the views rest on
+======================
+
+The layout behind the views passed the whole sign-off run B, but several of
+its checks ran on less than the whole block or on models, and the top
+inherits those limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - What it means for the top
+   * - SRAM model
+     - The fakeram has an abstract, typical-only model. Every path through
+       an SRAM, in the Liberty views as in the block's reports, the SRAMs'
+       power, the block's 152.2 mW and its IR drop are estimates. The block's
+       constraints give the SRAM arcs a 10% derate in place of 5% for this.
+   * - DRC
+     - The deck ran on 148 of the die's 736 windows (run B). Its 168,120
+       markers in 14 rules that stock blocks also break were not judged. The
+       SRAMs are black boxes taken as their LEF pins. The GDS was compared
+       with the layout database in full.
+   * - LVS
+     - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+       cells' pins (no opens, no shorts in run B) and extracted no device, with
+       the SRAMs as black boxes.
+   * - Antenna
+     - The kit has no antenna rules, so none were checked.
+   * - Equivalence
+     - Sign-off proves the routed netlist equal to the synthesized one with
+       ``scan_en`` at 0, and its comparison with the RTL rests on random
+       cycles for 42 of 82,545 compare points. CI's equivalence proof of the
+       routed netlist against the RTL covers them all, with scan held off and
+       the scan outputs left out. The chains are checked by the project's
+       scan flush simulation of the routed netlist.
+   * - Crossings
+     - Sign-off searched the functional mode only.
+   * - ``scan_en``
+     - Timed at SS on its late side only, by ``make check-scan-en``. Its
+       early side and the FF corner are not timed.
+   * - Global routing
+     - 7 edges of global-route overflow remain on the layout of commit
+       d32fdcc, each one track over the router's reserve. Detailed routing has
+       no violation.
+   * - Power grid
+     - M8 runs over the SRAMs only, and the rails reach M9 without a full
+       M8 mesh (specification, section Power grid).
