@@ -64,8 +64,16 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The placer's routing estimate put its hottest 1% of bins at 0.95 of the target, so it inflated no cell, and those
 # bins (the merge's select logic by the south edge, the SRAM pin edges) are where global routing overflowed. A target
-# of 0.9 puts them over it: 14 edges of overflow at global route in place of 22.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# of 0.9 put them over it (14 edges of overflow in place of 22). Once the SRAM grid left the pin edges and the select
+# logic was padded, the hottest 1% still ended at 1.06 of 0.9 and a few edges by the scatters overflowed; at 0.85
+# global routing ends with none.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+
+# The merge's slot select and the logic on the level-0 SRAM pins keep a free site on each side in every
+# legalization, the tree's and the repairs' included.
+export SELECT_PADDING_TCL   = $(FLOW_DIR)/select_padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(SELECT_PADDING_TCL)
+export PRE_DETAIL_PLACE_TCL = $(SELECT_PADDING_TCL)
 
 # Clock tree. The scan chains are stitched behind it, along its leaves.
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts.tcl

@@ -1,5 +1,8 @@
 # Clock tree preparation
 
+# Select padding, for the legalization after the tree
+source $::env(SELECT_PADDING_TCL)
+
 # Clock wires are estimated on M5, where the trunks run.
 set_wire_rc -clock -layer M5
 

@@ -1,3 +1,6 @@
+# Select padding, for the legalization after repair
+source $::env(SELECT_PADDING_TCL)
+
 # Global route layer adjustments
 
 # M6 already loses a third of its tracks to the via stacks of the M9 straps,
