@@ -15,7 +15,8 @@ override LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results
 LAYOUT_LOGS   := $(LAYOUT_DIR)/logs
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
-LAYOUT_HOOKS  := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+LAYOUT_HOOKS  := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
+                 flow/select_padding.tcl
 LAYOUT_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/dhf.pins $(LAYOUT_HOOKS)
 LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
                  2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 3_5_place_dp
