@@ -64,8 +64,9 @@ slvt_cap = @awk -v cap=$(SLVT_CAP) '$$1 == "slvt_share" { share = $$2 } \
 synth_warnings = @! grep -E 'SDC-00[23]|latch' $(1) | grep -v 'Note: \[SDC-002\] [0-9]* more' \
 	|| { echo "synthesis warnings above must be fixed"; exit 1; }
 
-# Unit testbenches that no makefile in tb/unit runs
-UNIT_MAKEFILES = $(wildcard tb/unit/*.mk)
+# Unit testbenches that no makefile in tb/unit runs. The mutant makefile runs benches only on mutated copies of the
+# RTL, so it takes none of them off this list.
+UNIT_MAKEFILES = $(filter-out tb/unit/mutants.mk,$(wildcard tb/unit/*.mk))
 UNIT_BENCHES = $(foreach bench,$(wildcard tb/unit/*_tb.sv),$(if $(UNIT_MAKEFILES),$(if $(shell grep -l $(notdir $(bench)) $(UNIT_MAKEFILES)),,$(bench)),$(bench)))
 
 .PHONY: unit-benches
@@ -73,7 +74,7 @@ unit-benches:
 	@mkdir -p build/unit; failed=; \
 	for bench in $(UNIT_BENCHES); do \
 	  name=$$(basename $$bench .sv); \
-	  $(POPPY) sim $$bench $(RTL_FILES) sim/*.v --top $$name --threads 4 --seed 1 > build/unit/$$name.log 2>&1; status=$$?; \
+	  $(POPPY) sim $(wildcard model/*.sv) $$bench $(RTL_FILES) sim/*.v --top $$name --threads 4 --seed 1 > build/unit/$$name.log 2>&1; status=$$?; \
 	  echo "$$name: $$(tail -n 1 build/unit/$$name.log)"; \
 	  if [ $$status -ne 0 ] || ! grep -q '^UNIT PASS' build/unit/$$name.log || grep -q '^UNIT FAIL' build/unit/$$name.log; then \
 	    failed="$$failed $$name"; fi; \
