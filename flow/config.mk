@@ -65,8 +65,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The placer's routing estimate put its hottest 1% of bins at 0.95 of the target, so it inflated no cell, and those
 # bins (the merge's select logic by the south edge, the SRAM pin edges) are where global routing overflowed. A target
 # of 0.9 put them over it (14 edges of overflow in place of 22). Once the SRAM grid left the pin edges and the select
-# logic was padded, the hottest 1% still ended at 1.06 of 0.9 and a few edges by the scatters overflowed; at 0.85
-# global routing ends with none.
+# logic was padded, the hottest 1% still ended at 1.06 of 0.9, and at 0.85 global routing ends one edge over.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
 # The merge's slot select and the logic on the level-0 SRAM pins keep a free site on each side in every

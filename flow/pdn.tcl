@@ -21,13 +21,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # The M8 straps here are kept to 0.544 um, because the stack from M5 to M8 leaves an M6 landing as tall as the M8
 # strap is wide, and M6 may be at most 0.64 um wide across its direction.
 # Nets to the SRAM pins arrive over the macro on M6, and a stack's M6 landing takes most of the M6 tracks of its
-# gcell, so no M5 strap stands within 7 um of the pin edge and each stack has two rows of cuts.
-# R0 has the pins on the west edge, MY on the east edge, and the offsets count from the west edge.
-foreach {cell orient offset straps} {
-  fakeram7_64x256 R0 7.2 6  fakeram7_64x256 MY 4.45 5
-  fakeram7_128x64 R0 7.2 2  fakeram7_128x64 MY 2.4 2
-} {
-  define_pdn_grid -name sram_${cell}_$orient -voltage_domains CORE -macro -cells $cell -orient $orient \
+# gcell, so over the level-0 and level-1 SRAMs no M5 strap stands within 7 um of the pin edge and each stack has two
+# rows of cuts. R0 has the pins on the west edge, MY on the east edge, and the offsets count from the west edge.
+foreach {orient offset straps} {R0 7.2 6 MY 4.45 5} {
+  define_pdn_grid -name sram_$orient -voltage_domains CORE -macro -cells fakeram7_64x256 -orient $orient \
     -halo {2 2 2 2} -grid_over_boundary
   add_pdn_stripe -layer M5 -width 0.12 -pitch 4.8 -offset $offset -number_of_straps $straps
   add_pdn_stripe -layer M8 -width 0.544 -pitch 5.4 -offset 1.35
@@ -35,3 +32,13 @@ foreach {cell orient offset straps} {
   add_pdn_connect -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
   add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 }
+
+# With two straps a net and two rows of cuts, the level-2 SRAMs dropped 45 mV at their pins, 7% of the supply. No
+# overflow was ever at their pin edges, so they keep straps over the whole macro and stacks with every cut.
+define_pdn_grid -name sram_level2 -voltage_domains CORE -macro -cells fakeram7_128x64 \
+  -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -layer M5 -width 0.12 -pitch 4.8 -offset 2.4
+add_pdn_stripe -layer M8 -width 0.544 -pitch 5.4 -offset 1.35
+add_pdn_connect -layers {M4 M5}
+add_pdn_connect -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
