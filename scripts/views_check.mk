@@ -138,3 +138,10 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/model_$(corner).tsv): $(VIE
 	$(call views_check_timer,model_$*,$(views_check_libraries_$*) $(VIEWS_CHECK_VIEWS)/dhf_$*.lib,\
 	  $(VIEWS_CHECK_DIR)/wrapper.v,dhf_wrapper,$(VIEWS_CHECK_DIR)/model_$*.sdc,TIME=1 \
 	  SLEW_PINS="u_dhf/clk u_dhf/cfg_clk")
+
+# Each read-back on a copy of the views with one spoiled file, which it must reject (about 8 minutes)
+VIEWS_FAULTS_DIR ?= build/views-faults
+
+.PHONY: views-check-faults
+views-check-faults: $(VIEWS)
+	python3 scripts/views_faults.py $(VIEWS_DIR) $(VIEWS_FAULTS_DIR)
