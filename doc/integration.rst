@@ -17,39 +17,139 @@ the frozen outline, and they will be refreshed on the final layout.
 Hand-off views
 ==============
 
-The views are written from the routed layout by ``make views``, into
-``build/views``.
+``make views`` writes the views from the routed layout into ``build/views``
+(about 5 minutes). It takes whatever layout lies in ``build/layout`` and
+never rebuilds it, and it writes the views again whenever that layout's
+content changes.
 
 ===============  =================================  ==============================================
 View             File                               Contents
 ===============  =================================  ==============================================
-GDS              ``dhf.gds``                        the merged layout of the block
-LEF              ``dhf.lef``                        outline, pins with their layers, M9 supply
-                                                    straps, and every layer in use blocked over
-                                                    the whole block
-Liberty, SS      ``dhf_ss.lib``                     0.63 V, 100 C, for setup and hold
-Liberty, FF      ``dhf_ff.lib``                     the kit's fast corner, for hold
-netlist          ``dhf.v``                          the routed Verilog netlist, scan chains
-                                                    included
+GDS              ``dhf.gds``                        the GDS that sign-off reads, with the standard
+                                                    cells' layouts merged in
+LEF              ``dhf.lef``                        outline, signal pins, the M9 straps as the
+                                                    supply pins ``VDD`` (``USE POWER``) and
+                                                    ``VSS`` (``USE GROUND``), and obstructions
+netlist          ``dhf.v``                          the routed netlist, scan chains included
+netlist for LVS  ``dhf_pg.v``                       the same netlist with ``VDD`` and ``VSS``
+                                                    ports, every cell's supply pins connected, and
+                                                    the tap, fill and decap cells
+Liberty, SS      ``dhf_ss.lib``                     functional mode at 0.63 V, 100 C
+Liberty, FF      ``dhf_ff.lib``                     functional mode at the kit's fast corner
 SPEF             ``dhf_ss.spef``, ``dhf_ff.spef``   parasitics of the routed block
-SDC              ``dhf_func.sdc``,                  one file per mode, ``func`` and ``shift``
-                 ``dhf_shift.sdc``
-pin order file   ``dhf.pins``                       the south pins in order, generated from the
-                                                    RTL port list
-reference model  kept with the sources              the SystemVerilog model of the eye output
+SDC              ``dhf_func.sdc``,                  the constraints of each mode, resolved so that
+                 ``dhf_shift.sdc``                  a tool reads them alone
+pin order file   ``dhf.pins``                       the south and west pins in order, generated
+                                                    from the RTL port list
+reference model  ``dhf_model.sv``                   the SystemVerilog model of the eye output
 ===============  =================================  ==============================================
 
-Each Liberty view is written in a router session of its own, with only its
-corner loaded. Both time the functional mode, so ``scan_en`` is held at 0 and
-has no arcs. They are written from a copy of the functional constraints
-without the input driving cell, so each arc starts at the block's pin and the
-top adds its own driver. The kit's extraction rules hold a single model, so
-the two SPEF files carry the same resistances and capacitances.
-``build/views/work`` holds that copy of the constraints and the logs.
+The SRAMs are empty cells in the GDS, because the kit has no layout for the
+fakeram macros. The top must bring their layouts under the same cell names
+(``fakeram7_64x256`` and ``fakeram7_128x64``).
+
+The LEF blocks M1 to M7 over the whole die. M8 is blocked only where the
+block draws it, which is the SRAM straps and the landings of the via stacks
+that join the rails to each M9 strap (59,561 rectangles on the layout of
+commit d32fdcc). M9 holds nothing but the supply pins, so it has no
+obstruction. The cut layers have none either.
+
+The SDC views are written in an OpenROAD session after it has read the
+project's constraints on the routed layout, with SS and FF loaded together. They
+contain clocks, uncertainties, derates, case analysis, drivers, loads,
+exceptions and every port delay as a plain number, and they source nothing.
+Each port delay keeps the ``-reference_pin`` of the register that the budget
+counts from (one register per clock, nearest the mean clock arrival at both
+corners), so the budget holds at every corner. That pin is an inner pin of
+the netlist, so the files are read with ``dhf.v``. Times are in ps and loads
+in fF, as in the kit's libraries, and the files have no ``set_units``.
+
+The Liberty views are written in one router session per corner, from the
+resolved functional constraints without the input driving cells, so each arc
+starts at the block's pin and the top adds its own driver. ``scan_en`` is
+held at 0 and has no arcs. Each view has setup and hold arcs for every
+budgeted input, clock-to-output arcs for every budgeted output, and the
+shortest and longest clock tree paths of ``clk`` and ``cfg_clk``. The
+clock-to-output arcs carry no derate, so the top must set the 5% early and
+late derates that the block's constraints set. The setup and hold arcs
+already include the block's derates. The kit's extraction rules hold a single
+model, so the two SPEF files carry the same resistances and capacitances.
 
 The SRAM macros come with a typical-only, abstract model. Every timing figure
 that passes through an SRAM, in the Liberty views as in the block's own
 reports, is therefore an estimate.
+
+Read-back
+---------
+
+``make views-check`` reads every view back in a fresh session of the router,
+the timer or KLayout, and fails on any mismatch (about 4 minutes, four
+sessions at a time, into ``build/views-check``). The results below are from
+the views of the layout of commit d32fdcc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Check
+     - What is compared
+     - Result
+   * - pins
+     - The LEF in the router beside the layout, the GDS in KLayout, and the
+       netlist in the timer. Names and directions of the pins, LEF pin shapes
+       against the layout's, supply pins against the layout's M9 straps, a
+       GDS label on each LEF pin over a pin shape, obstructions, and the pin
+       order of both edges against the pin order file.
+     - 1,390 signal pins in all three views, with the same directions.
+       ``VDD`` has 114 straps and ``VSS`` 115, as in the layout. All 1,392
+       pins are labelled. No M8 shape lies outside the obstructions, and no
+       signal is routed on M8 or M9. 1,278 south and 112 west pins are in
+       order.
+   * - GDS
+     - The view against sign-off's GDS file, and every placed cell for a
+       drawn cell in the GDS.
+     - The same file. 189 of the 191 placed cells are drawn, and the two
+       SRAM cells are empty.
+   * - netlist for LVS
+     - ``dhf_pg.v`` in the router, against the layout and against ``dhf.v``.
+     - 286,820 cells, as placed. 573,640 supply pins, every one on ``VDD``
+       or ``VSS``. The 112,030 cells of ``dhf.v`` have the same masters and
+       signal connections, and the other 174,790 are taps, fill and decap.
+   * - SDC
+     - Each resolved SDC read alone with ``dhf.v``. Each mode timed at SS
+       and FF with the SPEF, under the resolved and under the project's
+       constraints.
+     - No warning and no error. The project's constraints choose the
+       reference register again at each corner, so all ports of a clock move
+       together by at most 3.4 ps (``clk`` at SS, 0.6 ps at FF). The bound
+       is 5 ps. The worst setup and hold slacks agree within 0.6 ps.
+   * - SPEF
+     - Each SPEF read with ``dhf.v`` in the timer.
+     - No unmatched name. 1,182 driver pins have no SPEF net, and none of
+       them has a load (unused SRAM read bits and adder outputs).
+   * - Liberty
+     - Each view in place of the block under the same budgets, with the
+       reference register's clock arrival added to each port delay, against
+       the block with its SPEF at the same corner. The worst port of each of
+       17 port groups is compared, for setup and for hold.
+     - Every budgeted port has its arcs. The 34 compared slacks differ by at
+       most 4.1 ps at SS and 2.7 ps at FF (bound 5 ps). Over all 2,770
+       budgeted checks the model is at most 3.4 ps more optimistic than the
+       block and at most 11.7 ps more pessimistic.
+
+``make views-check-faults`` runs each check on a copy of the views with one
+spoiled file (about 8 minutes), and every check rejects it. The faults are a
+LEF without one pin, a GDS with one standard cell emptied, a supply netlist
+with one tap's ``VDD`` left open, an SDC with a misspelled port, an SDC with
+one budget moved by 10 ps, a SPEF without one net, and an SS model with one
+port's setup 20 ps later.
+
+Some things are not read back. No LVS compares ``dhf_pg.v`` with the GDS
+outside sign-off, no top has been placed and routed against the LEF, and the
+shift mode has no timing model to compare. The SPEF is checked for names and
+annotation, not against sign-off's own extraction. The views' SS setup slack
+of 15.0 ps differs from sign-off's 19.4 ps on the same layout, since sign-off
+extracts the layout again itself, with via resistances of its own.
 
 
 Outline and pins
