@@ -88,6 +88,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 # one that the flow's timer picks, and routing takes a few ps more: at 5 ps a camera input missed hold at FF by
 # 0.7 ps in sign-off. At 10 ps the flow inserted 5,566 hold cells in place of 5,378.
 export HOLD_SLACK_MARGIN = 10
+# On the routed block, with extracted wires and the budgets' reference registers picked again, the flow reads hold
+# more pessimistically than sign-off (worst -3.7 ps against sign-off's -1.3 ps on the layout of commit 97ea2e5), so
+# the repair there keeps 5 ps.
+export ROUTE_HOLD_MARGIN = 5
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

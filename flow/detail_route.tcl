@@ -1,3 +1,6 @@
+# Post-route hold repair
+source $::env(ROUTE_ECO_TCL)
+
 # Router violations stop the flow
 
 set markers 0
