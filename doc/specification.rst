@@ -813,6 +813,15 @@ because the via stack from M5 to M8 leaves an M6 landing as tall as the strap
 is wide, and M6 may be at most 0.64 um wide across its direction. Even a
 128x64, 21.6 um tall, has several M8 pairs over it. Signals use M1 to M7 only.
 
+Over a 64x256 the grid keeps clear of the pin edge. Nets to its pins climb
+over the macro, where M6 is the only horizontal layer, and run along M6 to
+the pin edge. A stack with seven rows of cuts left an M6 landing over most of
+the nine M6 tracks of its gcell, and global routing overflowed there. So no
+M5 strap stands within 7 um of a 64x256's pin edge (11 straps on an R0 macro,
+10 on an MY one), and its M5 to M8 stacks have two rows of cuts. The 128x64s
+keep straps over their whole width and full stacks, because with the same
+change they dropped 45 mV at their pins.
+
 M8 runs only over the SRAMs. Over the standard-cell rows it would lie parallel
 to the rails, and a strap of one net would cut off every via stack of the
 other net's rails beneath it. The rails therefore reach M9 directly, and there
