@@ -9,9 +9,13 @@ their behaviour are given in the interface document (dalhousie-dhf interface),
 and the floorplan, power grid and clock tree in the specification
 (dalhousie-dhf specification).
 
-Each figure below names its source. Most come from the layout of commit
-d32fdcc and the whole sign-off run on it, run B of the run record Sign-off on
-the frozen outline, and they will be refreshed on the final layout.
+Each figure below names its source. The views, and the figures read from them
+or from the layout's own reports and checks, come from the layout of release
+1.0 (commit c79e297). No whole sign-off run of that layout has ended yet, so
+the figures that only sign-off measures (IR drop, power, mean clock arrivals,
+port skew and DRC coverage) are still those of the layout of commit d32fdcc
+and the whole sign-off run on it, run B of the run record Sign-off on the
+frozen outline.
 
 
 Hand-off views
@@ -51,8 +55,8 @@ fakeram macros. The top must bring their layouts under the same cell names
 The LEF blocks M1 to M7 over the whole die. M8 is blocked only where the
 block draws it, which is the SRAM straps and the landings of the via stacks
 that join the rails to each M9 strap (59,561 rectangles on the layout of
-commit d32fdcc). M9 holds nothing but the supply pins, so it has no
-obstruction. The cut layers have none either.
+release 1.0, commit c79e297). M9 holds nothing but the supply pins, so it has
+no obstruction. The cut layers have none either.
 
 The SDC views are written in an OpenROAD session after it has read the
 project's constraints on the routed layout, with SS and FF loaded together. They
@@ -85,7 +89,9 @@ Read-back
 ``make views-check`` reads every view back in a fresh session of the router,
 the timer or KLayout, and fails on any mismatch (about 4 minutes, four
 sessions at a time, into ``build/views-check``). The results below are from
-the views of the layout of commit d32fdcc.
+the views of the layout of release 1.0 (commit c79e297). Every check passed
+there except the Liberty check, which failed at SS by less than 0.5 ps over
+its bound.
 
 .. list-table::
    :header-rows: 1
@@ -108,21 +114,23 @@ the views of the layout of commit d32fdcc.
    * - GDS
      - The view against sign-off's GDS file, and every placed cell for a
        drawn cell in the GDS.
-     - The same file. 189 of the 191 placed cells are drawn, and the two
+     - The same file. 192 of the 194 placed cells are drawn, and the two
        SRAM cells are empty.
    * - netlist for LVS
      - ``dhf_pg.v`` in the router, against the layout and against ``dhf.v``.
-     - 286,820 cells, as placed. 573,640 supply pins, every one on ``VDD``
-       or ``VSS``. The 112,030 cells of ``dhf.v`` have the same masters and
-       signal connections, and the other 174,790 are taps, fill and decap.
+     - 294,081 cells, as placed. 588,162 supply pins, every one on ``VDD``
+       or ``VSS``. The 111,340 cells of ``dhf.v`` have the same masters and
+       signal connections, and the other 182,741 are taps, fill and decap.
    * - SDC
      - Each resolved SDC read alone with ``dhf.v``. Each mode timed at SS
        and FF with the SPEF, under the resolved and under the project's
        constraints.
      - No warning and no error. The project's constraints choose the
        reference register again at each corner, so all ports of a clock move
-       together by at most 3.4 ps (``clk`` at SS, 0.6 ps at FF). The bound
-       is 5 ps. The worst setup and hold slacks agree within 0.6 ps.
+       together by at most 0.5 ps at SS and 0.6 ps at FF (``scan_clk`` in
+       shift at both). The bound is 5 ps. The worst setup and hold slacks
+       agree within 0.6 ps. The worst hold slack of the functional mode at
+       FF is -3.7 ps under both (``cam_a_data[29]``).
    * - SPEF
      - Each SPEF read with ``dhf.v`` in the timer.
      - No unmatched name. 1,182 driver pins have no SPEF net, and none of
@@ -132,24 +140,31 @@ the views of the layout of commit d32fdcc.
        reference register's clock arrival added to each port delay, against
        the block with its SPEF at the same corner. The worst port of each of
        17 port groups is compared, for setup and for hold.
-     - Every budgeted port has its arcs. The 34 compared slacks differ by at
-       most 4.1 ps at SS and 2.7 ps at FF (bound 5 ps). Over all 2,770
-       budgeted checks the model is at most 3.4 ps more optimistic than the
-       block and at most 11.7 ps more pessimistic.
+     - Every budgeted port has its arcs. At SS the check fails. The 34
+       compared slacks differ by up to 5.3 ps against a bound of 5 ps (the
+       hold of ``reg_req``, lower in the model), and at one of the 2,770
+       budgeted checks the model is 5.4 ps more optimistic than the block
+       (the hold of ``cam_a_data[153]``, 50.2 ps in the block). The check
+       stops at the first corner that fails, so FF was compared afterwards
+       with the same script on the timer's FF results, and its 34 slacks
+       differ by at most 4.7 ps. Over all budgeted checks at both corners
+       the model is at most 5.4 ps more optimistic than the block and at
+       most 10.8 ps more pessimistic.
 
 ``make views-check-faults`` runs each check on a copy of the views with one
-spoiled file (about 8 minutes), and every check rejects it. The faults are a
-LEF without one pin, a GDS with one standard cell emptied, a supply netlist
-with one tap's ``VDD`` left open, an SDC with a misspelled port, an SDC with
-one budget moved by 10 ps, a SPEF without one net, and an SS model with one
-port's setup 20 ps later.
+spoiled file (about 8 minutes), and on the views of the layout of commit
+d32fdcc every check rejected it. The faults are a LEF without one pin, a GDS
+with one standard cell emptied, a supply netlist with one tap's ``VDD`` left
+open, an SDC with a misspelled port, an SDC with one budget moved by 10 ps, a
+SPEF without one net, and an SS model with one port's setup 20 ps later.
 
 Some things are not read back. No LVS compares ``dhf_pg.v`` with the GDS
 outside sign-off, no top has been placed and routed against the LEF, and the
 shift mode has no timing model to compare. The SPEF is checked for names and
-annotation, not against sign-off's own extraction. The views' SS setup slack
-of 15.0 ps differs from sign-off's 19.4 ps on the same layout, since sign-off
-extracts the layout again itself, with via resistances of its own.
+annotation, not against sign-off's own extraction. On the layout of commit
+d32fdcc the views' SS setup slack of 15.0 ps differed from run B's 19.4 ps,
+since sign-off extracts the layout again itself, with via resistances of its
+own. The views of release 1.0 give 13.3 ps.
 
 
 Outline and pins
@@ -175,9 +190,9 @@ north and east edges        no pins
 signal layers inside        M1 to M7
 ==========================  ============================================
 
-The figures are read from the LEF view of the layout of commit d32fdcc. The
-derivation of the outline and the pin spacing is in the specification
-(dalhousie-dhf specification, sections Outline and Pins).
+The figures are read from the LEF view of the layout of release 1.0 (commit
+c79e297). The derivation of the outline and the pin spacing is in the
+specification (dalhousie-dhf specification, sections Outline and Pins).
 
 The fabric router abuts the south edge with fixed pins, so the block matches
 them one for one. From west to east the south pins run in the router's order:
@@ -198,10 +213,10 @@ from the RTL port list into the pin order file and is never swapped, neither
 by the block's router nor by the top, because each pin meets its partner on
 the router by position. The floorplan check of ``make checks`` compares every
 south pin with the pin order file and found all 1,278 in order on the layout
-of commit d32fdcc. The west pins follow the RTL port list from south to
-north, from ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n`` through the
-register port to ``scan_out[15]``, and stay within the southern third of the
-edge.
+of release 1.0 (commit c79e297). The west pins follow the RTL port list from
+south to north, from ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n``
+through the register port to ``scan_out[15]``, and stay within the southern
+third of the edge.
 
 
 Supply
@@ -218,11 +233,13 @@ VDD     114      4.633 to 309.733 um  2.7 um
 VSS     115      3.283 to 311.083 um  2.7 um
 ======  =======  ===================  =======================
 
-The LEF view blocks M1 to M9 over the whole die, so the top routes no signal
-across the block and places nothing over it. The top connects its own grid to
-the straps from above, through V9 from the Pad layer, along their length. The
-straps end at the core edge, short of the die edge, so they cannot be joined
-by abutment.
+The LEF view blocks M1 to M7 over the whole die. On M8 it blocks only what
+the block draws (see Hand-off views), so the top can route across the block
+on the M8 tracks between those shapes, and M9 carries only the supply pins.
+The top places nothing over the block. It connects its own grid to the straps
+from above, through V9 from the Pad layer, along their length. The straps end
+at the core edge, short of the die edge, so they cannot be joined by
+abutment.
 
 The specification allows 3% static IR drop per rail at SS (18.9 mV at
 0.63 V). Sign-off measures the block's drop from its M9 pins, and the top's
@@ -292,18 +309,18 @@ mean clock arrival at the registers that sign-off measured.
 Clock        Corner  Shortest path       Longest path        Mean at registers
                      (Liberty view)      (Liberty view)      (run B)
 ===========  ======  ==================  ==================  ==================
-``clk``      SS      228 ps              336 ps              336 ps
-``clk``      FF      148 ps              214 ps              208 ps
-``cfg_clk``  SS      324 ps              332 ps              352 ps
-``cfg_clk``  FF      193 ps              197 ps              203 ps
+``clk``      SS      223 ps              340 ps              336 ps
+``clk``      FF      146 ps              223 ps              208 ps
+``cfg_clk``  SS      323 ps              331 ps              352 ps
+``cfg_clk``  FF      192 ps              197 ps              203 ps
 ===========  ======  ==================  ==================  ==================
 
 The Liberty figures are from the SS and FF views (``dhf_ss.lib`` and
-``dhf_ff.lib``) of the layout of commit d32fdcc, and run B's from the
-functional mode of that run. Sign-off's figure includes the BUFx2 that the
-constraints put in front of each input, which the views leave to the top.
-Inside the block the south port registers lie within 8.3 ps of their mean
-arrival at SS (run B).
+``dhf_ff.lib``) of the layout of release 1.0 (commit c79e297), and run B's
+from the functional mode of that run on the layout of commit d32fdcc.
+Sign-off's figure includes the BUFx2 that the constraints put in front of each
+input, which the views leave to the top. Inside the block the south port
+registers lie within 8.3 ps of their mean arrival at SS (run B).
 
 
 Port timing
@@ -355,40 +372,43 @@ arrive after the edge.
      - FF
      - Budget it meets
    * - camera inputs and ``eye_ready``, setup
-     - at most 10 ps
-     - at most -9 ps
+     - at most -6 ps
+     - at most -19 ps
      - arrive by 250 ps
    * - camera inputs and ``eye_ready``, hold
-     - at most 271 ps
-     - at most 180 ps
+     - at most 304 ps
+     - at most 195 ps
      - 0 ps minimum
    * - eye outputs and camera ``ready``, clock to output
-     - 417 to 549 ps
-     - 250 to 324 ps
+     - 420 to 534 ps
+     - 257 to 315 ps
      - 270 ps kept by the top
    * - register port inputs, setup
-     - at most 37 ps
+     - at most 38 ps
      - at most 5 ps
      - arrive by 1.8 ns
    * - register port inputs, hold
-     - at most 273 ps
-     - at most 169 ps
+     - at most 272 ps
+     - at most 168 ps
      - 0 ns minimum
    * - ``reg_ack`` and ``reg_rdata``, clock to output
-     - 429 to 505 ps
-     - 247 to 285 ps
+     - 448 to 537 ps
+     - 258 to 303 ps
      - 1.8 ns kept by the top
 
-These come from the views of the layout of commit d32fdcc and agree with the
-budgets. For example, a camera input that arrives 250 ps after the mean
-arrival at SS reaches the pin 586 ps after the ``clk`` edge there, which the
-view's setup of 10 ps allows up to 668 ps. Its hold of up to 271 ps after the
-pin edge lies before the mean arrival of 336 ps, where the budget's 0 ps
-minimum counts from. The long hold times come from the block's clock tree.
-Once the top balances its own tree against the block's insertion delay, the
-router launches its data about that much after the edge at the block's pin,
-which covers them. Both views time the functional mode only, with
-``scan_en`` held at 0, so ``scan_en`` has no arcs in them.
+These come from the views of the layout of release 1.0 (commit c79e297) and
+agree with the budgets, except for the hold of two camera inputs at FF
+(``cam_a_data[29]`` and ``cam_b_data[436]``), which the FF view misses by up
+to 1.8 ps (see What the views rest on). For example, with the mean arrival of
+336 ps at SS that run B measured, a camera input that arrives 250 ps after it
+reaches the pin 586 ps after the ``clk`` edge, which the view's setup of
+-6 ps allows up to 684 ps. Its hold of up to 304 ps after the pin edge lies
+before the mean arrival, where the budget's 0 ps minimum counts from. The long
+hold times come from the block's clock tree. Once the top balances its own
+tree against the block's insertion delay, the router launches its data about
+that much after the edge at the block's pin, which covers them. Both views
+time the functional mode only, with ``scan_en`` held at 0, so ``scan_en`` has
+no arcs in them.
 
 
 Resets
@@ -452,10 +472,10 @@ Scan
      - Source
    * - chains
      - 16, ``scan_in[i]`` to ``scan_out[i]`` on the west edge
-     - layout of commit d32fdcc
+     - layout of release 1.0 (commit c79e297)
    * - chain lengths
      - chain 0 1,624 flops, chains 1 to 15 1,623 flops, 25,969 in all
-     - scan chain report of the layout of commit d32fdcc
+     - scan chain report of the layout of release 1.0 (commit c79e297)
    * - lockup latch
      - one DLLx1 on ``cfg_clk``, transparent while ``cfg_clk`` is low, where
        chain 0 passes from the ``cfg_clk`` flops to ``clk`` flops
@@ -464,10 +484,10 @@ Scan
      - one tester clock of at most 200 MHz on both ``clk`` and ``cfg_clk``
      - constraints of the shift mode
    * - ``scan_en`` latest arrival at SS
-     - 1.830 ns at a scan flop, 1.648 ns at a clock gate, all 26,033 SE pins
+     - 1.668 ns at a scan flop, 0.957 ns at a clock gate, all 26,033 SE pins
        reached
-     - ``make check-scan-en`` on the layout of commit d32fdcc with run B's
-       SS parasitics
+     - the script of ``make check-scan-en`` on the layout of release 1.0
+       (commit c79e297) with the SS SPEF view
    * - ``scan_en`` settling time
      - 3.0 ns before the first capture edge after a shift and before the
        first shift edge after a capture, and no change until 1 ns after the
@@ -484,9 +504,13 @@ modes are signed off, so capture timing belongs to the chip's test plan.
 What the views rest on
 ======================
 
-The layout behind the views passed the whole sign-off run B, but several of
-its checks ran on less than the whole block or on models, and the top
-inherits those limits.
+No whole sign-off run of the layout behind the views has ended. A run on it
+was stopped before its end, after its timing check had found hold at FF
+1.3 ps short at ``cam_a_data[29]`` into its input register (three endpoints
+in the functional mode and one in shift), which the views' read-back also
+shows. The limits below are therefore those of run B on the layout of commit
+d32fdcc, which passed every check. Several of its checks ran on less than the
+whole block or on models, and the top inherits those limits.
 
 .. list-table::
    :header-rows: 1
@@ -497,8 +521,9 @@ inherits those limits.
    * - SRAM model
      - The fakeram has an abstract, typical-only model. Every path through
        an SRAM, in the Liberty views as in the block's reports, the SRAMs'
-       power, the block's 152.2 mW and its IR drop are estimates. The block's
-       constraints give the SRAM arcs a 10% derate in place of 5% for this.
+       power, the block's 152.2 mW (run B) and its IR drop are estimates. The
+       block's constraints give the SRAM arcs a 10% derate in place of 5% for
+       this.
    * - DRC
      - The deck ran on 148 of the die's 736 windows (run B). Its 168,120
        markers in 14 rules that stock blocks also break were not judged. The
@@ -513,19 +538,20 @@ inherits those limits.
    * - Equivalence
      - Sign-off proves the routed netlist equal to the synthesized one with
        ``scan_en`` at 0, and its comparison with the RTL rests on random
-       cycles for 42 of 82,545 compare points. CI's equivalence proof of the
-       routed netlist against the RTL covers them all, with scan held off and
-       the scan outputs left out. The chains are checked by the project's
-       scan flush simulation of the routed netlist.
+       cycles for 42 of 82,545 compare points (run B). CI's equivalence proof
+       of the routed netlist against the RTL covers them all, with scan held
+       off and the scan outputs left out. The chains are checked by the
+       project's scan flush simulation of the routed netlist.
    * - Crossings
      - Sign-off searched the functional mode only.
    * - ``scan_en``
      - Timed at SS on its late side only, by ``make check-scan-en``. Its
        early side and the FF corner are not timed.
    * - Global routing
-     - 7 edges of global-route overflow remain on the layout of commit
-       d32fdcc, each one track over the router's reserve. Detailed routing has
-       no violation.
+     - One edge of global-route overflow remains on the layout of release 1.0
+       (commit c79e297), one track over the router's reserve. The first route
+       left 2, and the layout of commit d32fdcc ended with 7. Detailed routing
+       has no violation.
    * - Power grid
      - M8 runs over the SRAMs only, and the rails reach M9 without a full
        M8 mesh (specification, section Power grid).
