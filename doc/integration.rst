@@ -10,12 +10,13 @@ and the floorplan, power grid and clock tree in the specification
 (dalhousie-dhf specification).
 
 Each figure below names its source. The views, and the figures read from them
-or from the layout's own reports and checks, come from the layout of release
-1.0 (commit c79e297). No whole sign-off run of that layout has ended yet, so
-the figures that only sign-off measures (IR drop, power, mean clock arrivals,
-port skew and DRC coverage) are still those of the layout of commit d32fdcc
-and the whole sign-off run on it, run B of the run record Sign-off on the
-frozen outline.
+or from the layout's own reports, come from the layout of release 1.0 (commit
+7281303), which repairs hold on the routed and extracted block. The figures
+that only sign-off measures (IR drop, power, mean clock arrivals, port skew,
+DRC coverage and the equivalence points left to random cycles) come from the
+whole sign-off run of release 1.0 (run record Global-route closure and
+sign-off of release 1.0), which passed every check that applies to the
+block, as do the results of the ``make checks`` that followed it.
 
 
 Hand-off views
@@ -55,7 +56,7 @@ fakeram macros. The top must bring their layouts under the same cell names
 The LEF blocks M1 to M7 over the whole die. M8 is blocked only where the
 block draws it, which is the SRAM straps and the landings of the via stacks
 that join the rails to each M9 strap (59,561 rectangles on the layout of
-release 1.0, commit c79e297). M9 holds nothing but the supply pins, so it has
+release 1.0, commit 7281303). M9 holds nothing but the supply pins, so it has
 no obstruction. The cut layers have none either.
 
 The SDC views are written in an OpenROAD session after it has read the
@@ -89,7 +90,7 @@ Read-back
 ``make views-check`` reads every view back in a fresh session of the router,
 the timer or KLayout, and fails on any mismatch (about 4 minutes, four
 sessions at a time, into ``build/views-check``). The results below are from
-the views of the layout of release 1.0 (commit c79e297). Every check passed
+the views of the layout of release 1.0 (commit 7281303). Every check passed
 there except the Liberty check, which failed at SS by less than 0.5 ps over
 its bound.
 
@@ -118,19 +119,20 @@ its bound.
        SRAM cells are empty.
    * - netlist for LVS
      - ``dhf_pg.v`` in the router, against the layout and against ``dhf.v``.
-     - 294,081 cells, as placed. 588,162 supply pins, every one on ``VDD``
-       or ``VSS``. The 111,340 cells of ``dhf.v`` have the same masters and
-       signal connections, and the other 182,741 are taps, fill and decap.
+     - 294,538 cells, as placed. 589,076 supply pins, every one on ``VDD``
+       or ``VSS``. The 111,735 cells of ``dhf.v`` have the same masters and
+       signal connections, and the other 182,803 are taps, fill and decap.
    * - SDC
      - Each resolved SDC read alone with ``dhf.v``. Each mode timed at SS
        and FF with the SPEF, under the resolved and under the project's
        constraints.
      - No warning and no error. The project's constraints choose the
        reference register again at each corner, so all ports of a clock move
-       together by at most 0.5 ps at SS and 0.6 ps at FF (``scan_clk`` in
+       together by at most 0.9 ps at SS and 0.5 ps at FF (``scan_clk`` in
        shift at both). The bound is 5 ps. The worst setup and hold slacks
-       agree within 0.6 ps. The worst hold slack of the functional mode at
-       FF is -3.7 ps under both (``cam_a_data[29]``).
+       differ by at most 0.61 ps. The worst hold slack of the functional
+       mode at FF is +9.6 ps under the resolved constraints and +9.4 ps
+       under the project's (``reg_addr[4]``).
    * - SPEF
      - Each SPEF read with ``dhf.v`` in the timer.
      - No unmatched name. 1,182 driver pins have no SPEF net, and none of
@@ -143,12 +145,12 @@ its bound.
      - Every budgeted port has its arcs. At SS the check fails. The 34
        compared slacks differ by up to 5.3 ps against a bound of 5 ps (the
        hold of ``reg_req``, lower in the model), and at one of the 2,770
-       budgeted checks the model is 5.4 ps more optimistic than the block
-       (the hold of ``cam_a_data[153]``, 50.2 ps in the block). The check
+       budgeted checks the model is 5.5 ps more optimistic than the block
+       (the hold of ``cam_a_data[153]``, 50.4 ps in the block). The check
        stops at the first corner that fails, so FF was compared afterwards
        with the same script on the timer's FF results, and its 34 slacks
        differ by at most 4.7 ps. Over all budgeted checks at both corners
-       the model is at most 5.4 ps more optimistic than the block and at
+       the model is at most 5.5 ps more optimistic than the block and at
        most 10.8 ps more pessimistic.
 
 ``make views-check-faults`` runs each check on a copy of the views with one
@@ -161,10 +163,10 @@ SPEF without one net, and an SS model with one port's setup 20 ps later.
 Some things are not read back. No LVS compares ``dhf_pg.v`` with the GDS
 outside sign-off, no top has been placed and routed against the LEF, and the
 shift mode has no timing model to compare. The SPEF is checked for names and
-annotation, not against sign-off's own extraction. On the layout of commit
-d32fdcc the views' SS setup slack of 15.0 ps differed from run B's 19.4 ps,
-since sign-off extracts the layout again itself, with via resistances of its
-own. The views of release 1.0 give 13.3 ps.
+annotation, not against sign-off's own extraction. On the layout of release
+1.0 the views give an SS setup slack of 13.3 ps and the whole sign-off run
+14.8 ps, since sign-off extracts the layout again itself, with via
+resistances of its own.
 
 
 Outline and pins
@@ -191,7 +193,7 @@ signal layers inside        M1 to M7
 ==========================  ============================================
 
 The figures are read from the LEF view of the layout of release 1.0 (commit
-c79e297). The derivation of the outline and the pin spacing is in the
+7281303). The derivation of the outline and the pin spacing is in the
 specification (dalhousie-dhf specification, sections Outline and Pins).
 
 The fabric router abuts the south edge with fixed pins, so the block matches
@@ -213,8 +215,8 @@ from the RTL port list into the pin order file and is never swapped, neither
 by the block's router nor by the top, because each pin meets its partner on
 the router by position. The floorplan check of ``make checks`` compares every
 south pin with the pin order file and found all 1,278 in order on the layout
-of release 1.0 (commit c79e297). The west pins follow the RTL port list from
-south to north, from ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n``
+of release 1.0 (commit 7281303), after its whole sign-off run. The west pins
+follow the RTL port list from south to north, from ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n``
 through the register port to ``scan_out[15]``, and stay within the southern
 third of the edge.
 
@@ -260,8 +262,9 @@ levels.
      - specification, section Power grid
    * - block, measured from its M9 pins (estimate)
      - 1.67% (10.5 mV)
-     - 1.78% (11.2 mV)
-     - run B, static, with ideal supplies at the M9 pins
+     - 1.33% (8.4 mV)
+     - whole sign-off run of release 1.0, static, with ideal supplies at
+       the M9 pins
    * - block's budget
      - 2.0% (12.6 mV)
      - 2.0% (12.6 mV)
@@ -271,12 +274,11 @@ levels.
      - 1.0% (6.3 mV)
      - this document
 
-Run B is the second whole sign-off run in the run record Sign-off on the
-frozen outline, on the layout of commit d32fdcc. Its drop rests on the SRAMs'
-typical-only power figures, so it is an estimate, and the block's budget keeps
-about 0.2% above it for that and for a later layout. The top must show a drop
-of at most 1.0% per rail at the block's M9 pins with the block drawing its
-workload power (152.2 mW in run B, also an estimate).
+The drop rests on the SRAMs' typical-only power figures, so it is an
+estimate, and the block's budget keeps at least 0.3% above it for that and
+for a later layout. The top must show a drop of at most 1.0% per rail at the
+block's M9 pins with the block drawing its workload power (152.4 mW in the
+whole sign-off run of release 1.0, also an estimate).
 
 
 Clocks
@@ -307,20 +309,20 @@ mean clock arrival at the registers that sign-off measured.
 
 ===========  ======  ==================  ==================  ==================
 Clock        Corner  Shortest path       Longest path        Mean at registers
-                     (Liberty view)      (Liberty view)      (run B)
+                     (Liberty view)      (Liberty view)      (sign-off)
 ===========  ======  ==================  ==================  ==================
-``clk``      SS      223 ps              340 ps              336 ps
-``clk``      FF      146 ps              223 ps              208 ps
-``cfg_clk``  SS      323 ps              331 ps              352 ps
-``cfg_clk``  FF      192 ps              197 ps              203 ps
+``clk``      SS      223 ps              340 ps              339 ps
+``clk``      FF      146 ps              223 ps              213 ps
+``cfg_clk``  SS      323 ps              331 ps              350 ps
+``cfg_clk``  FF      192 ps              197 ps              202 ps
 ===========  ======  ==================  ==================  ==================
 
 The Liberty figures are from the SS and FF views (``dhf_ss.lib`` and
-``dhf_ff.lib``) of the layout of release 1.0 (commit c79e297), and run B's
-from the functional mode of that run on the layout of commit d32fdcc.
+``dhf_ff.lib``) of the layout of release 1.0 (commit 7281303), and the means
+from the functional mode of the whole sign-off run of release 1.0.
 Sign-off's figure includes the BUFx2 that the constraints put in front of each
 input, which the views leave to the top. Inside the block the south port
-registers lie within 8.3 ps of their mean arrival at SS (run B).
+registers lie within 10.7 ps of their mean arrival at SS (the same run).
 
 
 Port timing
@@ -376,8 +378,8 @@ arrive after the edge.
      - at most -19 ps
      - arrive by 250 ps
    * - camera inputs and ``eye_ready``, hold
-     - at most 304 ps
-     - at most 195 ps
+     - at most 271 ps
+     - at most 175 ps
      - 0 ps minimum
    * - eye outputs and camera ``ready``, clock to output
      - 420 to 534 ps
@@ -396,14 +398,14 @@ arrive after the edge.
      - 258 to 303 ps
      - 1.8 ns kept by the top
 
-These come from the views of the layout of release 1.0 (commit c79e297) and
-agree with the budgets, except for the hold of two camera inputs at FF
-(``cam_a_data[29]`` and ``cam_b_data[436]``), which the FF view misses by up
-to 1.8 ps (see What the views rest on). For example, with the mean arrival of
-336 ps at SS that run B measured, a camera input that arrives 250 ps after it
-reaches the pin 586 ps after the ``clk`` edge, which the view's setup of
--6 ps allows up to 684 ps. Its hold of up to 304 ps after the pin edge lies
-before the mean arrival, where the budget's 0 ps minimum counts from. The long
+These come from the views of the layout of release 1.0 (commit 7281303) and
+agree with the budgets at every port and both corners. The tightest is the
+hold of ``reg_addr[4]`` at FF, with 9.5 ps to spare in the FF view. For
+example, with the mean arrival of 339 ps at SS that the whole sign-off run of
+release 1.0 measured, a camera input that arrives 250 ps after it reaches the
+pin 589 ps after the ``clk`` edge, which the view's setup of -6 ps allows up
+to 684 ps. Its hold of up to 271 ps after the pin edge lies before the mean
+arrival, where the budget's 0 ps minimum counts from. The long
 hold times come from the block's clock tree. Once the top balances its own
 tree against the block's insertion delay, the router launches its data about
 that much after the edge at the block's pin, which covers them. Both views
@@ -472,10 +474,10 @@ Scan
      - Source
    * - chains
      - 16, ``scan_in[i]`` to ``scan_out[i]`` on the west edge
-     - layout of release 1.0 (commit c79e297)
+     - layout of release 1.0 (commit 7281303)
    * - chain lengths
      - chain 0 1,624 flops, chains 1 to 15 1,623 flops, 25,969 in all
-     - scan chain report of the layout of release 1.0 (commit c79e297)
+     - scan chain report of the layout of release 1.0 (commit 7281303)
    * - lockup latch
      - one DLLx1 on ``cfg_clk``, transparent while ``cfg_clk`` is low, where
        chain 0 passes from the ``cfg_clk`` flops to ``clk`` flops
@@ -484,10 +486,10 @@ Scan
      - one tester clock of at most 200 MHz on both ``clk`` and ``cfg_clk``
      - constraints of the shift mode
    * - ``scan_en`` latest arrival at SS
-     - 1.668 ns at a scan flop, 0.957 ns at a clock gate, all 26,033 SE pins
+     - 1.649 ns at a scan flop, 0.938 ns at a clock gate, all 26,033 SE pins
        reached
-     - the script of ``make check-scan-en`` on the layout of release 1.0
-       (commit c79e297) with the SS SPEF view
+     - ``make check-scan-en`` on the layout of release 1.0 (commit 7281303)
+       with the SS extraction of its whole sign-off run
    * - ``scan_en`` settling time
      - 3.0 ns before the first capture edge after a shift and before the
        first shift edge after a capture, and no change until 1 ns after the
@@ -504,13 +506,11 @@ modes are signed off, so capture timing belongs to the chip's test plan.
 What the views rest on
 ======================
 
-No whole sign-off run of the layout behind the views has ended. A run on it
-was stopped before its end, after its timing check had found hold at FF
-1.3 ps short at ``cam_a_data[29]`` into its input register (three endpoints
-in the functional mode and one in shift), which the views' read-back also
-shows. The limits below are therefore those of run B on the layout of commit
-d32fdcc, which passed every check. Several of its checks ran on less than the
-whole block or on models, and the top inherits those limits.
+The whole sign-off run of release 1.0, on the layout behind the views,
+passed every check that applies to the block. Its worst hold is +9.2 ps at FF (``reg_addr[4]`` into the
+register port's request fields) and its worst setup +14.8 ps at SS. Several
+of its checks ran on less than the whole block or on models, and the top
+inherits those limits.
 
 .. list-table::
    :header-rows: 1
@@ -521,24 +521,24 @@ whole block or on models, and the top inherits those limits.
    * - SRAM model
      - The fakeram has an abstract, typical-only model. Every path through
        an SRAM, in the Liberty views as in the block's reports, the SRAMs'
-       power, the block's 152.2 mW (run B) and its IR drop are estimates. The
+       power, the block's 152.4 mW and its IR drop are estimates. The
        block's constraints give the SRAM arcs a 10% derate in place of 5% for
        this.
    * - DRC
-     - The deck ran on 148 of the die's 736 windows (run B). Its 168,120
+     - The deck ran on 148 of the die's 736 windows. Its 165,839
        markers in 14 rules that stock blocks also break were not judged. The
        SRAMs are black boxes taken as their LEF pins. The GDS was compared
        with the layout database in full.
    * - LVS
      - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
-       cells' pins (no opens, no shorts in run B) and extracted no device, with
+       cells' pins (no opens, no shorts) and extracted no device, with
        the SRAMs as black boxes.
    * - Antenna
      - The kit has no antenna rules, so none were checked.
    * - Equivalence
      - Sign-off proves the routed netlist equal to the synthesized one with
        ``scan_en`` at 0, and its comparison with the RTL rests on random
-       cycles for 42 of 82,545 compare points (run B). CI's equivalence proof
+       cycles for 50 of 82,545 compare points. CI's equivalence proof
        of the routed netlist against the RTL covers them all, with scan held
        off and the scan outputs left out. The chains are checked by the
        project's scan flush simulation of the routed netlist.
@@ -549,9 +549,11 @@ whole block or on models, and the top inherits those limits.
        early side and the FF corner are not timed.
    * - Global routing
      - One edge of global-route overflow remains on the layout of release 1.0
-       (commit c79e297), one track over the router's reserve. The first route
-       left 2, and the layout of commit d32fdcc ended with 7. Detailed routing
-       has no violation.
+       (commit 7281303), one track over the router's reserve. The first route
+       left 2, timing repair and the last reroute 1 each, and the hold repair
+       on the routed block rerouted incrementally and reported 1 edge again.
+       The layout of commit d32fdcc ended with 7. Detailed routing has no
+       violation.
    * - Power grid
      - M8 runs over the SRAMs only, and the rails reach M9 without a full
        M8 mesh (specification, section Power grid).

@@ -435,7 +435,7 @@ Chains   Flops                    Notes
 1 to 15  1,623 each               ``clk`` flops only
 =======  =======================  =====================================================
 
-The lengths are those of the layout of release 1.0 (commit c79e297), 25,969
+The lengths are those of the layout of release 1.0 (commit 7281303), 25,969
 scan flops in all. Every scan flop has an inverting output only, so the
 shifted data is inverted at each flop, and a pattern must count the flops of
 its chain. The lockup latch (``scan_lockup_0_0``) is transparent while
@@ -451,21 +451,21 @@ clock edge. Neither signed-off mode times it, because each holds ``scan_en``
 constant. The project's ``check-scan-en`` times it on the routed layout at
 SS, with ``scan_en`` switching at 0 ns at the pin behind the BUFx2 driver
 that the constraints assume and with their 5% late derate. On the layout of
-release 1.0 (commit c79e297) it reaches all 26,033 SE pins (25,969 scan flops
-and 64 clock gates). No whole sign-off run of that layout has ended, so the
-check's script was run there with the parasitics of the SS SPEF view in place
-of sign-off's own SS extraction.
+release 1.0 (commit 7281303) it reaches all 26,033 SE pins (25,969 scan flops
+and 64 clock gates). The figures below are from the check that followed the
+whole sign-off run of release 1.0 (run record Global-route closure and
+sign-off of release 1.0), with that run's own SS extraction.
 
 ================================================  ==========
 Quantity                                          Value
 ================================================  ==========
-latest arrival at a scan flop's SE                1.668 ns
-latest arrival at a clock gate's SE               0.957 ns
-earliest arrival at any SE                        0.104 ns
+latest arrival at a scan flop's SE                1.649 ns
+latest arrival at a clock gate's SE               0.938 ns
+earliest arrival at any SE                        0.103 ns
 SE setup, worst entry of the SS Liberty tables    0.117 ns
 setup uncertainty of ``scan_clk``                 0.120 ns
-time needed before the edge at the pins           1.905 ns
-margin                                            1.095 ns
+time needed before the edge at the pins           1.886 ns
+margin                                            1.114 ns
 settling time                                     3.0 ns
 ================================================  ==========
 
@@ -473,11 +473,11 @@ The worst SE setup is that of a clock gate, and the clock tree's delay to the
 flops (about 0.34 ns at SS) is not counted in the block's favour. The tester
 must therefore hold ``scan_en`` at its new value for at least 3.0 ns before
 the first capture edge after a shift, and before the first shift edge after a
-capture. The margin, about 57% of the time needed, covers a refreshed layout,
+capture. The margin, about 59% of the time needed, covers a refreshed layout,
 whose check fails only beyond a whole shift cycle of 5 ns, and the skew
 between the tester's ``scan_en`` and clock pins.
 
-The early side is not timed. Some SE pins see a change 0.104 ns after the
+The early side is not timed. Some SE pins see a change 0.103 ns after the
 pin, before the clock tree delivers the edge to the flops (0.22 to 0.34 ns at
 SS by the SS Liberty view), so ``scan_en`` must not change until 1 ns after
 the preceding clock edge. At 200 MHz that leaves 1 ns to 2 ns after an edge
