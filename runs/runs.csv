@@ -14,3 +14,16 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 013,2026-12-22,6c5dfb6,GDS,0.000,0.000,,13,0,,97864
 014,2026-12-22,d32fdcc,GDS,0.000,0.000,,7,0,41692,97864
 015,2026-12-22,d32fdcc,sign-off,0.019,0.000,0.007,7,0,41692,97848
+016,2026-12-22,0e4c3b2+T1,global route,0.000,0.000,,2,,,97864
+017,2026-12-22,0e4c3b2+T2,global route,0.000,0.000,,4,,,97864
+018,2026-12-22,0e4c3b2+T3,global route,0.000,0.000,,4,,,97864
+019,2026-12-22,0e4c3b2+T4,global route,0.000,0.000,,10,,,97864
+020,2026-12-22,0e4c3b2+T5,global route,0.000,0.000,,3,,,97864
+021,2026-12-22,f363f98,GDS,0.000,0.000,,0,0,,97864
+022,2026-12-22,0e4c3b2+T7,global route,0.000,0.000,,5,,,97864
+023,2026-12-22,97ea2e5+T9,global route,0.000,0.000,,3,,,97864
+024,2026-12-22,97ea2e5+T10,global route,0.000,0.000,,4,,,97864
+025,2026-12-22,97ea2e5+T11,global route,0.000,0.000,,6,,,97864
+026,2026-12-22,c79e297,sign-off,,,-0.0013,1,,,97848
+027,2026-12-22,7281303,GDS,0.000,0.000,,1,0,41665,97864
+028,2026-12-22,7281303,sign-off,0.0148,0.000,0.0092,1,0,41665,97848
