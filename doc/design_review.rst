@@ -120,8 +120,8 @@ each row, and a row stays open until its run has happened.
        no chain ends on a synchronizer stage other than the last.
      - Crossing check in the first full sign-off run after scan insertion.
        The project's scan shift simulation.
-     - Pass in the whole sign-off run on the layout of commit d32fdcc
-       (run records). An earlier layout failed the crossing check where chain
+     - Pass in the whole sign-off runs on the layouts of commit d32fdcc and
+       of release 1.0, commit 7281303 (run records). An earlier layout failed the crossing check where chain
        0 left cfg_clk through its lockup latch at the configuration reset
        synchronizer's first stage, so the rule of C6 now holds at the end of
        each clock domain's stretch of a chain as well as at the chain's end,
@@ -176,9 +176,9 @@ each row, and a row stays open until its run has happened.
      - low
      - The specification budgets 30 ps.
      - Clock checks in sign-off.
-     - Pass in the whole sign-off run on the layout of commit d32fdcc: the
-       clk registers at the south ports lie within 8.3 ps of their mean
-       arrival at SS, and the shift mode's port skew is 15.8 ps against
+     - Pass in the whole sign-off run of release 1.0 (commit 7281303): the
+       clk registers at the ports lie within 10.7 ps of their mean arrival
+       at SS, and the shift mode's port skew is 11.2 ps at SS against
        250 ps, with the cfg_clk tree balanced to clk's (run records).
    * - a
      - Clearing EN in mid-tile was undefined. A camera that stopped at its own
@@ -286,8 +286,8 @@ is safe, or the failing case that it avoids, and a run that covers it.
        leaves 26 ps on this input path after its 250 ps budget.
      - Push unit testbench with back-pressure patterns, 150 cycles a tile with
        ``eye_ready`` high. Top testbench run ``backpressure``. Sign-off slack
-       on the layout of commit d32fdcc passes; ``eye_ready`` is the worst
-       setup path at TT and FF, +0.134 and +0.186 ns.
+       of release 1.0 (commit 7281303) passes; ``eye_ready`` is the worst
+       setup path at FF, +0.196 ns, and at TT a camera input is, +0.144 ns.
    * - C5
      - The register port takes no request in the cycle of ``reg_ack``.
      - A short core reset right after an access cleared the acknowledge level
@@ -308,7 +308,7 @@ is safe, or the failing case that it avoids, and a run that covers it.
        that feeds another flop's data input.
      - The layout flow's scan chain report. The project's scan flush
        simulation passes on the routed netlist, and the crossing check
-       passes in the whole sign-off run on the layout of commit d32fdcc.
+       passes in the whole sign-off run of release 1.0 (commit 7281303).
    * - C7
      - The power grid has M8 straps only over the SRAMs. The rails join the
        M9 straps (0.4 um at a 2.7 um pitch), which are the supply pins,
@@ -317,5 +317,5 @@ is safe, or the failing case that it avoids, and a run that covers it.
        a strap of one net cuts off every via stack of the other net's rails
        beneath it, so the full M8 mesh of the plan was left out.
      - Static IR analysis at SS in sign-off, 3% per rail: 1.67% on VDD and
-       1.78% on VSS on the layout of commit d32fdcc (estimates, with the
-       SRAMs' abstract power).
+       1.33% on VSS in the whole sign-off run of release 1.0, commit 7281303
+       (estimates, with the SRAMs' abstract power).

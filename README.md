@@ -10,36 +10,37 @@ flat ASAP7 macro, level and top `dhf`, at 1.475 GHz (678 ps), with 16 SRAMs.
 
 ![dhf layout, routed, cells only](doc/layout.png)
 
-**Status: signed off (SIGNOFF PASS).** The whole sign-off run on the layout
-of commit d32fdcc passed all 28 checks that apply, in both modes at SS, TT and
-FF, with nothing pending (`runs/005`, run B). Global-route overflow and four
-mutant survivors stay open below.
+**Release 1.0: commit 7281303, signed off (SIGNOFF PASS).** `make signoff`
+from a clean clone of commit 7281303 passed all 29 checks that apply, in both
+modes at SS, TT and FF, with nothing pending, and the project's own checks
+passed (`runs/006`). Later commits change only documents and run records.
+One edge of global-route overflow stays open below.
 
-The figures below come from the layout of commit d32fdcc (RTL of commit
-568e9d2) and the whole sign-off run on it, `runs/005` run B, unless a row
-names another run.
+The figures below come from the layout of commit 7281303 and that run,
+unless a row names another run.
 
 ## Targets and results
 
 | Target (the specification's) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, TT, FF with 5% OCV, both modes | slack >= 0 | met; worst +0.019 ns (functional, SS); shift +2.19 ns | `runs/005` B |
-| Hold at SS, TT, FF, both modes | slack >= 0 | met; worst +0.007 ns (functional, FF, a camera input) | `runs/005` B |
-| South port registers about their mean clock arrival | within 30 ps | 8.3 ps at SS (clk); 0.9 ps (cfg_clk) | `runs/005` B |
-| Throughput, tile cycles x lanes | <= 1,400 | 191 x 7 = 1,337 (workload); 191 with 30-cycle gaps between tiles | `runs/005` B (bench) |
+| Core clock, setup at SS, TT, FF with 5% OCV, both modes | slack >= 0 | met; worst +0.015 ns (functional, SS); shift +2.19 ns | `runs/006` |
+| Hold at SS, TT, FF, both modes | slack >= 0 | met; worst +0.009 ns (functional, FF) | `runs/006` |
+| South port registers about their mean clock arrival | within 30 ps | 10.7 ps at SS (clk); 1.2 ps (cfg_clk) | `runs/006` |
+| Throughput, tile cycles x lanes | <= 1,400 | 191 x 7 = 1,337 (workload); 191 with gaps between tiles | `runs/006` (bench) |
 | Lanes | 5 to 8 | 7 | `runs/001` |
 | Latency, segment to merged pixel | <= 7 cycles | 7 at 5, 6, 7 and 8 lanes | scatter and merge unit testbench (CI) |
-| Placed WNS at SS, before the tree | >= -34 ps | -32.2 ps | layout of commit d32fdcc |
-| Global-route overflow | none | 7 edges, one track each; detailed routing has no violation | layout of commit d32fdcc, open |
-| SLVT share | <= 28% of cells | 6.2% of 112,014 cells | `make checks` on the layout of commit d32fdcc |
+| Placed WNS at SS, before the tree | >= -34 ps | -29.7 ps | layout of commit 7281303 |
+| Global-route overflow | none | 1 edge, one track over the router's reserve (first route 2); detailed routing has no violation | layout of commit 7281303, open |
+| SLVT share | <= 28% of cells | 6.4% of 111,719 cells | `make checks` after `runs/006` |
 | Starting utilization | 56% | 56.0% on the frozen outline (60.8% after routing, taps and fill left out) | `make checks` |
-| Outline | 1.4:1, long edge south | die 314.874 x 224.910 um (1.4000:1), frozen at RTL freeze | specification, floorplan section |
+| Outline | 1.4:1, long edge south | die 314.874 x 224.910 um (1.4000:1), frozen at RTL freeze, a goal in the locked limits | `runs/006` (goals) |
 | South pins in the router's order | exact | 1,278 pins, exact; 112 west | `make checks` |
-| Static IR drop per rail | <= 3% | VDD 1.67%, VSS 1.78% (estimate, abstract SRAM power) | `runs/005` B |
+| Static IR drop per rail | <= 3% | VDD 1.67%, VSS 1.33% (estimate, abstract SRAM power) | `runs/006` |
 | Signal layers | M1 to M7 | M1 to M7 | `make checks`, sign-off routing |
-| DRC | clean | passes (the deck on 148 of 736 windows; GDS against the database in full) | `runs/005` B |
-| Placed cells (plan's estimate) | about 80,000 | 112,014 cells on the rows, taps, tree and hold cells included; 97,864 in synthesis | layout of commit d32fdcc |
-| Power at the workload | none | 152.2 mW (estimate, abstract SRAM power) | `runs/005` B |
+| DRC | clean | passes (the deck on 148 of 736 windows; GDS against the database in full) | `runs/006` |
+| Placed cells (plan's estimate) | about 80,000 | 111,719 cells on the rows, taps, tree and hold cells included; 97,864 in synthesis | layout of commit 7281303 |
+| Power at the workload | none | 152.4 mW (estimate, abstract SRAM power) | `runs/006` |
+| scan_en settled within one shift cycle | <= 5 ns | 1.649 ns latest at a scan flop, 0.938 ns at a clock gate (SS); the tester settles it 3.0 ns ahead | `make checks` after `runs/006` |
 
 Every SRAM path and the SRAMs' power rest on the fakeram's abstract,
 typical-only model, so those figures are estimates. The locked limits allow
@@ -56,33 +57,36 @@ separate flat-timing step.
 
 Closed: the specification, interface and review table; the reference model
 and the self-checking testbench (11 runs, all pass; line and branch coverage
-over 90%); the full-size RTL at 7 lanes, frozen; constraints for both modes;
-synthesis; the frozen outline, floorplan, power grid, scan (16 chains of 1,623
-to 1,624 flops, one lockup latch), clock trees, routing with no router
-violation and the GDS; hold repair in both modes; the hand-off views (`make
-views`); equivalence of the synthesized and the routed netlist with the RTL
-in CI; the project's floorplan, scan-flush and four-state checks.
-The whole sign-off run passes (`runs/005`, run B), with `signoff/pending` empty.
+100%); unit testbenches, which also kill the four mutants that the top
+testbench cannot see; the full-size RTL at 7 lanes, frozen; constraints for
+both modes; synthesis; the frozen outline, floorplan, power grid, scan (16
+chains of 1,623 to 1,624 flops, one lockup latch) with its `scan_en` timing,
+clock trees, routing with no router violation and the GDS; hold repair in
+both modes, on the routed and extracted block too; the hand-off views (`make
+views`) and their read-back (`make views-check`); equivalence of the
+synthesized and the routed netlist with the RTL in CI; the project's
+floorplan, scan-flush, four-state and `scan_en` checks. The whole sign-off run
+passes (`runs/006`), with `signoff/pending` empty.
 
 Open:
 
-* Global-route overflow: 7 edges, each one track short, in a few gcells at
-  the merge's select logic by the south edge and at the SRAM pin edges. Three
-  changes were tried (density, M6 reserve, placer routing target; `runs/005`);
-  two are kept, and with later changes it went from 35 to 7. Each of the 7
-  edges is over only the router's reserve and still has free tracks; the
-  tightest area, at the pin edge of the east canyon's SRAM column (x 239.4 to
-  241.7 um, y 103.7 to 106.0 um), is at 118% of what detailed routing can
-  fill. Detailed routing is clean.
-* Four mutants survive the bench and are reasoned to be unobservable at the
-  ports, without a formal proof (`runs/005`): 23 sets a depth bit in the word
-  written for a hole, which push and the parent engine never read at zero
-  coverage; 94 makes a split group's upper issue rewrite the lower word with
-  the same data; 100 can close the pull quad's clock gate only with a single
-  item in the engine and no request, which the unbroken 128-cycle read burst
-  never leaves; 104 adds writes to a level-1 word only after every read of
-  it. A copy of the RTL with all four applied passed all 11 bench runs. The
-  mutation run passes with them (29 of 30 in all, 17 of 20 in control logic).
+* Global-route overflow: 1 edge, one track over the router's reserve, with
+  free tracks left (from 7 on the layout of commit d32fdcc). The SRAM pin
+  edges were fixed at their cause (the SRAM grid's M5 straps and stacks off
+  the pin edge), and the merge's slot select and the level-0 SRAM pin logic
+  are padded. What remains moves with each new placement and lands in a
+  gcell that holds an M2 to M9 stack of the core grid, here over the east
+  level-0 pull engine's multipliers at (259.35, 104.31) um. Eleven layouts
+  were judged at global route (`runs/006`); one reached no overflow, but its
+  level-2 SRAMs then dropped 7.1% at their pins. Detailed routing is clean.
+* Sign-off's mutation draw still counts mutants 23, 94, 100 and 104 as
+  survivors (29 of 30 in all, 17 of 20 in control logic, both passing):
+  its benches see only the ports, and no port shows them. Unit testbenches
+  kill all four in `make unit` (`runs/006`).
+* The Liberty read-back of `make views-check` fails at SS on the views of
+  the release layout: the model is up to 5.5 ps optimistic at a port and
+  5.3 ps from the block at `reg_req` hold, against a 5 ps bound (integration
+  notes, hand-off views).
 * The plan's M8 mesh over the standard-cell rows is not built: M8 runs over
   the SRAMs only, and the rails reach M9 directly (specification, power grid
   section).
@@ -99,8 +103,9 @@ runs each step.
 | `make ci` | the test command: bench, coverage and mutants through sign-off, unit testbenches, synthesis, equivalence, the layout to GDS, equivalence of the routed netlist, routed slack, early sign-off, own checks (about 32 minutes) |
 | `make synth` | `build/synth/dhf.v` and its counts |
 | `make layout` | floorplan to GDS in `build/layout/` (about 3 minutes) |
-| `make checks` | floorplan and scan rules, scan flush, four-state reset run |
-| `make views` | hand-off views in `build/views/`: LEF, SS and FF timing models, SPEF, netlist, GDS, SDC, pin order (`doc/integration.rst`) |
+| `make checks` | floorplan and scan rules, scan flush, four-state reset run, `scan_en` timing |
+| `make views` | hand-off views in `build/views/`: LEF, SS and FF timing models, SPEF, netlists, GDS, resolved SDC, pin order, reference model (`doc/integration.rst`) |
+| `make views-check` | reads every view back and compares it with the layout (about 4 minutes) |
 | `make signoff` | synthesis, layout, the whole sign-off run and the own checks (about an hour) |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
