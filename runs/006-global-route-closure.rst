@@ -202,10 +202,21 @@ and fails unless its testbench fails; CI runs it.
 Views
 -----
 
-``make views`` and ``make views-check`` ran on a layout with the same DEF as
-the release's (sha256 9a28cd8d). Every read-back passed but the Liberty
+``make views`` and ``make views-check`` ran in the clean clone of commit
+7281303 after its sign-off run. ``make views`` wrote every view (GDS, LEF,
+both netlists, SS and FF Liberty and SPEF, both resolved SDC files, the pin
+order file and the reference model). Every read-back passed but the Liberty
 model's at SS, which fails its own 5 ps bound: the model lies 5.3 ps from the
 block at the hold of ``reg_req`` and is up to 5.5 ps optimistic at a camera
 input's hold. At FF it stays within 4.7 ps. The integration notes give the
 figures. The fault run of the read-back
 (one spoiled file per check) was last run on the views of commit d32fdcc.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 5d82896 (the code of 7281303 with
+refreshed documents), with an empty environment and HOME, passed 9 of 9
+steps in 22 min 55 s. Its layout's DEF had the same sha256 (9a28cd8d) as the
+sign-off run's, and the routed netlist was proved equal to the RTL
+(EQUIVALENT).

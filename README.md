@@ -100,7 +100,7 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, unit testbenches, synthesis, equivalence, the layout to GDS, equivalence of the routed netlist, routed slack, early sign-off, own checks (about 32 minutes) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, unit testbenches, synthesis, equivalence, the layout to GDS, equivalence of the routed netlist, routed slack, early sign-off, own checks (about 23 minutes) |
 | `make synth` | `build/synth/dhf.v` and its counts |
 | `make layout` | floorplan to GDS in `build/layout/` (about 3 minutes) |
 | `make checks` | floorplan and scan rules, scan flush, four-state reset run, `scan_en` timing |
