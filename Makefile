@@ -32,6 +32,8 @@ include tools/synth.mk
 -include tools/layout.mk
 -include tools/views.mk
 include scripts/checks.mk
+include eco/eco.mk
+-include tools/eco.mk
 
 # The placed DEF that CI judges early
 PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def
