@@ -22,3 +22,84 @@ $(ECO_SYNTH)/dhf.v: $(ECO_SYNTH)/run.stamp
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/dhf.v
+
+# ECO on the routed release 1.0
+# The start is release 1.0's routed database as make rebuilds it. Its final DEF must carry the release's checksum,
+# so that the ECO never edits another layout.
+ECO_RELEASE_DEF_SHA := 9a28cd8d
+ECO_LAYOUT     := $(abspath $(ECO_DIR)/layout)
+ECO_RESULTS    := $(ECO_LAYOUT)/results
+# Setup margin of the new cells against the placement estimate, in ps
+ECO_SETUP_MARGIN ?= 20
+# Setup margin of the routed repair, in ps; it acts on the new cells alone
+ECO_ROUTE_SETUP_MARGIN ?= 10
+# Sites of padding on each side of a new cell
+ECO_PADDING ?= 6
+ECO_PATCH_ARGS := --scan-twin 'DFF([HL])QNx(\d)_(ASAP7_75t_\w+)=SDF\1x\2_\3'
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(LAYOUT_CORES) \
+  WORK_HOME=$(ECO_LAYOUT) \
+  RESULTS_DIR=$(ECO_RESULTS) \
+  LOG_DIR=$(ECO_LAYOUT)/logs \
+  REPORTS_DIR=$(ECO_LAYOUT)/reports \
+  OBJECTS_DIR=$(ECO_LAYOUT)/objects \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH)/dhf.v) \
+  SDC_FILE=$(abspath constraints/dhf_func.sdc) \
+  ECO_PATCH_TCL=$(ECO_RESULTS)/eco_patch.tcl \
+  ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_ROUTE_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) \
+  ECO_PADDING=$(ECO_PADDING) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*'
+
+.PHONY: eco eco-start eco-patch eco-route
+
+eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds
+
+$(ECO_RESULTS)/eco_0_start.odb: $(LAYOUT_DIR)/final.def $(LAYOUT_RESULTS)/6_final.odb
+	@sum=$$(sha256sum < $(LAYOUT_DIR)/final.def | cut -c1-8); \
+	if [ "$$sum" != "$(ECO_RELEASE_DEF_SHA)" ]; then \
+	  echo "eco: the start layout's DEF has sha256 $$sum..., not release 1.0's $(ECO_RELEASE_DEF_SHA)..., so the ECO stops"; exit 1; fi
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports $(ECO_LAYOUT)/objects
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	cp $(LAYOUT_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_DIR)/final.v $(ECO_RESULTS)/eco_0_start.v
+	cp $(LAYOUT_RESULTS)/6_final.odb $@
+
+eco-start: $(ECO_RESULTS)/eco_0_start.odb
+
+# The netlist patch: the new and changed registers' cones from the patched RTL's netlist
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_RESULTS)/eco_0_start.odb $(ECO_SYNTH)/dhf.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --routed $(ECO_RESULTS)/eco_0_start.v --synth $(ECO_SYNTH)/dhf.v \
+	  --liberty $$($(ECO_FLOW) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') $(ECO_PATCH_ARGS) \
+	  --tcl $@.new --record $(ECO_LAYOUT)/reports/eco_patch.json | tee $(ECO_LAYOUT)/logs/eco_patch.log
+	mv $@.new $@
+
+eco-patch: $(ECO_RESULTS)/eco_patch.tcl
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl flow/eco.tcl tools/eco_repair.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco_route > /dev/null
+	@grep -E '^\[(INFO|ERROR) ECO|ECO timing|^worst slack|^tns|overflow' $(ECO_LAYOUT)/logs/eco_route.log | tail -n 40
+	@test -s $@ || { echo "eco: no routed database, see $(ECO_LAYOUT)/logs/eco_route.log"; exit 1; }
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/final.tcl
+	$(ECO_FLOW) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_FLOW) do-gds
+
+$(ECO_LAYOUT)/final.def: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_LAYOUT)/final.v: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.gds
+	cp $< $@
