@@ -8,6 +8,9 @@ ECO_PATCHES   := eco/rtl.patch eco/bench.patch
 ECO_COPIED    := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/unit/*.sv tb/unit/*.mk))
 ECO_DESIGN    := $(ECO_DIR)/design.json
 
+# Runs of the patched top testbench beyond the block's own
+ECO_PLUSARGS  := +test=holes
+
 # Patched RTL in the order of the design description: packages first, then by name
 ECO_RTL_PATHS  = $(wildcard $(ECO_SRC)/rtl/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)))
 
@@ -29,7 +32,8 @@ $(ECO_DIR)/src.stamp: $(ECO_DIR)/src.sha
 	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "a patch left rejects"; exit 1; fi
 	touch $@
 
-# The patched design's description: the block's, with the sources, model and bench taken from the patched copy
+# The patched design's description: the block's, with the sources, model and bench taken from the patched copy,
+# and the ECO's own testbench runs added
 $(ECO_DESIGN): $(ECO_DIR)/src.stamp design.json
 	python3 -c 'import json, os, sys; \
 	  d = json.load(open("design.json")); src = sys.argv[1]; \
@@ -38,4 +42,5 @@ $(ECO_DESIGN): $(ECO_DIR)/src.stamp design.json
 	  d["files"] = [os.path.join(src, "rtl", f) for f in rtl]; \
 	  d["bench"]["files"] = [os.path.join(src, f) for f in d["bench"]["files"]]; \
 	  d["model"] = os.path.join(src, d["model"]); \
-	  open(sys.argv[2], "w").write(json.dumps(d, indent=2) + "\n")' $(ECO_SRC) $@
+	  d["bench"]["plusargs"] += sys.argv[3:]; \
+	  open(sys.argv[2], "w").write(json.dumps(d, indent=2) + "\n")' $(ECO_SRC) $@ $(ECO_PLUSARGS)
