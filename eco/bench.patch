@@ -555,3 +555,347 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      $display("BENCH PASS");
      $finish;
    end
+diff -ruN a/tb/unit/dhf_ctrl_tb.sv b/tb/unit/dhf_ctrl_tb.sv
+--- a/tb/unit/dhf_ctrl_tb.sv
++++ b/tb/unit/dhf_ctrl_tb.sv
+@@ -47,6 +47,8 @@
+   logic              next_eye;
+   logic              idle;
+   logic              tile_out;
++  logic [31:0]       holes_0 = 32'hA5C3_961E;
++  logic [31:0]       holes_1 = 32'h5A3C_69E1;
+   logic              enable;
+   logic              enable_rise;
+   logic [15:0]       gain_a;
+@@ -105,10 +107,12 @@
+     .we          (we),
+     .addr        (addr),
+     .wdata       (wdata),
+-    .rdata       (rdata),
++    .read_data   (rdata),
+     .next_eye    (next_eye),
+     .idle        (idle),
+     .tile_out    (tile_out),
++    .holes_0     (holes_0),
++    .holes_1     (holes_1),
+     .enable      (enable),
+     .enable_rise (enable_rise),
+     .gain_a      (gain_a),
+@@ -502,6 +506,8 @@
+     shadow[8'h03] = {24'h000DF1, 8'(LANES)};
+     shadow[8'h08] = 32'h40;
+     shadow[8'h09] = 32'd4;
++    shadow[8'h0A] = holes_0;
++    shadow[8'h0B] = holes_1;
+     for (int i = 0; i < 16; i++) begin
+       shadow[8'h10 + i] = weights[i];
+     end
+@@ -778,6 +784,13 @@
+ 
+     // Writes, with reserved bits, clipping and read-only registers
+     for (int round = 0; round < 2; round++) begin
++      // hole counters with every bit inverted for the second round
++      if (round == 1) begin
++        holes_0 = ~holes_0;
++        holes_1 = ~holes_1;
++        shadow[8'h0A] = holes_0;
++        shadow[8'h0B] = holes_1;
++      end
+       for (int i = 0; i < 34; i++) begin
+         index = (i < 32) ? i : (i == 32 ? 8'h40 : 8'hFF);
+         value = $urandom;
+diff -ruN a/tb/unit/dhf_hole_count_tb.sv b/tb/unit/dhf_hole_count_tb.sv
+--- a/tb/unit/dhf_hole_count_tb.sv
++++ b/tb/unit/dhf_hole_count_tb.sv
+@@ -0,0 +1,192 @@
++// Unit testbench of the level-0 hole counters (release 1.1)
++`timescale 1ps/1ps
++
++module dhf_hole_count_tb;
++
++  localparam int CLK_HALF_PS = 339;
++  localparam int CYCLES = 6000;
++
++  logic        clk = 1'b0;
++  logic        rst = 1'b1;
++  logic        wr_even_valid = 1'b0;
++  logic [3:0]  wr_even_cover = '0;
++  logic        wr_odd_valid = 1'b0;
++  logic [3:0]  wr_odd_cover = '0;
++  logic        wr_eye = 1'b0;
++  logic [31:0] holes_0;
++  logic [31:0] holes_1;
++
++  always #(CLK_HALF_PS) clk = !clk;
++
++  dhf_hole_count dut (.*);
++
++  int errors = 0;
++  int cycle = 0;
++
++  task automatic fail(input string text);
++    errors++;
++    if (errors <= 10) begin
++      $display("UNIT FAIL: %s (cycle %0d)", text, cycle);
++    end
++  endtask
++
++  // Reference: the holes of the words at an edge reach their counter two edges later
++  logic [31:0] expected [2];
++  int          arriving [3];
++  int          arriving_eye [3];
++  bit          counting = 1'b0;
++
++  function automatic int holes_of(input logic valid, input logic [3:0] coverage);
++    return valid ? 4 - $countones(coverage) : 0;
++  endfunction
++
++  always @(posedge clk) begin
++    cycle++;
++    if (rst) begin
++      expected[0] = '0;
++      expected[1] = '0;
++    end else begin
++      expected[arriving_eye[2]] += 32'(arriving[2]);
++    end
++    arriving[2] = arriving[1];
++    arriving_eye[2] = arriving_eye[1];
++    arriving[1] = holes_of(wr_even_valid, wr_even_cover) + holes_of(wr_odd_valid, wr_odd_cover);
++    arriving_eye[1] = int'(wr_eye);
++  end
++
++  // Checks between the edges
++  int  sums_seen [9];
++  int  wraps [2];
++  logic [31:0] previous [2];
++
++  always @(negedge clk) begin
++    if (counting) begin
++      if (holes_0 !== expected[0] || holes_1 !== expected[1]) begin
++        fail($sformatf("counters %h and %h, expected %h and %h", holes_0, holes_1, expected[0], expected[1]));
++      end
++      for (int eye = 0; eye < 2; eye++) begin
++        if (expected[eye] < previous[eye] && !rst) begin
++          wraps[eye]++;
++        end
++        previous[eye] = expected[eye];
++      end
++    end
++  end
++
++  // Words of the merge's write register. The write register's valid bits are
++  // cleared by the core reset, so no word is offered while rst is high.
++  int hole_rate = 50;
++
++  always @(negedge clk) begin
++    if (rst) begin
++      wr_even_valid <= 1'b0;
++      wr_odd_valid <= 1'b0;
++    end else begin
++      wr_even_valid <= $urandom_range(0, 3) != 0;
++      wr_odd_valid <= $urandom_range(0, 3) != 0;
++      for (int j = 0; j < 4; j++) begin
++        wr_even_cover[j] <= $urandom_range(1, 100) > hole_rate;
++        wr_odd_cover[j] <= $urandom_range(1, 100) > hole_rate;
++      end
++      wr_eye <= $urandom_range(0, 1);
++    end
++  end
++
++  always @(posedge clk) begin
++    if (!rst) begin
++      sums_seen[holes_of(wr_even_valid, wr_even_cover) + holes_of(wr_odd_valid, wr_odd_cover)]++;
++    end
++  end
++
++  // A value deposited into both counters between two edges, and into the reference.
++  // The reference is set in the same step as the force, so that the check at this
++  // falling edge sees both old or both new.
++  logic [31:0] deposit_0;
++  logic [31:0] deposit_1;
++
++  task automatic deposit(input logic [31:0] value_0, input logic [31:0] value_1);
++    @(negedge clk);
++    expected[0] = value_0;
++    expected[1] = value_1;
++    previous[0] = value_0;
++    previous[1] = value_1;
++    deposit_0 = value_0;
++    deposit_1 = value_1;
++    force dut.holes_0 = deposit_0;
++    force dut.holes_1 = deposit_1;
++    #1;
++    release dut.holes_0;
++    release dut.holes_1;
++  endtask
++
++  task automatic core_reset(input int cycles);
++    @(negedge clk);
++    rst = 1'b1;
++    repeat (cycles) @(negedge clk);
++    rst = 1'b0;
++  endtask
++
++  int seed = 1;
++
++  initial begin
++    if ($value$plusargs("seed=%d", seed)) begin
++    end
++    void'($urandom(seed));
++    arriving = '{0, 0, 0};
++    arriving_eye = '{0, 0, 0};
++    previous = '{32'd0, 32'd0};
++
++    // Counters clear
++    repeat (4) @(negedge clk);
++    rst = 1'b0;
++    counting = 1'b1;
++    repeat (CYCLES / 4) @(negedge clk);
++    if (expected[0] == 0 || expected[1] == 0) begin
++      fail("no holes counted in one of the eyes");
++    end
++
++    // Core reset with both counters in use
++    core_reset(5);
++    if (holes_0 !== '0 || holes_1 !== '0) begin
++      fail("counters not cleared by the core reset");
++    end
++    repeat (CYCLES / 4) @(negedge clk);
++
++    // Wrap of both counters, at two densities of holes
++    deposit(32'hFFFF_FF00, 32'hFFFF_FFF9);
++    repeat (CYCLES / 4) @(negedge clk);
++    hole_rate = 100;
++    deposit(32'hFFFF_FFFE, 32'h7FFF_FFF0);
++    repeat (CYCLES / 4) @(negedge clk);
++    if (wraps[0] < 2 || wraps[1] < 1) begin
++      fail($sformatf("counters wrapped %0d and %0d times", wraps[0], wraps[1]));
++    end
++    if (expected[1] < 32'h8000_0000) begin
++      fail("eye 1 counter did not pass bit 31");
++    end
++
++    // Every count from 0 to 8 was offered
++    for (int n = 0; n < 9; n++) begin
++      if (sums_seen[n] == 0) begin
++        fail($sformatf("no cycle with %0d holes", n));
++      end
++    end
++
++    $display("counters %h and %h, wrapped %0d and %0d times", holes_0, holes_1, wraps[0], wraps[1]);
++    if (errors == 0) begin
++      $display("UNIT PASS");
++    end else begin
++      $display("UNIT FAIL: %0d errors", errors);
++      $fatal(1);
++    end
++    $finish;
++  end
++
++  // Watchdog
++  initial begin
++    #10ms;
++    $display("UNIT FAIL: watchdog");
++    $fatal(1);
++  end
++
++endmodule
+diff -ruN a/tb/unit/dhf_scatter_merge_tb.sv b/tb/unit/dhf_scatter_merge_tb.sv
+--- a/tb/unit/dhf_scatter_merge_tb.sv
++++ b/tb/unit/dhf_scatter_merge_tb.sv
+@@ -36,6 +36,8 @@
+   logic         fe_start;
+   logic         fe_done;
+   logic         fe_idle;
++  logic         next_eye = 1'b0;
++  logic         wr_eye;
+   logic         wr_even_valid;
+   logic [4:0]   wr_even_row;
+   logic [1:0]   wr_even_word;
+@@ -115,6 +117,7 @@
+     .fe_done       (fe_done),
+     .fe_idle       (fe_idle),
+     .threshold     (threshold),
++    .next_eye      (next_eye),
+     .slot_a        (slot[0]),
+     .slot_b        (slot[1]),
+     .wr_even_valid (wr_even_valid),
+@@ -124,7 +127,8 @@
+     .wr_odd_valid  (wr_odd_valid),
+     .wr_odd_row    (wr_odd_row),
+     .wr_odd_word   (wr_odd_word),
+-    .wr_odd_data   (wr_odd_data)
++    .wr_odd_data   (wr_odd_data),
++    .wr_eye        (wr_eye)
+   );
+ 
+   // tile contents and settings
+@@ -311,8 +315,16 @@
+     threshold <= limit[started < TILES ? started : 0];
+   end
+ 
+-  // sequencer model: no start for a while after each start
++  // sequencer model: no start for a while after each start, and an eye that may
++  // change in any cycle, from a generator of its own so that the stimulus stays as it was
+   int closed = 12;
++  logic [15:0] eye_pattern = 16'hACE1;
++  logic        tile_eye [TILES];
++
++  always @(negedge clk) begin
++    eye_pattern <= {eye_pattern[14:0], eye_pattern[15] ^ eye_pattern[13] ^ eye_pattern[12] ^ eye_pattern[10]};
++    next_eye <= eye_pattern[0];
++  end
+ 
+   always @(negedge clk) begin
+     if (closed > 0) begin
+@@ -350,6 +362,10 @@
+     if (data !== expected[write_tile][row][w]) begin
+       fail($sformatf("tile %0d row %0d word %0d: %h, expected %h", write_tile, row, w, data, expected[write_tile][row][w]));
+     end
++    if (wr_eye !== tile_eye[write_tile]) begin
++      fail($sformatf("tile %0d row %0d word %0d written with eye %b, the tile has eye %b", write_tile, row, w, wr_eye,
++                     tile_eye[write_tile]));
++    end
+   endtask
+ 
+   always @(posedge clk) begin
+@@ -374,6 +390,9 @@
+         if (!fe_open) begin
+           fail("tile start while closed");
+         end
++        if (started < TILES) begin
++          tile_eye[started] = next_eye;
++        end
+         started++;
+         closed = $urandom_range(0, 40);
+       end
+diff -ruN a/tb/unit/mutants/1.sed b/tb/unit/mutants/1.sed
+--- a/tb/unit/mutants/1.sed
++++ b/tb/unit/mutants/1.sed
+@@ -0,0 +1,2 @@
++# Carry term of the levels 2 to 5 engine's red product tree, level 3 group 1, with bit 9 of its third row inverted
++319s/(tree\[l\]\[3\*g\] & tree\[l\]\[3\*g+2\])/(tree[l][3*g] \& (tree[l][3*g+2] ^ ((!LEVEL_ZERO \&\& t == 2 \&\& l == 3 \&\& g == 1) ? SUM_BITS'(1) << 9 : '0)))/
+diff -ruN a/tb/unit/mutants/24.sed b/tb/unit/mutants/24.sed
+--- a/tb/unit/mutants/24.sed
++++ b/tb/unit/mutants/24.sed
+@@ -0,0 +1,2 @@
++# Hole word of the levels 2 to 5 engine with depth bit 8 set
++412s/parent = '0;/parent = LEVEL_ZERO ? 49'd0 : 49'd1 << 38;/
+diff -ruN a/tb/unit/mutants.mk b/tb/unit/mutants.mk
+--- a/tb/unit/mutants.mk
++++ b/tb/unit/mutants.mk
+@@ -23,9 +23,11 @@
+ merge_rtl   := dhf_clock_gate.sv dhf_cam_in.sv dhf_warp.sv dhf_scatter.sv dhf_fe_pace.sv dhf_merge.sv
+ merge_files := sim/ICGx1_ASAP7_75t_L.v tb/unit/dhf_scatter_merge_tb.sv
+ 
+-# Mutants of the sign-off draw: the source that tb/unit/mutants/NUMBER.sed edits, and the bench that must fail
+-MUTANTS    := 23 94 100 104
+-mutant_23  := dhf_pull_parent.sv pull
++# Mutants of the sign-off draw: the source that tb/unit/mutants/NUMBER.sed edits, and the bench that must fail.
++# The numbers are those of release 1.1's draw, in which release 1.0's mutant 23 is 24.
++MUTANTS    := 1 24 94 100 104
++mutant_1   := dhf_pull_parent.sv pull
++mutant_24  := dhf_pull_parent.sv pull
+ mutant_94  := dhf_fe_pace.sv merge
+ mutant_100 := dhf_pull_parent.sv quad
+ mutant_104 := dhf_pull_stream.sv pull
