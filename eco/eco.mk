@@ -5,7 +5,7 @@
 ECO_DIR       := build/eco
 ECO_SRC       := $(ECO_DIR)/src
 ECO_PATCHES   := eco/rtl.patch eco/bench.patch
-ECO_COPIED    := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/unit/*.sv tb/unit/*.mk))
+ECO_COPIED    := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/unit/*.sv tb/unit/*.mk tb/unit/mutants/*.sed sim/*.v))
 ECO_DESIGN    := $(ECO_DIR)/design.json
 
 # Runs of the patched top testbench beyond the block's own
@@ -44,3 +44,6 @@ $(ECO_DESIGN): $(ECO_DIR)/src.stamp design.json
 	  d["model"] = os.path.join(src, d["model"]); \
 	  d["bench"]["plusargs"] += sys.argv[3:]; \
 	  open(sys.argv[2], "w").write(json.dumps(d, indent=2) + "\n")' $(ECO_SRC) $@ $(ECO_PLUSARGS)
+
+# Unit testbenches of the patched copy
+include eco/unit.mk
