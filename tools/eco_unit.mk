@@ -1,0 +1,18 @@
+# ECO 1: every tb/unit/*_tb.sv of the patched copy that no makefile there names, the mutant makefile aside, in
+# poppy with the patched RTL and model (included by eco/unit.mk)
+
+.PHONY: eco-unit-benches
+eco-unit-benches: eco-sources
+	@mkdir -p $(ECO_UNIT); failed=; ran=0; \
+	makefiles=$$(ls $(ECO_SRC)/tb/unit/*.mk | grep -v '/mutants\.mk$$'); \
+	for bench in $(ECO_SRC)/tb/unit/*_tb.sv; do \
+	  name=$$(basename $$bench .sv); \
+	  if [ -n "$$makefiles" ] && grep -qs "$$name\.sv" $$makefiles; then continue; fi; \
+	  $(POPPY) sim $(ECO_SRC)/model/*.sv $$bench $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/sim/*.v --top $$name --threads 4 --seed 1 \
+	    > $(ECO_UNIT)/$$name.log 2>&1; status=$$?; ran=$$((ran + 1)); \
+	  echo "$$name: $$(tail -n 1 $(ECO_UNIT)/$$name.log)"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^UNIT PASS' $(ECO_UNIT)/$$name.log || grep -q '^UNIT FAIL' $(ECO_UNIT)/$$name.log; then \
+	    failed="$$failed $$name"; fi; \
+	done; \
+	[ $$ran -gt 0 ] || { echo "no unit testbench in $(ECO_SRC)/tb/unit"; exit 1; }; \
+	[ -z "$$failed" ] || { echo "unit testbenches failed:$$failed (logs in $(ECO_UNIT))"; exit 1; }
