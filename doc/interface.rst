@@ -240,6 +240,20 @@ reset only.
      - RW
      - 4
      - Shift of the depth difference that indexes the background table.
+   * - 0x0A
+     - HOLES_0
+     - 31:0
+     - RO
+     - 0
+     - Level-0 holes of eye 0 since the core reset (release 1.1). Wraps to 0
+       after 4,294,967,295. Writes are ignored, and the configuration reset
+       leaves it. See Hole counters.
+   * - 0x0B
+     - HOLES_1
+     - 31:0
+     - RO
+     - 0
+     - Level-0 holes of eye 1, as HOLES_0 (release 1.1).
    * - 0x10 + i
      - BG_TABLE_i
      - 6:0
@@ -257,6 +271,30 @@ GAIN, THRESHOLD, BG_SHIFT and BG_TABLE are taken into a snapshot when a tile
 starts, so a write applies from a tile boundary (see Where requests meet). A
 tile uses the gain pair of its own eye (GAIN_A0 and GAIN_B0 for eye 0, GAIN_A1
 and GAIN_B1 for eye 1), and no other setting depends on the eye.
+
+
+Hole counters
+=============
+
+Release 1.1 counts the level-0 holes of each eye in HOLES_0 and HOLES_1. A
+hole is a pixel of a tile that neither camera covers after the warp, so that
+its eye pixel comes from pull and push. In the reference model it is a
+level-0 pixel whose merged coverage is 0, and a tile has 0 to 1,024 of them.
+
+A tile's holes count for the tile's own eye, the one whose gains it used. The
+first tile to start after EN is set is eye 0, as under Tile framing, and
+tiles still in the block keep their eyes. A hole reaches its counter three
+core cycles after the merge writes it, while the tile is still being
+accepted, and every hole of a tile is counted before the tile's first eye beat
+leaves. A read performed after TILES_OUT has counted a tile therefore
+includes all of that tile's holes. With no tile in the block both counters are
+exact.
+
+The counters wrap modulo 2^32 and do not clear on read, so software takes the
+difference of two reads modulo 2^32. It is exact if each counter is read at
+least once in 371 frames of 3,600x3,200 (dalhousie-dhf specification, section
+Hole counters, Width). For example, reads of 0xFFFF_FF00 and then 0x0000_0100
+mean 512 holes in between.
 
 
 Enable and idle
@@ -301,6 +339,13 @@ Where requests meet
    * - A read of STATUS or TILES_OUT while a tile finishes
      - The value from before or after the tile's last eye beat. The order is
        free.
+   * - A read of HOLES_0 or HOLES_1 while holes are added (release 1.1)
+     - The value from before or after each addition. The counter is taken
+       once, in the core cycle in which the access is performed, between the
+       edge ``C0`` that takes the request and ``C1`` (see Register port). It
+       includes every hole of each tile whose first eye beat left before
+       ``C0``, and none of a row whose segment 1 had not been accepted on both
+       cameras by ``C1``.
    * - Two register requests
      - They cannot overlap, and they are performed in the order issued.
    * - EN cleared while both cameras are inside the same tile
@@ -339,6 +384,27 @@ Where requests meet
    * - A camera beat or eye beat during a core reset
      - Transfers that complete before the ports are forced low are lost with
        the rest of the tile. Both sides restart at a tile boundary.
+   * - A core reset while tiles run, and a read of HOLES_0 or HOLES_1 raised
+       in the first ``cfg_clk`` cycle after ``rst_n`` rises (release 1.1)
+     - Both counters clear with the other registers, and the holes of the
+       tiles that the reset drops are not counted. The read is held and
+       performed after the core leaves reset, and it returns 0, as does a read
+       of the other counter right after it, since no tile starts before EN is
+       set again.
+   * - A configuration reset while tiles run, and a read of HOLES_0 or
+       HOLES_1 raised in the first ``cfg_clk`` cycle after ``cfg_rst_n``
+       rises (release 1.1)
+     - The counters keep counting through the reset. The read is taken once
+       the front end leaves reset, like a request held through it, and
+       returns the counter as at any other time.
+   * - EN cleared while tiles drain (release 1.1)
+     - The draining tiles still count into their own eye's counter.
+   * - EN set while tiles drain, or in the cycle in which a tile starts
+       (release 1.1)
+     - The draining tiles count into their own eyes, and the first tile to
+       start after EN is set counts as eye 0. A tile that starts just as the
+       write takes effect counts for the eye that the row on EN against the
+       eye of a tile gives it, which is also the eye of its gains.
 
 
 Resets

@@ -339,8 +339,105 @@ Index      Name           Bits      Read by
 0x07       GAIN_B1        15:0      front end, snapshot, eye 1
 0x08       THRESHOLD      11:0      merge, snapshot
 0x09       BG_SHIFT       3:0       pull, snapshot
+0x0A       HOLES_0        31:0      read only, hole counter of eye 0 (1.1)
+0x0B       HOLES_1        31:0      read only, hole counter of eye 1 (1.1)
 0x10+i     BG_TABLE_i     6:0       pull, snapshot (i = 0 to 15)
 =========  =============  ========  ============================================
+
+
+Hole counters
+=============
+
+Release 1.1 adds two read-only counters of level-0 holes, HOLES_0 and
+HOLES_1, one for each eye. A hole is a level-0 pixel that the merge writes
+with coverage 0, because neither camera had a candidate for its slot. These
+are the pixels that pull and push fill, so the counters tell software how much
+of each eye view was disoccluded.
+
+Counting
+--------
+
+The hole counter unit (``dhf_hole_count``) watches the merge's write register,
+which holds at most one even and one odd word a cycle, four pixels each. At
+level 0 the coverage is 0 or 64, so bit 48 of a pixel's 64-bit slot (the top
+bit of the coverage field) alone tells a hole. Three register stages count
+them:
+
+#. The 8 hole flags of both words (word valid and coverage bit 0), with the
+   words' eye.
+#. The population count of the flags, 0 to 8, with the eye.
+#. The add into the counter of that eye.
+
+A hole therefore reaches its counter three cycles after its word is written
+to level 0. Both counters are 32 bits wide, wrap modulo 2^32 like TILES_OUT,
+and are cleared by the core reset only. Stages 1 and 2 have no reset. The core
+reset clears the write register's valid bits, so both stages hold zero from
+the second cycle of a reset on, and a zero count adds nothing whatever eye it
+carries.
+
+For example, a cycle in which the even word has pixels 1 and 3 uncovered and
+the odd word is not written adds 2 to the counter of the words' eye, three
+cycles later. A tile in which neither camera sees anything adds 1,024.
+
+Eye of a tile
+-------------
+
+A tile's holes count for the eye that the sequencer's ``next_eye`` gave at the
+tile's ``fe_start``, which is also the eye whose gains the warps took. The
+merge keeps one eye flop per tile in flight (``eye_q``), indexed by the start
+tile like the THRESHOLD snapshot beside it, and loads it from ``next_eye`` at
+``fe_start``. The eye then passes with the tile's words through the merged
+pixel register (``mp_eye``) and, at 5 to 7 lanes, the packer's write register
+(``word_eye``), and leaves the merge as ``wr_eye``, beside the write data.
+
+A tile that starts in the cycle of an ``enable_rise`` counts for the eye that
+``next_eye`` gives in that cycle, so it keeps the eye that it had (see Eye and
+gains). Otherwise the first tile to start after EN is set counts for eye 0.
+Tiles that drain while EN is cleared, or while it is set again, count for
+their own eyes.
+
+When a tile's holes are counted
+-------------------------------
+
+Every level-0 word of a tile is written in its scatter stage. Push starts on
+the tile only once pull has taken its whole level 0 down to 1x1, which is long
+after the last word's holes have reached the counter. Every hole of a tile is
+therefore counted before the tile's first eye beat leaves, and a read
+performed after TILES_OUT has counted a tile includes all of that tile's
+holes. While a tile is in its scatter stage its eye's counter rises by up to
+8 a cycle.
+
+Reading the counters
+--------------------
+
+A read of HOLES_0 or HOLES_1 loads the counter into a read register of its own
+(``holes_read``) in ``dhf_regs``, in the same cycle in which the read data
+register (``rdata``) is loaded for the other registers. Each of the two
+registers holds zero when the other one is read, and the read data is their
+OR, so the counters do not pass through the read multiplexer. A read takes the
+counter as it stands in the cycle in which ``access`` is high (step 1 of the
+access table under Clocks and modes). Writes to 0x0A and 0x0B are ignored,
+and reads have no side effect.
+
+Width
+-----
+
+A counter must not pass a whole turn between two reads, so that software can
+take the difference of two reads modulo 2^32.
+
+===============================  ==================================  ==========
+Quantity                         Derivation                          Value
+===============================  ==================================  ==========
+tiles per eye and frame          3,600 x 3,200 frame, 113 x 100      11,300
+holes per eye and frame, most    11,300 x 1,024                      11,571,200
+frames in one turn of 32 bits    4,294,967,295 / 11,571,200          371.2
+===============================  ==================================  ==========
+
+The difference of two reads is thus exact if software reads each counter at
+least once in 371 frames. The counters neither clear on read nor saturate. A
+counter cleared by its read was considered and rejected, because the holes
+that arrive in the 35 to 41 core cycles between the read and the clear would
+be lost, up to about 330 holes a frame.
 
 
 Clocks, modes and resets
@@ -625,8 +722,14 @@ Unit interfaces
      - registers, front end
      - settings for the next tile to start
    * - ``next_eye``
-     - sequencer, registers
+     - sequencer, registers and merge (1.1)
      - eye of the next tile to start
+   * - ``wr_eye``
+     - merge, hole counters (1.1)
+     - eye of the words in the write register
+   * - ``holes_0``, ``holes_1``
+     - hole counters, registers (1.1)
+     - level-0 holes of each eye since the core reset
    * - ``enable``, ``enable_rise``
      - registers, front end and sequencer
      - CTRL.EN and its 0 to 1 write
