@@ -319,3 +319,79 @@ is safe, or the failing case that it avoids, and a run that covers it.
      - Static IR analysis at SS in sign-off, 3% per rail: 1.67% on VDD and
        1.33% on VSS in the whole sign-off run of release 1.0, commit 7281303
        (estimates, with the SRAMs' abstract power).
+
+
+ECO 1 review (release 1.1)
+==========================
+
+ECO 1 adds the hole counters of release 1.1, HOLES_0 and HOLES_1, to the
+routed block of release 1.0. Its rows follow the first table, and a row stays
+open until its run has happened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - E1
+     - The change took each tile's eye from a snapshot that does not exist.
+       No unit keeps a tile's eye, and ``next_eye`` already names the next
+       tile by the time a tile's words are written, so every tile would
+       count into the other eye.
+     - high
+     - The merge keeps one eye flop per tile in flight, loaded from
+       ``next_eye`` at ``fe_start`` beside the THRESHOLD snapshot, and
+       carries the eye with the words to the hole counters' flag register.
+     - Top testbench run ``holes``, which checks HOLES_0 and HOLES_1 against
+       the model with the same gains for both eyes, far more holes in eye
+       0's tiles than in eye 1's, and EN set again while tiles drain. Every
+       other run reads the counters too, ``enable_clear`` among them. The
+       scatter and merge unit testbench checks the eye of every level-0
+       word at 5 to 8 lanes.
+     - Pass. All 12 runs of the patched top testbench and the unit
+       testbench pass. With the eye taken from ``next_eye`` at the merged
+       pixel register instead, the runs ``holes``, ``workload``,
+       ``reg_writes`` and ``enable_clear`` fail.
+   * - E2
+     - Timing repair on the new paths alone cannot hold the margins of
+       release 1.0.
+     - medium
+     - One small buffer at each tap. The whole block is timed on extracted
+       wires at SS and FF after routing, every path below the release's
+       repair margins is repaired, and the run record reports the nets
+       rerouted.
+     - The ECO's run record (``runs/007``) and the ECO's whole sign-off run.
+     - Open until that run.
+   * - E3
+     - The ECO configuration's limits file must be locked, and keeping
+       ``clock_tree`` frozen fails on every added flop.
+     - medium
+     - ``dhf_eco1.limits.toml`` is locked as a copy of the block's limits.
+       ``[frozen]`` keeps ports, placement, pins, pin order and outline, but
+       not the clock tree, with fill and decap under ``except`` and a
+       written reason.
+     - The lock and frozen checks of the ECO's whole sign-off run.
+     - Open until that run.
+   * - E4
+     - A register cleared by its read loses the holes that arrive between
+       the read and the clear.
+     - low
+     - No clear and no saturation. The counters wrap like TILES_OUT, and
+       software takes the difference of two reads modulo 2^32.
+     - Counter reads in mid-traffic and at idle against the model in every
+       run of the top testbench. The hole counter unit testbench counts
+       across the wrap from values deposited near 2^32 in both counters.
+     - Pass.
+   * - E5
+     - The width derivation gave 370 frames, but 4,294,967,295 / 11,571,200
+       is 371.2, so software may read as seldom as once in 371 frames.
+     - low
+     - Figure corrected.
+     - The specification's derivation of the width (dalhousie-dhf
+       specification, section Hole counters, Width).
+     - Pass.
