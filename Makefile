@@ -34,6 +34,7 @@ include tools/synth.mk
 include scripts/checks.mk
 include eco/eco.mk
 -include tools/eco.mk
+include eco/signoff.mk
 
 # The placed DEF that CI judges early
 PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def
@@ -93,9 +94,12 @@ early-placed: $(PLACED_DEF)
 
 # The whole sign-off run. The design is one flat level with no hardened partition, so the timing of this run is
 # already the block's flat timing, and there is no separate flat-timing step.
+# Release 1.0 is signed off first, then the ECO is made on it and signed off (release 1.1). RECORD=1 renews
+# runs/signoff.csv from both runs.
 signoff: synth layout
-	$(SIGNOFF_RUN) $(CONFIG) --out build/signoff/full; status=$$?; \
+	$(SIGNOFF_RUN) $(CONFIG) --out build/signoff/full $(SIGNOFF_RECORD); status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Slack of the routed layout, from the flow's own final report. Negative slack fails unless signoff/pending lists
@@ -123,7 +127,8 @@ check: check-files
 	$(SIGNOFF) lock
 
 # Continuous integration: every step runs, and any failure fails the whole
-CI_STEPS ?= bench unit synth equiv layout equiv-routed layout-slack early-placed checks
+CI_STEPS ?= bench unit synth equiv layout equiv-routed layout-slack early-placed checks \
+            eco-bench eco-unit eco-synth eco eco-equiv eco-slack eco-checks
 .PHONY: ci
 ci:
 	@mkdir -p build; passed=0; failed=0; failures=; \

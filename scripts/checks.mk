@@ -17,6 +17,8 @@ XPROP_RTL ?= $(RTL_FILES)
 XPROP_NETLIST ?= build/synth/dhf.v
 SCAN_EN_DIR ?= build/scan-en
 SCAN_EN_DEF ?= $(CHECK_LAYOUT_DIR)/final.def
+# The DEF's path as sign-off's record names it
+SCAN_EN_DEF_KEY ?= build/layout/final.def
 SCAN_EN_LEFS ?= $(LAYOUT_LEFS)
 SIGNOFF_RUN_DIR ?= build/signoff/full
 # Empty picks the parasitics in check-scan-en
@@ -112,8 +114,8 @@ check-scan-en:
 	[ -n "$$libs" ] || { echo "$@: FAIL, the layout flow names no slow-corner Liberty"; exit 1; }; \
 	$(call need_files,$@,$$libs); \
 	signoff_spef=$(SIGNOFF_RUN_DIR)/parasitics/SS.spef; flow_spef=$(dir $(SCAN_EN_DEF))results/6_final.spef; \
-	signoff_def_sum=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"]["build/layout/final.def"])' \
-	  $(SIGNOFF_RUN_DIR)/report.json 2>/dev/null); \
+	signoff_def_sum=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' \
+	  $(SIGNOFF_RUN_DIR)/report.json $(SCAN_EN_DEF_KEY) 2>/dev/null); \
 	if [ -n "$(SCAN_EN_SPEF)" ]; then \
 	  $(call need_files,$@,$(SCAN_EN_SPEF)); spef=$(SCAN_EN_SPEF); source="given SPEF"; \
 	elif [ -s $$signoff_spef ] && [ -n "$$signoff_def_sum" ] && \

@@ -5,16 +5,18 @@ design = "build/eco/design.json"
 # The synthesized netlist of the patched RTL, from which the ECO copies its cones, and the ECO's layout
 [files]
 synth = "build/eco/synth/dhf.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "build/eco/layout/final.def"
+gds = "build/eco/layout/final.gds"
 
 # The start is release 1.0's routed layout as make rebuilds it from the release's scripts; make eco checks its
 # checksum before it edits anything.
+# Fill and decap cells (instances FILLER_*) are the only cells of release 1.0 that give way to the ECO's new cells,
+# and they are placed again around them. The frozen check leaves such cells out of its comparison: with
+# except = ["FILLER_*"] it failed on a name that matched no change, while 1,339 fill and decap cells had gone and
+# 1,758 were new. So no except entry is needed for them.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "Fill and decap cells (instances FILLER_*, masters FILLER* and DECAPx*) are the only cells of release 1.0 that may give way to the ECO's new cells; they are placed again around them after the edit. Every other cell keeps its place and orientation."
 
 # Modes
 [[mode]]
@@ -84,3 +86,9 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# The plan of ECO 1 puts the change at 500 to 1,000 cells in all, buffers and hold cells included. The patch that
+# make eco takes from the patched RTL's synthesis has 590 cells before the scan enable taps and the repair.
+[[goal]]
+figure = "cells_added"
+max = 1000
