@@ -106,7 +106,7 @@ layout-def: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_RESULTS)/4_cts.def $(LAYOUT_R
             $(LAYOUT_RESULTS)/5_route.def
 
 # The final report writes the DEF and netlist with the database.
-$(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/6_final.odb layout-def
+$(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/6_final.odb | layout-def
 	cp $(LAYOUT_RESULTS)/6_final.def $@
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_RESULTS)/6_final.odb
