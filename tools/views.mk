@@ -6,7 +6,11 @@ VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_THREADS := 4
 VIEWS_MODES   := func shift
 VIEWS_CORNERS := ss ff
+# Another routed layout and its model, e.g. the ECO's: make views views-check VIEWS_LAYOUT=build/eco/layout
+# VIEWS_DIR=build/eco/views VIEWS_MODEL=build/eco/src/model/dhf_model.sv VIEWS_SIGNOFF=signoff/dhf_eco1.toml
 VIEWS_LAYOUT  ?= $(LAYOUT_DIR)
+VIEWS_MODEL   ?= model/dhf_model.sv
+VIEWS_PINS    ?= flow/dhf.pins
 VIEWS_ODB     := $(VIEWS_LAYOUT)/results/6_final.odb
 VIEWS_LAYOUT_FILES := $(VIEWS_ODB) $(VIEWS_LAYOUT)/final.def $(VIEWS_LAYOUT)/final.v $(VIEWS_LAYOUT)/final.gds
 VIEWS_STAMP   := $(VIEWS_WORK)/layout.sha
@@ -46,11 +50,11 @@ $(VIEWS_DIR)/dhf.gds: $(VIEWS_STAMP)
 $(VIEWS_DIR)/dhf.v: $(VIEWS_STAMP)
 	cp $(VIEWS_LAYOUT)/final.v $@
 
-$(VIEWS_DIR)/dhf.pins: flow/dhf.pins
+$(VIEWS_DIR)/dhf.pins: $(VIEWS_PINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dhf_model.sv: model/dhf_model.sv
+$(VIEWS_DIR)/dhf_model.sv: $(VIEWS_MODEL)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -82,9 +86,11 @@ $(VIEWS_MODEL_SDC): $(VIEWS_DIR)/dhf_func.sdc
 	! grep -n set_driving_cell $@
 
 # One session for each corner, because with both loaded the fast model takes the slow clock-to-output delays.
-$(VIEWS_LIBS): $(VIEWS_DIR)/dhf_%.lib: $(VIEWS_STAMP) $(VIEWS_MODEL_SDC) $(VIEWS_DIR)/dhf_%.spef flow/views_timing.tcl
+# The models take laypnr's settings from views_timer.tcl, so that it times the block as OpenSTA does.
+$(VIEWS_LIBS): $(VIEWS_DIR)/dhf_%.lib: $(VIEWS_STAMP) $(VIEWS_MODEL_SDC) $(VIEWS_DIR)/dhf_%.spef flow/views_timing.tcl \
+    tools/views_timer.tcl
 	$(call views_run,timing_$*,ODB=$(VIEWS_ODB) SDC=$(VIEWS_MODEL_SDC) SPEF=$(VIEWS_DIR)/dhf_$*.spef CORNER=$* \
 	  LIBERTY_FILES="$(call flow_variable,$(views_libraries_$*))" LIBERTY=$@ THREADS=$(VIEWS_THREADS) \
-	  $(LAYPNR) -no_init -exit flow/views_timing.tcl)
+	  TIMER_TCL=tools/views_timer.tcl $(LAYPNR) -no_init -exit flow/views_timing.tcl)
 
 include scripts/views_check.mk
