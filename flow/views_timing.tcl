@@ -1,11 +1,11 @@
 # Timing model of the routed block at one corner
 
-foreach name {ODB LIBERTY_FILES SDC SPEF CORNER LIBERTY THREADS} {
+foreach name {ODB LIBERTY_FILES SDC SPEF CORNER LIBERTY THREADS TIMER_TCL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 972 "The environment variable $name is not set"
   }
 }
-foreach path [list $::env(ODB) $::env(SDC) $::env(SPEF) {*}$::env(LIBERTY_FILES)] {
+foreach path [list $::env(ODB) $::env(SDC) $::env(SPEF) $::env(TIMER_TCL) {*}$::env(LIBERTY_FILES)] {
   if {![file isfile $path] || ![file readable $path]} {
     utl::error FLW 970 "Cannot read $path"
   }
@@ -26,6 +26,9 @@ read_sdc $::env(SDC)
 if {[llength [all_clocks]] == 0} {
   utl::error FLW 973 "$::env(SDC) defines no clock"
 }
+
+# Timer settings of the router
+source $::env(TIMER_TCL)
 
 # Slack at this corner
 report_checks -path_delay max -format end -group_path_count 5

@@ -1,13 +1,15 @@
 # Read-back of the hand-off views, each in a fresh session of the router, the
 # timer or KLayout (included by the views' make rules)
 
-VIEWS_CHECK_DIR   ?= build/views-check
+VIEWS_CHECK_DIR   ?= $(VIEWS_DIR)-check
 # The views to read; a copy with a spoiled file can be pointed at instead.
 VIEWS_CHECK_VIEWS ?= $(VIEWS_DIR)
 VIEWS_CHECK_JOBS  := 4
 STA               ?= sta
 VIEWS_PLATFORM    := $(FLOW_HOME)/platforms/asap7
-VIEWS_SIGNOFF_GDS = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/dhf.toml", "rb"))["files"]["gds"])')
+# Sign-off's configuration names the GDS that the view must equal (signoff/dhf_eco1.toml for the ECO).
+VIEWS_SIGNOFF     ?= signoff/dhf.toml
+VIEWS_SIGNOFF_GDS = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(VIEWS_SIGNOFF))
 
 # Tolerances in ps
 # The resolved constraints fix the register that each budget counts from for both corners, where the project's
@@ -47,8 +49,8 @@ views-check-pins: $(VIEWS_CHECK_DIR)/abstract.tsv $(VIEWS_CHECK_DIR)/gds.tsv $(V
 	  --abstract-log $(VIEWS_CHECK_DIR)/abstract.log --gds $(VIEWS_CHECK_DIR)/gds.tsv \
 	  --ports $(VIEWS_CHECK_DIR)/sdc_func.tsv --ports-log $(VIEWS_CHECK_DIR)/sdc_func.log \
 	  --def-file $(VIEWS_LAYOUT)/final.def --blocked M1 M2 M3 M4 M5 M6 M7 --free M8 M9 \
-	  --pin-order $(VIEWS_CHECK_VIEWS)/dhf.pins --pin-order-source flow/dhf.pins \
-	  --model $(VIEWS_CHECK_VIEWS)/dhf_model.sv --model-source model/dhf_model.sv
+	  --pin-order $(VIEWS_CHECK_VIEWS)/dhf.pins --pin-order-source $(VIEWS_PINS) \
+	  --model $(VIEWS_CHECK_VIEWS)/dhf_model.sv --model-source $(VIEWS_MODEL)
 
 $(VIEWS_CHECK_DIR)/abstract.tsv: $(VIEWS_CHECK_VIEWS)/dhf.lef flow/views_check_abstract.tcl $(VIEWS_CHECK_READ)
 	@mkdir -p $(@D)
@@ -140,7 +142,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/model_$(corner).tsv): $(VIE
 	  SLEW_PINS="u_dhf/clk u_dhf/cfg_clk")
 
 # Each read-back on a copy of the views with one spoiled file, which it must reject (about 8 minutes)
-VIEWS_FAULTS_DIR ?= build/views-faults
+VIEWS_FAULTS_DIR ?= $(VIEWS_DIR)-faults
 
 .PHONY: views-check-faults
 views-check-faults: $(VIEWS)
