@@ -71,7 +71,12 @@ in fF, as in the kit's libraries, and the files have no ``set_units``.
 
 The Liberty views are written in one router session per corner, from the
 resolved functional constraints without the input driving cells, so each arc
-starts at the block's pin and the top adds its own driver. ``scan_en`` is
+starts at the block's pin and the top adds its own driver. The router times
+each input of a gate on its own there, as OpenSTA does in sign-off and in the
+read-back. By default it counts a gate whose inputs switch together on one
+signal as faster, and on the layout of release 1.0 the SS view then asked up
+to 11 ps more hold of the register port's inputs than the block needs.
+``scan_en`` is
 held at 0 and has no arcs. Each view has setup and hold arcs for every
 budgeted input, clock-to-output arcs for every budgeted output, and the
 shortest and longest clock tree paths of ``clk`` and ``cfg_clk``. The
@@ -84,15 +89,29 @@ The SRAM macros come with a typical-only, abstract model. Every timing figure
 that passes through an SRAM, in the Liberty views as in the block's own
 reports, is therefore an estimate.
 
+Another routed layout is named on the command line, with a folder of its own
+for the views and its own reference model. The ECO of release 1.1, for
+example, takes::
+
+   make views views-check VIEWS_LAYOUT=build/eco/layout VIEWS_DIR=build/eco/views \
+     VIEWS_MODEL=build/eco/src/model/dhf_model.sv VIEWS_SIGNOFF=signoff/dhf_eco1.toml
+
+The layout folder must hold ``results/6_final.odb``, ``final.def``,
+``final.v`` and ``final.gds``. ``VIEWS_SIGNOFF`` names the sign-off
+configuration whose GDS the GDS view must equal, and ``VIEWS_PINS`` the pin
+order file (``flow/dhf.pins`` by default). The read-back then writes into a
+folder named after the views folder with ``-check`` added
+(``build/eco/views-check``).
+
 Read-back
 ---------
 
 ``make views-check`` reads every view back in a fresh session of the router,
 the timer or KLayout, and fails on any mismatch (about 4 minutes, four
 sessions at a time, into ``build/views-check``). The results below are from
-the views of the layout of release 1.0 (commit 7281303). Every check passed
-there except the Liberty check, which failed at SS by less than 0.5 ps over
-its bound.
+the views that commit b238750 wrote from the layout of release 1.0 (commit
+7281303). Every check passed except the Liberty check at SS, which fails by
+0.46 ps at one camera input.
 
 .. list-table::
    :header-rows: 1
@@ -142,20 +161,32 @@ its bound.
        reference register's clock arrival added to each port delay, against
        the block with its SPEF at the same corner. The worst port of each of
        17 port groups is compared, for setup and for hold.
-     - Every budgeted port has its arcs. At SS the check fails. The 34
-       compared slacks differ by up to 5.3 ps against a bound of 5 ps (the
-       hold of ``reg_req``, lower in the model), and at one of the 2,770
-       budgeted checks the model is 5.5 ps more optimistic than the block
-       (the hold of ``cam_a_data[153]``, 50.4 ps in the block). The check
-       stops at the first corner that fails, so FF was compared afterwards
-       with the same script on the timer's FF results, and its 34 slacks
-       differ by at most 4.7 ps. Over all budgeted checks at both corners
-       the model is at most 5.5 ps more optimistic than the block and at
-       most 10.8 ps more pessimistic.
+     - Every budgeted port has its arcs. The 34 compared slacks differ by
+       at most 1.6 ps at SS (the hold of ``cam_b_data[33]``) and 1.0 ps at
+       FF. At SS the check fails, because at one of the 2,770 budgeted
+       checks the model is 5.46 ps more optimistic than the block, against
+       a bound of 5 ps (the hold of ``cam_a_data[153]``, 50.4 ps in the
+       block). The check stops at the first corner that fails, so FF was
+       compared afterwards with the same script on the timer's FF results.
+       Over all budgeted checks the model lies from 3.6 ps more pessimistic
+       to 5.5 ps more optimistic than the block at SS, and from 5.3 ps more
+       pessimistic to 4.8 ps more optimistic at FF.
+
+The camera input's gap comes from its wire. ``cam_a_data[153]`` reaches its
+input buffer over 16.5 fF of wire. In the block the BUFx2 of the budget
+drives that wire as a resistive net, and the buffer sees a 109 ps falling
+edge 50.3 ps after the driver's input switches (SS, early). The top's timer
+puts the same capacitance on the driver as one lump (39.4 ps, with an 85 ps
+edge at the pin) and then adds the wire's delay that the view holds (13.0 ps,
+with a 129 ps edge at the buffer). The data therefore reach the buffer 2.1 ps
+later and with a slower edge, which costs the buffer another 3.1 ps, so hold
+at this port reads 5.5 ps better than it is, and setup 3.6 ps worse.
+A timing model cannot hold the resistance of a pin's wire, so only a shorter
+wire between the pin and its buffer closes this gap.
 
 ``make views-check-faults`` runs each check on a copy of the views with one
-spoiled file (about 8 minutes), and on the views of the layout of commit
-d32fdcc every check rejected it. The faults are a LEF without one pin, a GDS
+spoiled file (about 8 minutes), and on the views of commit b238750 every
+check rejected its fault. The faults are a LEF without one pin, a GDS
 with one standard cell emptied, a supply netlist with one tap's ``VDD`` left
 open, an SDC with a misspelled port, an SDC with one budget moved by 10 ps, a
 SPEF without one net, and an SS model with one port's setup 20 ps later.
