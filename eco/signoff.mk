@@ -4,10 +4,15 @@ ECO_CONFIG := signoff/dhf_eco1.toml
 ECO_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_RECORD = $(if $(RECORD),--record)
 
-.PHONY: eco-bench eco-slack eco-signoff eco-checks
+.PHONY: eco-bench eco-equiv eco-slack eco-signoff eco-checks
 
 eco-bench: eco-sources
 	$(SIGNOFF_RUN) $(ECO_CONFIG) --only $(ECO_BENCH_CHECKS) --out build/signoff-eco-bench
+
+# The ECO's routed netlist against the patched RTL: the synthesized netlist is proved against the RTL, and
+# sign-off's equivalence check proves the routed netlist against the synthesized one.
+eco-equiv: eco-equiv-synth $(ECO_LAYOUT)/final.v eco-sources
+	$(SIGNOFF_RUN) $(ECO_CONFIG) --only equiv --out build/signoff-eco-equiv
 
 # Negative slack in the ECO's final report fails unless signoff/pending lists the ECO's slack check. The router's
 # violations already stop make eco.

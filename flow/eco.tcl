@@ -167,6 +167,7 @@ utl::info ECO 13 "[llength $old_flops] flops of the release on plain clk leaves"
 # New flops take the clk leaf and the scan enable of the nearest such flop.
 # Each scan enable net that they tap gets one buffer.
 set se_taps {}
+set leaf_pairs {}
 set leaf_report [open $::env(REPORTS_DIR)/eco_clock_leaves.rpt w]
 puts $leaf_report [format "%-50s %-28s %s" "new flop" "clk leaf net" "nearest flop of the release"]
 foreach name $eco_new_flops {
@@ -195,6 +196,7 @@ foreach name $eco_new_flops {
   }
   [$flop findITerm SE] connect [dict get $se_taps [$enable getName]]
   puts $leaf_report [format "%-50s %-28s %s" $name [$leaf getName] [$best getName]]
+  lappend leaf_pairs [list $name [$best getName]]
 }
 close $leaf_report
 
@@ -438,6 +440,31 @@ write_db $::env(RESULTS_DIR)/eco_1_route.odb
 hold_release_cells 1
 source $::env(ECO_REPAIR_TCL)
 hold_release_cells 0
+
+# Clock skew of each new flop to the flop of the release whose leaf it hangs on
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene $pin}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    utl::error ECO 22 "No rising clock edge reaches [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set skew_report [open $::env(REPORTS_DIR)/eco_clock_skew.rpt w]
+puts $skew_report [format "%-50s %9s %9s  %s" "new flop" "SS (ps)" "FF (ps)" "skew to the release's flop on the same leaf"]
+set largest 0
+foreach pair $leaf_pairs {
+  lassign $pair name neighbour
+  set skews {}
+  foreach scene {slow fast} {
+    set skew [expr {[clock_arrival [get_pins $name/CLK] $scene] - [clock_arrival [get_pins $neighbour/CLK] $scene]}]
+    lappend skews $skew
+    set largest [expr {max($largest, abs($skew))}]
+  }
+  puts $skew_report [format "%-50s %9.2f %9.2f  %s" $name {*}$skews $neighbour]
+}
+close $skew_report
+utl::info ECO 23 [format "Largest clock skew of a new flop to its neighbour %.2f ps" $largest]
 
 # Router violations stop the ECO
 set markers 0
