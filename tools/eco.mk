@@ -104,31 +104,27 @@ $(ECO_LAYOUT)/final.v: $(ECO_RESULTS)/6_final.odb
 $(ECO_LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
 
-# Proof of the ECO's routed netlist against the patched RTL, as for the release's routed netlist
-ECO_EQUIV := $(ECO_DIR)/equiv-routed
+# Proof of the ECO's synthesized netlist against the patched RTL, as for the release's synthesis. The routed
+# netlist is proved against this netlist by sign-off's equivalence check (eco-equiv in eco/signoff.mk).
+ECO_EQUIV := $(ECO_DIR)/equiv
 ECO_EQUIV_LIBS = $(shell cat $(ECO_SYNTH)/run/libraries.txt)
 ECO_EQUIV_BOXES = $(filter %SEQ_LVT_SS_nldm_220123.lib %fakeram7_64x256.lib %fakeram7_128x64.lib,$(ECO_EQUIV_LIBS))
-ECO_EQUIV_ROUTED_LIBS = $(ECO_EQUIV_LIBS) $(subst SEQ_LVT,SEQ_SLVT,$(filter %SEQ_LVT_SS_nldm_220123.lib,$(ECO_EQUIV_LIBS)))
 
-.PHONY: eco-equiv
-eco-equiv: $(ECO_EQUIV)/verdict.txt
+.PHONY: eco-equiv-synth
+eco-equiv-synth: $(ECO_EQUIV)/verdict.txt
 
-$(ECO_EQUIV)/verdict.txt: $(ECO_SYNTH)/run.stamp $(ECO_LAYOUT)/final.v
+$(ECO_EQUIV)/verdict.txt: $(ECO_SYNTH)/run.stamp $(ECO_SYNTH)/dhf.v
 	rm -rf $(ECO_EQUIV)
 	mkdir -p $(ECO_EQUIV)/in
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text, ports = re.subn(r",\s*scan_out\s*\)\s*;", ");", text, count=1); \
-	  text, wires = re.subn(r"^\s*output\s+\[15:0\]\s+scan_out\s*;", " wire [15:0] scan_out;", text, count=1, flags=re.M); \
-	  sys.exit("scan_out not found in the port list and declarations of " + sys.argv[1]) if (ports, wires) != (1, 1) else None; \
-	  open(sys.argv[2], "w").write(text)' $(ECO_LAYOUT)/final.v $(ECO_EQUIV)/in/dhf.v
+	cp $(ECO_SYNTH)/dhf.v $(ECO_EQUIV)/in/dhf.v
 	cp -r $(ECO_SYNTH)/run/stages $(ECO_EQUIV)/in/stages
-	$(GATESYN) ref --top dhf $(addprefix --lib ,$(ECO_EQUIV_BOXES)) --remove-port scan_out -o $(ECO_EQUIV)/in/ref.v \
+	$(GATESYN) ref --top dhf $(addprefix --lib ,$(ECO_EQUIV_BOXES)) -o $(ECO_EQUIV)/in/ref.v \
 	  --findings $(ECO_EQUIV)/in/findings.txt $(ECO_RTL_PATHS) > $(ECO_EQUIV)/ref.log 2>&1 \
 	  || { tail -n 20 $(ECO_EQUIV)/ref.log; exit 1; }
 	{ echo "input_paths: [in/ref.v, in/dhf.v]"; \
 	  echo "verilog_design1_top: dhf"; \
 	  echo "verilog_design2_top: dhf"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(ECO_EQUIV_ROUTED_LIBS))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(ECO_EQUIV_LIBS))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
