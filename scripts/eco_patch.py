@@ -20,7 +20,10 @@ import sys
 
 import numpy as np
 
-WORDS = 64
+# Each source gets 64 words of even odds, 64 of mostly zeros and 64 of mostly ones, so that wide AND and OR terms
+# are seen both ways.
+FAMILIES = (0.5, 0.05, 0.95)
+WORDS = 64 * len(FAMILIES)
 ALL_ONES = np.uint64(0xFFFFFFFFFFFFFFFF)
 
 # Scan and clock pins are not compared, and scan_en is held at 0 as in functional mode.
@@ -179,8 +182,13 @@ class Netlist:
 
 def source_value(key):
     digest = hashlib.sha256(key.encode()).digest()
-    seed = int.from_bytes(digest[:8], "little")
-    return np.random.default_rng(seed).integers(0, 2**64, size=WORDS, dtype=np.uint64)
+    rng = np.random.default_rng(int.from_bytes(digest[:8], "little"))
+    weights = np.uint64(1) << np.arange(64, dtype=np.uint64)
+    parts = []
+    for odds in FAMILIES:
+        bits = (rng.random((64, 64)) < odds).astype(np.uint64)
+        parts.append((bits * weights).sum(axis=1, dtype=np.uint64))
+    return np.concatenate(parts)
 
 
 def simulate(netlist, library, compiled):
@@ -344,6 +352,28 @@ def main():
     resolved = {}
     register_nets = {}
 
+    def support(netlist, net, limit=256):
+        """Registers, macros and inputs that a net reads, or None past the limit"""
+        found, seen, stack = set(), set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            inst, pin = netlist.driver.get(current, (None, None))
+            if inst is None:
+                continue
+            if inst == "":
+                found.add("port:" + current)
+            elif is_register(netlist, inst):
+                found.add(f"reg:{inst}/{pin}")
+            else:
+                master, pins = netlist.insts[inst]
+                stack.extend(pins[p] for p in library[master]["inputs"])
+            if len(found) > limit:
+                return None
+        return frozenset(found)
+
     def register_net(inst, pin):
         if (inst, pin) not in register_nets:
             register_nets[(inst, pin)] = f"{args.prefix}reg_{len(register_nets) + 1}_{pin}"
@@ -371,6 +401,11 @@ def main():
                 count = ones_count(value)
                 candidates = by_value.get(signature(value), []) \
                     if MIN_ONES <= count <= WORDS * 64 - MIN_ONES else []
+                # A net is only taken over if it reads the same registers and inputs, so that
+                # values that the patterns never reach (a rare register address, say) cannot
+                # hide a difference.
+                wanted = support(synth, net)
+                candidates = [c for c in candidates if wanted is not None and support(routed, c) == wanted]
                 if candidates:
                     chosen = sorted(candidates, key=lambda n: (len(routed.loads.get(n, [])), n))[0]
                     reused[net] = chosen
@@ -678,6 +713,7 @@ def main():
         "taps": len(taps),
         "tapped_nets": sorted(taps),
         "nets_reused": len(reused),
+        "reused_nets": reused,
         "rewired_pins": [f"{i}/{p}" for i, p, _, _ in rewires],
         "substituted_inputs": substituted,
         "routed_gates_kept_on_changed_cones": len(kept_gates),
