@@ -60,7 +60,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds
 
-$(ECO_RESULTS)/eco_0_start.odb: $(LAYOUT_DIR)/final.def $(LAYOUT_RESULTS)/6_final.odb
+$(ECO_RESULTS)/eco_0_start.odb: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_RESULTS)/6_final.odb
 	@sum=$$(sha256sum < $(LAYOUT_DIR)/final.def | cut -c1-8); \
 	if [ "$$sum" != "$(ECO_RELEASE_DEF_SHA)" ]; then \
 	  echo "eco: the start layout's DEF has sha256 $$sum..., not release 1.0's $(ECO_RELEASE_DEF_SHA)..., so the ECO stops"; exit 1; fi
