@@ -126,17 +126,33 @@ check: check-files
 	$(SIGNOFF) validate signoff/dhf.limits.toml
 	$(SIGNOFF) lock
 
-# Continuous integration: every step runs, and any failure fails the whole
-CI_STEPS ?= bench unit synth equiv layout equiv-routed layout-slack early-placed checks \
-            eco-bench eco-unit eco-synth eco eco-equiv eco-slack eco-checks
+# Continuous integration: every step runs, and any failure fails the whole. The simulation steps (four threads)
+# run beside the build steps (eight), each lane in its own order, after the patched sources are made once so that
+# neither lane remakes them under the other. A lane's log is shown when it ends.
+CI_SIM_STEPS ?= bench unit eco-bench eco-unit
+CI_BUILD_STEPS ?= synth equiv layout equiv-routed layout-slack early-placed checks \
+                  eco-synth eco eco-equiv eco-slack eco-checks
+CI_STEPS = $(CI_SIM_STEPS) $(CI_BUILD_STEPS)
+
+ci_lane = for step in $(1); do \
+	    start=$$SECONDS; echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed in $$((SECONDS - start)) s"; \
+	    else echo "=== $$step failed in $$((SECONDS - start)) s"; fi; \
+	  done
+
 .PHONY: ci
 ci:
-	@mkdir -p build; passed=0; failed=0; failures=; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
+	@mkdir -p build; rm -f build/ci-*.log; \
+	$(MAKE) --no-print-directory eco-sources > build/ci-sources.log 2>&1 \
+	  || { cat build/ci-sources.log; echo "the patched sources could not be made"; exit 1; }; \
+	( $(call ci_lane,$(CI_SIM_STEPS)) ) > build/ci-sim.log 2>&1 & sim=$$!; \
+	( $(call ci_lane,$(CI_BUILD_STEPS)) ) > build/ci-build.log 2>&1; \
+	wait $$sim; \
+	cat build/ci-sim.log build/ci-build.log; \
+	passed=$$(cat build/ci-sim.log build/ci-build.log | grep -c '^=== .* passed in '); \
+	failures=$$(cat build/ci-sim.log build/ci-build.log | sed -n 's/^=== \(.*\) failed in .*/\1/p' | tr '\n' ' '); \
+	failed=$$(echo $$failures | wc -w); \
+	if [ $$((passed + failed)) -ne $(words $(CI_STEPS)) ]; then echo "only $$((passed + failed)) of $(words $(CI_STEPS)) steps reported"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "failed: $$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
