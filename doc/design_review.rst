@@ -366,7 +366,11 @@ open until its run has happened.
        repair margins is repaired, and the run record reports the nets
        rerouted.
      - The ECO's run record (``runs/007``) and the ECO's whole sign-off run.
-     - Open until that run.
+     - Pass. One BUFx2 at each of the 65 taps and the 18 scan enable taps.
+       After routing the block was timed on extracted wires in both modes
+       at SS and FF and repaired to 5 ps of hold and 10 ps of setup, with
+       the release's cells held. Sign-off: setup +0.021 ns (functional, SS),
+       hold +0.005 ns (functional, FF), 1,274 nets rerouted.
    * - E3
      - The ECO configuration's limits file must be locked, and keeping
        ``clock_tree`` frozen fails on every added flop.
@@ -376,7 +380,11 @@ open until its run has happened.
        not the clock tree, with fill and decap under ``except`` and a
        written reason.
      - The lock and frozen checks of the ECO's whole sign-off run.
-     - Open until that run.
+     - Pass. Lock and frozen pass (no change to ports, placement, pins, pin
+       order or outline). The frozen check leaves fill and decap out of its
+       comparison: with ``except = ["FILLER_*"]`` it failed because the name
+       matched no change, so the configuration gives the reason in a comment
+       and has no ``except``.
    * - E4
      - A register cleared by its read loses the holes that arrive between
        the read and the clear.

@@ -19,6 +19,40 @@ sign-off of release 1.0), which passed every check that applies to the
 block, as do the results of the ``make checks`` that followed it.
 
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which adds two read-only registers,
+HOLES_0 (0x0A) and HOLES_1 (0x0B), that count the level-0 holes of each eye
+modulo 2^32 (interface document, registers section). Before the ECO both
+indices read 0. Nothing else changes at the boundary: the ports, pin shapes,
+pin order, outline and supply straps are release 1.0's, and so is the place
+and orientation of every cell. The ECO added 823 cells in free sites, where
+only fill and decap gave way (run record ECO 1: hole counters on the routed
+release 1.0).
+
+The views of release 1.1 are written from the ECO's layout (``make views
+VIEWS_LAYOUT=build/eco/layout VIEWS_DIR=build/eco/views
+VIEWS_MODEL=build/eco/src/model/dhf_model.sv``; final DEF sha256
+3821bd4e...), with the patched reference model. Their read-back gave:
+
+* pins, GDS, netlist with supply pins, SDC and SPEF pass, as for release
+  1.0: 1,390 signal pins in order, 114 VDD and 115 VSS straps, 295,758
+  instances in ``dhf_pg.v``, the same GDS file as sign-off's;
+* the Liberty model at FF lies -5.30 to +4.80 ps from the block over all
+  2,770 port checks (the check's script run on the read-back's tables after
+  the SS failure had stopped it);
+* the Liberty model at SS fails by 0.46 ps: it is 5.46 ps optimistic at the
+  hold of ``cam_a_data[153]``, against the 5 ps bound. The cause is given
+  under Read-back below and is the same as on release 1.0's layout.
+
+Figures that sign-off measures on release 1.1 (its whole run of the ECO's
+configuration): setup +0.021 ns (functional, SS), hold +0.005 ns (functional,
+FF), port skew at SS 10.6 ps (clk) and 1.3 ps (cfg_clk), mean clock arrival
+at SS 339.1 ps (clk) and 350.1 ps (cfg_clk), static IR drop 1.67% (VDD) and
+1.33% (VSS) and 151.3 mW at the workload, the last two estimates. The rest of
+these notes gives release 1.0's figures unless a line names release 1.1.
+
 Hand-off views
 ==============
 

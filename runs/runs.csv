@@ -27,3 +27,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026,2026-12-22,c79e297,sign-off,,,-0.0013,1,,,97848
 027,2026-12-22,7281303,GDS,0.000,0.000,,1,0,41665,97864
 028,2026-12-22,7281303,sign-off,0.0148,0.000,0.0092,1,0,41665,97848
+029,2026-12-23,bca5937,ECO 1 route,0.0172,0.000,0.0054,1,0,,112542
+030,2026-12-23,bca5937,ECO 1 sign-off,0.0207,0.000,0.0050,1,0,,97669
