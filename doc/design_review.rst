@@ -365,7 +365,8 @@ open until its run has happened.
        wires at SS and FF after routing, every path below the release's
        repair margins is repaired, and the run record reports the nets
        rerouted.
-     - The ECO's run record (``runs/007``) and the ECO's whole sign-off run.
+     - The ECO's run record (ECO 1: hole counters on the routed release
+       1.0) and the ECO's whole sign-off run.
      - Pass. One BUFx2 at each of the 65 taps and the 18 scan enable taps.
        After routing the block was timed on extracted wires in both modes
        at SS and FF and repaired to 5 ps of hold and 10 ps of setup, with
