@@ -132,6 +132,28 @@ holds, where release 1.0 had kept +9.2 ps. Nets rerouted counts every net
 whose wires differ from the start, so it includes the neighbours that the
 incremental router moved.
 
+Release 1.0 in the same clone
+-----------------------------
+
+``make signoff`` does release 1.0 first and the ECO after it; here its two
+parts ran the other way round, as ``make eco-signoff RECORD=1`` and then
+release 1.0's run with ``--record`` and ``make checks``. That run passed 26
+checks with the same figures as ``runs/006`` (setup +0.0148 ns at SS, hold
++0.0092 ns at FF), and DRC and LVS ended in errors::
+
+    ERROR drc          0 of 1 items passed, 192 s
+    ERROR lvs          0 of 1 items passed, 192 s
+    SIGNOFF FAIL dhf (not signed off): 26 passed; failed: drc, lvs; ...
+
+The reason was ``there is no file build/layout/final.gds``: the ECO needs
+release 1.0's database, DEF and netlist but not its GDS, so make had not
+written it. After ``make layout`` wrote it (final DEF unchanged, 9a28cd8d),
+``--only drc,lvs`` passed both (2 passed, 21 minutes), and ``make checks``
+passed. The whole ``make signoff`` in its own order was not run again in
+this session, so release 1.0's last whole passing run is still the one of
+``runs/006``. ``runs/signoff.csv`` holds the figures of both runs of this
+clone.
+
 What failed or went unchecked
 -----------------------------
 

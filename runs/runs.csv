@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 028,2026-12-22,7281303,sign-off,0.0148,0.000,0.0092,1,0,41665,97848
 029,2026-12-23,bca5937,ECO 1 route,0.0172,0.000,0.0054,1,0,,112542
 030,2026-12-23,bca5937,ECO 1 sign-off,0.0207,0.000,0.0050,1,0,,97669
+031,2026-12-23,bca5937,sign-off (release 1.0),0.0148,0.000,0.0092,1,0,,97848

@@ -2,17 +2,34 @@ name,figure,value
 dhf,bench_gap_tile_cycles,191
 dhf,bench_lanes,7
 dhf,bench_tile_cycles,191
-dhf,cell_area_um2,18992.3
+dhf,cell_area_um2,18964.9
 dhf,core_area_um2,68219.2
 dhf,die_area_um2,70818.3
 dhf,excepted_endpoints,156
 dhf,exceptions,14
-dhf,hold_slack_ns,0.006952
+dhf,hold_slack_ns,0.009192
 dhf,max_delays_ns,0.678
 dhf,period_ns,0.678
-dhf,power_mw,152.218
-dhf,setup_slack_ns,0.019407
+dhf,power_mw,152.398
+dhf,setup_slack_ns,0.014829
 dhf,synth_cells,97848
 dhf,tile_lane_cycles,1337
 dhf,timed_endpoints,109694
-dhf,wire_length_um,1.06711e+06
+dhf,wire_length_um,1.07401e+06
+dhf_eco1,bench_gap_tile_cycles,191
+dhf_eco1,bench_lanes,7
+dhf_eco1,bench_tile_cycles,191
+dhf_eco1,cell_area_um2,19062.1
+dhf_eco1,core_area_um2,68219.2
+dhf_eco1,die_area_um2,70818.3
+dhf_eco1,excepted_endpoints,156
+dhf_eco1,exceptions,14
+dhf_eco1,hold_slack_ns,0.005042
+dhf_eco1,max_delays_ns,0.678
+dhf_eco1,period_ns,0.678
+dhf_eco1,power_mw,151.25
+dhf_eco1,setup_slack_ns,0.020728
+dhf_eco1,synth_cells,97669
+dhf_eco1,tile_lane_cycles,1337
+dhf_eco1,timed_endpoints,110150
+dhf_eco1,wire_length_um,1.08662e+06
