@@ -93,8 +93,10 @@ routing with no router violation and the GDS; the ECO on the routed database
 (`make eco`) with repair on the extracted block; the hand-off views and their
 read-back; equivalence of the ECO's synthesized netlist with the patched RTL
 and of its routed netlist with that netlist, in CI; the project's floorplan,
-scan-flush, four-state and `scan_en` checks on both layouts. Both whole
-sign-off runs pass (`runs/007`), with `signoff/pending` empty.
+scan-flush, four-state and `scan_en` checks on both layouts. The ECO's whole
+sign-off run passes (`runs/007`), with `signoff/pending` empty; release 1.0's
+last whole passing run is that of `runs/006`, and in this session its run
+passed all but DRC and LVS, which then passed on their own (`runs/007`).
 
 Open:
 
