@@ -102,14 +102,14 @@ signoff: synth layout
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-# Slack of the routed layout, from the flow's own final report. Negative slack fails unless signoff/pending lists
+# Slack of the routed layout, from the flow's own final report. Negative slack fails unless tb/pending lists
 # the slack check.
 .PHONY: layout-slack
 layout-slack: $(LAYOUT_REPORTS)/6_finish.rpt
 	@awk '/^(wns|tns) max/ { found++; print; if ($$3 + 0 < 0) bad = 1 } \
 	  END { if (found < 2) { print "no slack lines in " FILENAME; exit 2 } exit bad }' $<; status=$$?; \
-	if [ $$status -eq 1 ] && grep -qs '^dhf:slack' signoff/pending; then echo "negative slack, listed in signoff/pending"; \
-	elif [ $$status -eq 1 ]; then echo "negative slack in $< that signoff/pending does not list"; exit 1; \
+	if [ $$status -eq 1 ] && grep -qs '^dhf:slack' tb/pending; then echo "negative slack, listed in tb/pending"; \
+	elif [ $$status -eq 1 ]; then echo "negative slack in $< that tb/pending does not list"; exit 1; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
 # Layout stages come from tools/layout.mk

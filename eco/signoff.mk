@@ -14,14 +14,14 @@ eco-bench: eco-sources
 eco-equiv: eco-equiv-synth $(ECO_LAYOUT)/final.v eco-sources
 	$(SIGNOFF_RUN) $(ECO_CONFIG) --only equiv --out build/signoff-eco-equiv
 
-# Negative slack in the ECO's final report fails unless signoff/pending lists the ECO's slack check. The router's
+# Negative slack in the ECO's final report fails unless tb/pending lists the ECO's slack check. The router's
 # violations already stop make eco.
 eco-slack: $(ECO_LAYOUT)/final.def
 	@awk '/^(wns|tns) max/ { found++; print; if ($$3 + 0 < 0) bad = 1 } \
 	  END { if (found < 2) { print "no slack lines in " FILENAME; exit 2 } exit bad }' $(ECO_LAYOUT)/reports/6_finish.rpt; \
 	status=$$?; \
-	if [ $$status -eq 1 ] && grep -qs '^dhf_eco1:slack' signoff/pending; then echo "negative slack, listed in signoff/pending"; \
-	elif [ $$status -eq 1 ]; then echo "negative slack in the ECO that signoff/pending does not list"; exit 1; \
+	if [ $$status -eq 1 ] && grep -qs '^dhf_eco1:slack' tb/pending; then echo "negative slack, listed in tb/pending"; \
+	elif [ $$status -eq 1 ]; then echo "negative slack in the ECO that tb/pending does not list"; exit 1; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
 eco-signoff: eco eco-sources

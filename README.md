@@ -155,6 +155,6 @@ CI runs `.ci/run`, which checks the tools and calls `make ci`.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | layout settings and hooks; pin order generator and own checks |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of release 1.0 and ECO 1, locked limits, open items (`signoff/pending`) |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1, locked limits, open items (`tb/pending`) |
 | `eco/` | ECO 1's RTL and test patches and its make rules |
 | `runs/` | run table and records |
