@@ -1,7 +1,12 @@
 # dhf functional mode, times in ps and loads in fF
 
 # Core clock
+# A faster grade of the block sets ::dhf_clk_period before it reads this file. The bounds below that follow the
+# core period (scan budgets, crossings, resets, lockup latches) then follow it too.
 set clk_period 678
+if {[info exists ::dhf_clk_period]} {
+    set clk_period $::dhf_clk_period
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
