@@ -35,6 +35,8 @@ include scripts/checks.mk
 include eco/eco.mk
 -include tools/eco.mk
 include eco/signoff.mk
+include grade/grade.mk
+-include tools/grade.mk
 
 # The placed DEF that CI judges early
 PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def

@@ -1,0 +1,24 @@
+# Speed grade 1.55 GHz (release 1.2): the design description of the grade and the sign-off runs on it. The
+# function is release 1.1's, so the grade reads the patched sources of eco/eco.mk.
+
+GRADE_DIR       := build/grade
+GRADE_CONFIG    := signoff/dhf_1g55.toml
+GRADE_DESIGN    := $(GRADE_DIR)/design.json
+# Core period of the grade in ps, as the constraints take it
+GRADE_PERIOD_PS := 645
+
+# The patched design's description with the grade's core clock, which the testbench and the power workload take
+$(GRADE_DESIGN): $(ECO_DESIGN) grade/grade.mk
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); period = int(sys.argv[3]) / 1000.0; \
+	  clocks = [c for c in d["clocks"] if c["port"] == "clk"]; \
+	  sys.exit("no clk in " + sys.argv[1]) if len(clocks) != 1 else None; \
+	  clocks[0]["period_ns"] = period; clocks[0]["target_ns"] = period; \
+	  open(sys.argv[2], "w").write(json.dumps(d, indent=2) + "\n")' $< $@ $(GRADE_PERIOD_PS)
+
+.PHONY: grade-sources grade-start-timing
+grade-sources: eco-sources $(GRADE_DESIGN)
+
+# Release 1.1's routed layout timed at the grade's period, with sign-off's extraction, the start of the analysis
+grade-start-timing: grade-sources
+	$(SIGNOFF_RUN) $(GRADE_CONFIG) --only timing -D layout=$(ECO_DIR)/layout --out build/signoff-grade-start
