@@ -46,6 +46,8 @@ GRADE_SETUP_MARGIN ?= 5
 GRADE_HOLD_MARGIN ?= 5
 GRADE_VT_ROUNDS ?= 30
 GRADE_SDC := $(GRADE_RESULTS)/grade_0_start.sdc
+# The stage's settings join its stamp, so that other edits of this file redo nothing
+GRADE_STAGE_SETTINGS = period $(GRADE_PERIOD_PS) setup $(GRADE_SETUP_MARGIN) hold $(GRADE_HOLD_MARGIN) rounds $(GRADE_VT_ROUNDS)
 
 GRADE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -74,7 +76,7 @@ grade: $(GRADE_LAYOUT)/final.def $(GRADE_LAYOUT)/final.v $(GRADE_LAYOUT)/final.g
 # The stage is redone when the content of its inputs changes
 $(GRADE_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$(ECO_LAYOUT)/final.def constraints/dhf_func.sdc constraints/dhf_shift.sdc flow/grade.tcl \
-	  flow/final.tcl flow/shift_mode.tcl tools/grade_setup.tcl tools/grade_hold.tcl tools/grade.mk,$(GRADE_PERIOD_PS))
+	  flow/final.tcl flow/shift_mode.tcl tools/grade_setup.tcl tools/grade_hold.tcl,$(GRADE_STAGE_SETTINGS))
 
 # The grade's constraints: the functional file read at the grade's period on the built tree. The shift mode and
 # the final report read the same file.
@@ -116,3 +118,29 @@ $(GRADE_LAYOUT)/final.v: $(GRADE_RESULTS)/6_final.odb
 
 $(GRADE_LAYOUT)/final.gds: $(GRADE_RESULTS)/6_final.gds
 	cp $< $@
+
+# Equivalence of the grade's routed netlist with release 1.1's, register by register and with scan in both, since
+# the grade changes only cells' sizes and Vt and adds buffers
+GRADE_EQUIV := $(GRADE_DIR)/equiv
+GRADE_EQUIV_LIBS = $(shell cat $(ECO_SYNTH)/run/libraries.txt) \
+  $(subst SEQ_LVT,SEQ_SLVT,$(filter %SEQ_LVT_SS_nldm_220123.lib,$(shell cat $(ECO_SYNTH)/run/libraries.txt)))
+
+.PHONY: grade-equiv-routed
+grade-equiv-routed: $(GRADE_EQUIV)/verdict.txt
+
+$(GRADE_EQUIV)/verdict.txt: $(ECO_LAYOUT)/final.v $(GRADE_LAYOUT)/final.v
+	rm -rf $(GRADE_EQUIV)
+	mkdir -p $(GRADE_EQUIV)/in
+	cp $(ECO_LAYOUT)/final.v $(GRADE_EQUIV)/in/release.v
+	cp $(GRADE_LAYOUT)/final.v $(GRADE_EQUIV)/in/grade.v
+	{ echo "input_paths: [in/release.v, in/grade.v]"; \
+	  echo "verilog_design1_top: dhf"; \
+	  echo "verilog_design2_top: dhf"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(GRADE_EQUIV_LIBS)))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; } > $(GRADE_EQUIV)/job.yaml
+	cd "$$(cd $(GRADE_EQUIV) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log | sed 's/.*Verdict/Verdict/' | tee verdict.txt; exit $$status

@@ -11,6 +11,8 @@ VIEWS_CORNERS := ss ff
 VIEWS_LAYOUT  ?= $(LAYOUT_DIR)
 VIEWS_MODEL   ?= model/dhf_model.sv
 VIEWS_PINS    ?= flow/dhf.pins
+# A speed grade's core period in ps, which the constraints then take; empty for the block's own
+VIEWS_PERIOD_PS ?=
 VIEWS_ODB     := $(VIEWS_LAYOUT)/results/6_final.odb
 VIEWS_LAYOUT_FILES := $(VIEWS_ODB) $(VIEWS_LAYOUT)/final.def $(VIEWS_LAYOUT)/final.v $(VIEWS_LAYOUT)/final.gds
 VIEWS_STAMP   := $(VIEWS_WORK)/layout.sha
@@ -72,7 +74,7 @@ $(VIEWS_SPEFS) &: $(VIEWS_STAMP) flow/views_parasitics.tcl
 # resolved as sign-off times it, with scan_en held at 0.
 $(VIEWS_SDCS): $(VIEWS_DIR)/dhf_%.sdc: constraints/dhf_%.sdc $(VIEWS_STAMP) $(VIEWS_SPEFS) flow/views_constraints.tcl
 	$(call views_run,constraints_$*,env -u SCAN_ENABLE_FREE LEFS="$(LAYOUT_LEFS)" DEF=$(VIEWS_LAYOUT)/final.def \
-	  SDC=$< SDC_OUT=$@ MODE=$* CORNERS="$(VIEWS_CORNERS)" THREADS=$(VIEWS_THREADS) \
+	  SDC=$< SDC_OUT=$@ MODE=$* CORNERS="$(VIEWS_CORNERS)" THREADS=$(VIEWS_THREADS) CLK_PERIOD_PS=$(VIEWS_PERIOD_PS) \
 	  $(foreach corner,$(VIEWS_CORNERS),LIBERTY_FILES_$(corner)="$(call flow_variable,$(views_libraries_$(corner)))" \
 	    SPEF_$(corner)=$(VIEWS_DIR)/dhf_$(corner).spef) \
 	  $(OPENROAD) -no_init -exit flow/views_constraints.tcl)
