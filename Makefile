@@ -36,6 +36,7 @@ include eco/eco.mk
 -include tools/eco.mk
 include eco/signoff.mk
 include grade/grade.mk
+include grade/signoff.mk
 -include tools/grade.mk
 
 # The placed DEF that CI judges early
@@ -96,12 +97,13 @@ early-placed: $(PLACED_DEF)
 
 # The whole sign-off run. The design is one flat level with no hardened partition, so the timing of this run is
 # already the block's flat timing, and there is no separate flat-timing step.
-# Release 1.0 is signed off first, then the ECO is made on it and signed off (release 1.1). RECORD=1 renews
-# runs/signoff.csv from both runs.
+# Release 1.0 is signed off first, then the ECO is made on it and signed off (release 1.1), then the speed grade
+# is made on release 1.1 and signed off (release 1.2). RECORD=1 renews runs/signoff.csv from the three runs.
 signoff: synth layout
 	$(SIGNOFF_RUN) $(CONFIG) --out build/signoff/full $(SIGNOFF_RECORD); status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 # Slack of the routed layout, from the flow's own final report. Negative slack fails unless tb/pending lists
@@ -126,14 +128,18 @@ endif
 check: check-files
 	$(SIGNOFF) validate $(CONFIG)
 	$(SIGNOFF) validate signoff/dhf.limits.toml
+	$(SIGNOFF) validate $(ECO_CONFIG)
+	$(SIGNOFF) validate $(GRADE_CONFIG)
+	$(SIGNOFF) validate signoff/dhf_1g55.limits.toml
 	$(SIGNOFF) lock
 
 # Continuous integration: every step runs, and any failure fails the whole. The simulation steps (four threads)
 # run beside the build steps (eight), each lane in its own order, after the patched sources are made once so that
 # neither lane remakes them under the other. A lane's log is shown when it ends.
-CI_SIM_STEPS ?= bench unit eco-bench eco-unit
+CI_SIM_STEPS ?= bench unit eco-bench eco-unit grade-bench
 CI_BUILD_STEPS ?= synth equiv layout equiv-routed layout-slack early-placed checks \
-                  eco-synth eco eco-equiv eco-slack eco-checks
+                  eco-synth grade-early eco eco-equiv eco-slack eco-checks \
+                  grade grade-equiv grade-slack grade-checks
 CI_STEPS = $(CI_SIM_STEPS) $(CI_BUILD_STEPS)
 
 ci_lane = for step in $(1); do \
@@ -145,7 +151,7 @@ ci_lane = for step in $(1); do \
 .PHONY: ci
 ci:
 	@mkdir -p build; rm -f build/ci-*.log; \
-	$(MAKE) --no-print-directory eco-sources > build/ci-sources.log 2>&1 \
+	$(MAKE) --no-print-directory eco-sources grade-sources > build/ci-sources.log 2>&1 \
 	  || { cat build/ci-sources.log; echo "the patched sources could not be made"; exit 1; }; \
 	( $(call ci_lane,$(CI_SIM_STEPS)) ) > build/ci-sim.log 2>&1 & sim=$$!; \
 	( $(call ci_lane,$(CI_BUILD_STEPS)) ) > build/ci-build.log 2>&1; \

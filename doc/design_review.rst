@@ -404,3 +404,77 @@ open until its run has happened.
      - The specification's derivation of the width (dalhousie-dhf
        specification, section Hole counters, Width).
      - Pass.
+
+
+Speed grade review (release 1.2)
+================================
+
+The 1.55 GHz grade closes release 1.1 at a 645 ps core clock on its routed
+database (dalhousie-dhf specification, section Speed grade 1.55 GHz). Rows G1
+to G5 were found in the plan before the work began, and rows R1 onwards by a
+reading of the plan in the specification against the requirements by a
+reader who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - G1
+     - The ECO's stage loads the constraints that release 1.0's build wrote,
+       all at 678 ps. A grade stage built the same way repairs at 678 ps,
+       reads about +17 ps, passes CI's slack gate and fails sign-off at
+       645 ps by about 12 ps.
+     - high
+     - make grade writes its own constraint files at 645 ps for the start,
+       the shift mode and the final report, and stops unless the core clock
+       and the longest ``set_max_delay`` read 645 ps after loading.
+     - The stage's own stop, CI's slack gate on the grade, the grade's whole
+       sign-off run.
+     - Open
+   * - G2
+     - The functional constraints set the period to 678 and derive six
+       bounds from it. Creating ``clk`` again at 645 after reading them
+       leaves those bounds at 678 ps. An edit of the file changes the
+       content stamps of releases 1.0 and 1.1, and an exported make variable
+       would reach their builds too.
+     - medium
+     - The period comes from ``::dhf_clk_period`` when a caller sets it, 678
+       otherwise, in a commit of its own, and no make variable carries it.
+       The grade runs the early sign-off in CI.
+     - CI (final DEF checksums 9a28cd8d and 3821bd4e unchanged), the early
+       run on the grade's configuration, the ``sdc`` check of the grade's
+       sign-off.
+     - Open
+   * - G3
+     - A second attempt that lays out the patched RTL again restructures the
+       logic and moves every cell, so the grade's frozen logic check and its
+       bounds on moved and added cells fail whatever its slack.
+     - medium
+     - A second attempt gets a configuration of its own, which keeps only
+       ports, pins, pin order and outline and takes its own synthesized
+       netlist, with its own CI and sign-off steps.
+     - That configuration's whole sign-off run, if the attempt is made.
+     - Open
+   * - G4
+     - Rerouting the pin access of every swapped cell would tear up much of
+       the block, where the one overflow edge already lies.
+     - medium
+     - Swapped cells keep their wires. Only nets of resized, added or moved
+       cells are routed again, and the record gives the nets rerouted.
+     - The grade's run record (nets rerouted, overflow) and the frozen
+       figures of its sign-off.
+     - Open
+   * - G5
+     - CI is at about 26 minutes, and the grade's stage, proof, early run
+       and own checks would take it past 35.
+     - low
+     - The grade's bench and early runs join the lanes where they fit, and
+       each step's time is recorded.
+     - The CI log with step times.
+     - Open

@@ -1014,3 +1014,145 @@ Cells
 
 Cells are LVT. SLVT may be used on at most 28% of all cells, for the leakage
 budget of the always-on passthrough.
+
+
+Speed grade 1.55 GHz
+====================
+
+Release 1.2 is release 1.1 closed at a core clock of 645 ps (1.55 GHz), for
+frame rates 5.1% above those of the 1.475 GHz grade. The function is release
+1.1's exactly, and the grade is made on release 1.1's routed database, so it
+keeps the macros, ports, pins, pin order, outline, power grid, scan chains
+and clock tree as released. Its logic changes only by cell sizes, Vt, buffers
+and inverter pairs. Both grades stay in use, and each has its own views.
+
+Targets
+-------
+
+Every target other than the core period is the block's.
+
+=========================  ===========================  ==================
+Target                     1.475 GHz (1.0, 1.1)         1.55 GHz (1.2)
+=========================  ===========================  ==================
+core period                678 ps                       645 ps
+setup / hold uncertainty   20 / 8 ps                    20 / 8 ps
+camera input budget        250 ps                       250 ps
+eye output budget          270 ps                       270 ps
+register port budget       1.8 ns of ``cfg_clk``        1.8 ns
+crossing and reset bound   678 ps                       645 ps
+``cfg_clk``, shift clock   4 ns, 5 ns                   4 ns, 5 ns
+SLVT share                 at most 28% of cells         at most 28%
+static IR drop             3% per rail                  3% per rail
+=========================  ===========================  ==================
+
+The port budgets are fixed in time, so the faster clock takes its whole 33 ps
+from the paths behind and in front of the ports.
+
+===============================  ===============================  ============
+Quantity                         Derivation                       Value
+===============================  ===============================  ============
+register to register at SS       645 - 20                         625 ps
+camera pin to register           645 - 250 - 20                   375 ps
+register to eye pin              645 - 270 - 20                   355 ps
+path into an SRAM                645 - 60 - 55 - 20               510 ps
+port register spread             5% of 645 is 32 ps, 30 ps binds  30 ps
+===============================  ===============================  ============
+
+The constraints take the period from ``::dhf_clk_period`` when a caller sets
+it, and the six bounds that follow the period (crossings, resets, lockup
+latch, scan budgets) follow with it. The grade's stage writes its own
+constraint files at 645 ps for every step that reads one, and stops unless
+the core clock and the longest ``set_max_delay`` read 645 ps after loading.
+No make variable carries the period, so releases 1.0 and 1.1 rebuild as they
+were.
+
+Release 1.1 at 645 ps
+---------------------
+
+Release 1.1's routed and extracted layout, timed at 645 ps with sign-off's
+extraction, misses setup at SS only, by 12.4 ps at 103 endpoints (TNS
+-330 ps). TT (+100.8 ps) and FF (+160.1 ps) meet, shift meets by 2.19 ns, and
+hold is unchanged at +5.0 ps at FF.
+
+=========================  =========  ==========  ==========
+Group (endpoint)           Endpoints  Worst (ps)  Failing
+=========================  =========  ==========  ==========
+pull divider               17,909     -12.4       86
+push blend                 6,497      -6.6        13
+camera inputs              2,090      -5.9        1
+merge                      3,013      -1.7        3
+warps                      1,997      +0.1        0
+hole counters              152        +8.9        0
+eye port                   1,497      +11.0       0
+scatter slot select        11,765     +39.9       0
+reset distribution         196        +107.3      0
+register-port crossings    223        +213.7      0
+=========================  =========  ==========  ==========
+
+The misses are long carry chains in the pull dividers' work registers (full
+adders, AO and OA gates), the push blend's pair arithmetic, the valid input of
+camera B into its ready register, and three packer inputs of the merge. Of
+the 873 cells on the failing paths, 604 are LVT gates (447 of size x1, 147 of
+x2) and 47 are registers. Every failing path holds at least five LVT gates,
+and the worst holds 13. The run record of the grade gives the tables in full.
+
+An SLVT gate is about 20% faster than its LVT twin at SS (0.81 of the delay
+for FAx1, AO32x1 and AO22x1). A gate of 40 ps thus gains about 8 ps, and two
+swaps close the worst path. The routed database can therefore close at 645
+ps without new logic or placement.
+
+Plan of the grade
+-----------------
+
+The repairs follow the causes, on the layout's own extraction at SS, which
+read 3.5 ps below sign-off's at the start (-15.9 ps against -12.4 ps).
+
+#. Vt swaps on the failing paths. Each round takes the endpoints under a setup
+   margin of 5 ps, worst first, and on each path swaps the LVT gate of largest
+   delay that no earlier path of the round took to its SLVT twin. The twins
+   share footprint and pins and differ only in their implant layers, so a
+   swapped gate keeps its wires and its site. Registers, latches, clock gates
+   and the clock tree's cells keep their cells, so the tree and its sinks stay
+   as released. This closes the pull dividers, push blend, merge and camera
+   input paths.
+#. Sizing and buffering of what the swaps leave, on paths whose gates are all
+   SLVT already. These are expected in ECO 1's hole counters, whose new gates
+   were repaired in SLVT, and which the layout's extraction puts under the
+   margin. A larger cell grows into fill, and only the nets of resized, added
+   or moved cells are routed again, incrementally on M1 to M7.
+#. Hold at FF to the release's margin of 5 ps, after setup. The cells on the
+   failing paths keep at least 10.5 ps of hold at FF, and a swap takes about
+   a fifth of a gate's delay there, so few or no hold buffers are expected.
+
+The plan's bounds, which the grade's sign-off holds as goals, are no cell of
+release 1.1 moved, at most 1,000 cells resized (the failing cones hold 873
+cells), and at most 100 cells added (two hold buffers for each of the 47
+registers on failing paths that have under 20 ps of hold).
+
+======================================  ===================================  ==========
+Quantity                                Derivation                           Value
+======================================  ===================================  ==========
+cells of release 1.1                    placed, fill and decap aside         112,542
+SLVT budget                             28% of the cells                     31,511
+SLVT in release 1.1                     6.7% of the cells                    about 7,500
+LVT gates on failing paths              sign-off's extraction at SS          604
+SLVT share if all of them are swapped   (7,500 + 604) / 112,542              7.2%
+======================================  ===================================  ==========
+
+The leakage that the swaps add is small beside the block's power. From the
+libraries' state-independent leakage, swapping 561 gates adds 8.6 uW at TT
+and 49 uW at SS. Dynamic power rises with the clock, by 678 / 645, so the
+workload's 151.3 mW of release 1.1 should become about 159 mW (estimates, on
+the fakeram's typical-only model). The IR drop rises in the same ratio, from
+1.67% to about 1.76% of VDD, against 3%.
+
+Should the swaps and sizes not close the routed database, a second attempt
+lays out the patched RTL again at 645 ps on the frozen floorplan, outline,
+pin order and macro places. That layout restructures the logic and moves
+every cell, so it is signed off against its own configuration, which keeps
+only ports, pins, pin order and outline of release 1.1 and takes its own
+synthesized netlist.
+
+What the SoC gives up for the faster grade is the margin. The 1.475 GHz grade
+meets setup with about 20 ps at SS, and the 1.55 GHz grade is closed to a few
+picoseconds, with more SLVT cells and about 5% more power.

@@ -88,6 +88,18 @@ foreach side {max min} check {setup hold} {
 }
 close $summary
 
+# Every endpoint's worst setup and hold slack, with the start of its worst path
+foreach side {max min} check {setup hold} {
+  set all [open $report_dir/$tag.${check}_all.tsv w]
+  puts $all "slack_ps\tstartpoint\tendpoint"
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    puts $all [join [list [ps [get_property $path_end slack]] [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]] \t]
+  }
+  close $all
+}
+
 # The 2,000 worst setup endpoints, each with its path's cells
 set ends [open $report_dir/$tag.setup_ends.tsv w]
 puts $ends "slack_ps\tstartpoint\tendpoint\tstart_unit\tend_unit\tlaunch\tcapture\tcells"

@@ -52,6 +52,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # Constraints
 # The project's constraints count from the built tree, and the resolved ones need nothing of this.
 set ::clock_tree_built 1
+# A speed grade's core period, as the project's constraints take it
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set ::dhf_clk_period $::env(CLK_PERIOD_PS)
+}
 puts "VIEWS-CHECK begin read_sdc"
 if {[catch {read_sdc $::env(SDC)} message]} {
   puts "Error: read_sdc stopped: $message"

@@ -31,6 +31,10 @@ foreach corner $::env(CORNERS) {
 
 # Constraints of the built tree
 set ::clock_tree_built 1
+# A speed grade's core period, as the project's constraints take it
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set ::dhf_clk_period $::env(CLK_PERIOD_PS)
+}
 read_sdc $::env(SDC)
 if {[llength [all_clocks]] == 0} {
   utl::error FLW 988 "$::env(SDC) defines no clock"

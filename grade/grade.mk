@@ -22,3 +22,9 @@ grade-sources: eco-sources $(GRADE_DESIGN)
 # Release 1.1's routed layout timed at the grade's period, with sign-off's extraction, the start of the analysis
 grade-start-timing: grade-sources
 	$(SIGNOFF_RUN) $(GRADE_CONFIG) --only timing -D layout=$(ECO_DIR)/layout --out build/signoff-grade-start
+
+# Hand-off views of the grade, written from its layout at the grade's period and read back
+.PHONY: grade-views
+grade-views: grade grade-sources
+	$(MAKE) --no-print-directory views views-check VIEWS_LAYOUT=$(GRADE_LAYOUT) VIEWS_DIR=$(GRADE_DIR)/views \
+	  VIEWS_MODEL=$(ECO_SRC)/model/dhf_model.sv VIEWS_SIGNOFF=$(GRADE_CONFIG) VIEWS_PERIOD_PS=$(GRADE_PERIOD_PS)

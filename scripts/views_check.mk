@@ -9,7 +9,9 @@ STA               ?= sta
 VIEWS_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 # Sign-off's configuration names the GDS that the view must equal (signoff/dhf_eco1.toml for the ECO).
 VIEWS_SIGNOFF     ?= signoff/dhf.toml
-VIEWS_SIGNOFF_GDS = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(VIEWS_SIGNOFF))
+VIEWS_SIGNOFF_GDS = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+  gds = config["files"]["gds"]; [gds := gds.replace("$$" + name, value) for name, value in config.get("vars", {}).items()]; \
+  print(gds)' $(VIEWS_SIGNOFF))
 
 # Tolerances in ps
 # The resolved constraints fix the register that each budget counts from for both corners, where the project's
@@ -23,7 +25,7 @@ views_check_libraries_ss = $(call flow_variable,SLOW_LIB_FILES)
 views_check_libraries_ff = $(call flow_variable,FAST_LIB_FILES)
 views_check_run = $(2) > $(VIEWS_CHECK_DIR)/$(1).log 2>&1 || { tail -n 20 $(VIEWS_CHECK_DIR)/$(1).log; exit 1; }
 views_check_timer = $(call views_check_run,$(1),LIBERTY_FILES="$(strip $(2))" NETLIST=$(strip $(3)) \
-  TOP=$(strip $(4)) SDC=$(strip $(5)) OUT=$(VIEWS_CHECK_DIR)/$(1).tsv $(6) \
+  TOP=$(strip $(4)) SDC=$(strip $(5)) OUT=$(VIEWS_CHECK_DIR)/$(1).tsv CLK_PERIOD_PS=$(VIEWS_PERIOD_PS) $(6) \
   $(STA) -no_init -no_splash -threads 1 -exit flow/views_check_timing.tcl)
 
 VIEWS_CHECKS := views-check-pins views-check-gds views-check-netlist views-check-sdc views-check-spef \
