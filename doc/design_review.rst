@@ -478,3 +478,105 @@ reader who had no part in it.
        each step's time is recorded.
      - The CI log with step times.
      - Open
+   * - R1
+     - The bounds on resized cells and the SLVT figures were counted on the
+       103 endpoints that fail at sign-off's extraction, while the swaps work
+       on every endpoint under 5 ps on the layout's own extraction, which
+       reads lower. The bound of 1,000 had no derivation for that set.
+     - medium
+     - The plan counts the paths under the margin on the layout's
+       extraction (352 endpoints, 1,537 LVT gates) and derives the bound on
+       resized cells (1,600) and the SLVT share (8.0% at most) from them.
+     - The analysis tables in the grade's run record, the goal
+       ``cells_resized`` of the grade's sign-off.
+     - Open
+   * - R2
+     - The 47 registers of the plan are the failing paths' launch
+       registers. Hold is checked at the capture pins, of which there are at
+       least 103, so the bound on added cells was counted on the wrong set.
+     - medium
+     - The analysis times hold at FF at every capture pin of the paths under
+       the margin (least 25.8 ps) and the bound on added cells is derived
+       from them.
+     - The analysis tables in the grade's run record, the goal
+       ``cells_added``.
+     - Open
+   * - R3
+     - A hold buffer at a capture pin that the swaps have just closed for
+       setup sits on the long path too, so setup reopens there, or the
+       repair refuses the buffer and hold misses.
+     - high
+     - The hold repair may not take setup below its margin, setup is timed
+       again after it, and CI's slack gate fails a negative result. Hold is
+       also timed at once after the swaps, so that a repair runs only where
+       hold fell under the margin.
+     - The grade's final report and CI's slack gate, the grade's whole
+       sign-off run.
+     - Open
+   * - R4
+     - A swap speeds up every short path through its gate, also at
+       endpoints outside the failing set, and three swaps on one path may
+       take about 9 ps of hold at FF.
+     - medium
+     - Hold at FF is timed on the whole block right after the swaps, before
+       any other step. A hold repair to 5 ps follows only if it is needed.
+     - The grade's run record (hold before and after the swaps).
+     - Open
+   * - R5
+     - The grade's locked limits hold no frozen table and none of the plan's
+       goals, so sign-off would check neither.
+     - medium
+     - None needed. The grade's sign-off configuration includes the locked
+       limits and adds the frozen table (release 1.1's final DEF, keeping
+       ports, logic, placement, clock tree, pins, pin order and outline) and
+       the three goals, which the project may add and never loosen.
+     - The frozen and goals checks of the grade's whole sign-off run.
+     - Open
+   * - R6
+     - A cell sized up in dense logic may push a neighbour aside, against
+       the bound of no cell moved, and the full adder has one size only, so
+       an all-SLVT carry chain cannot be sized.
+     - medium
+     - Every move is counted by the stage and bounded by the goal
+       ``cells_moved``. The plan states that a carry chain can be swapped
+       but not sized, and that sizing is for the hole counters' gates.
+     - The stage's count of moved cells and the frozen placement check.
+     - Open
+   * - R7
+     - Two swaps close the worst path at sign-off but not on the layout's
+       extraction, the hole counters read above the margin at sign-off, the
+       offset between the extractions was taken from one path, and the
+       leakage was given for a count other than the table's.
+     - low
+     - The plan gives three swaps, the offset by group (1 to 10 ps, 23 ps
+       on the hole counters' 25-gate path), and leakage for each swap.
+     - The specification's plan of the grade.
+     - Pass. Figures corrected.
+   * - R8
+     - The repairs run on the layout's view, in which ``scan_en`` is timed,
+       so its tree might take swaps and buffers that sign-off never needs.
+     - low
+     - None needed. The layout's functional view cuts the setup paths from
+       ``scan_en`` (it changes only between shift and capture), and the
+       grade's sign-off times shift at every corner.
+     - The shift mode of the grade's sign-off.
+     - Open
+   * - R9
+     - The plan's table had no SRAM paths, although the write budget falls
+       from 543 to 510 ps and a swap in an SRAM's fan-in shortens its hold.
+     - medium
+     - The analysis times SRAM reads and writes at every corner (estimates)
+       and the plan gives their margins. Hold at FF is timed on the whole
+       block after the swaps, SRAM inputs included.
+     - The analysis tables in the grade's run record, the grade's sign-off.
+     - Open
+   * - R10
+     - The second attempt was one attempt, with its limits and macro places
+       left unclear and its cell count unestimated.
+     - low
+     - The plan states that a second layout would take the grade's locked
+       limits, the block's floorplan script for the macro places, room for
+       its cells (97,669 synthesized, 160,000 allowed), and that a miss
+       after three attempts stays listed with its best figure.
+     - The specification's plan of the grade.
+     - Pass. Text corrected.

@@ -1077,7 +1077,7 @@ hold is unchanged at +5.0 ps at FF.
 =========================  =========  ==========  ==========
 Group (endpoint)           Endpoints  Worst (ps)  Failing
 =========================  =========  ==========  ==========
-pull divider               17,909     -12.4       86
+pull divider               17,387     -12.4       86
 push blend                 6,497      -6.6        13
 camera inputs              2,090      -5.9        1
 merge                      3,013      -1.7        3
@@ -1085,6 +1085,7 @@ warps                      1,997      +0.1        0
 hole counters              152        +8.9        0
 eye port                   1,497      +11.0       0
 scatter slot select        11,765     +39.9       0
+SRAM inputs                2,682      +57.5       0
 reset distribution         196        +107.3      0
 register-port crossings    223        +213.7      0
 =========================  =========  ==========  ==========
@@ -1093,19 +1094,36 @@ The misses are long carry chains in the pull dividers' work registers (full
 adders, AO and OA gates), the push blend's pair arithmetic, the valid input of
 camera B into its ready register, and three packer inputs of the merge. Of
 the 873 cells on the failing paths, 604 are LVT gates (447 of size x1, 147 of
-x2) and 47 are registers. Every failing path holds at least five LVT gates,
-and the worst holds 13. The run record of the grade gives the tables in full.
+x2) and 47 are the registers that launch them. Every failing path holds at
+least five LVT gates, and the worst holds 13. The SRAMs keep their margins
+(estimates, on the fakeram's typical-only model): writes +57.5 ps of setup at
+SS and +22.7 ps of hold at FF, reads +188.3 ps of setup at SS. The run record
+of the grade gives the tables in full.
+
+The layout's own extraction, on which the repairs run, reads 5 to 10% more
+capacitance on small nets than sign-off's. Its slack is thus 1 to 10 ps lower
+on most groups (4.6 ps at the median of the pull dividers) and up to 23 ps
+lower on the hole counters' 25-gate path, which sign-off puts at +8.9 ps and
+the layout at -9.6 ps. On the layout's extraction 352 endpoints lie under a
+5 ps margin (294 pull divider, 24 push blend, 23 merge, 6 warps, 4 hole
+counters, 1 camera input). Their paths hold 2,230 cells, of which 1,537 are
+LVT gates and 108 are launch registers. At FF every one of their capture pins
+has at least 25.8 ps of hold.
 
 An SLVT gate is about 20% faster than its LVT twin at SS (0.81 of the delay
-for FAx1, AO32x1 and AO22x1). A gate of 40 ps thus gains about 8 ps, and two
-swaps close the worst path. The routed database can therefore close at 645
-ps without new logic or placement.
+for FAx1, AO32x1 and AO22x1). A gate of 40 ps thus gains about 8 ps, and
+three swaps take the worst path from -15.9 ps to the margin on the layout's
+extraction. The routed database can therefore close at 645 ps without new
+logic or placement, except where every gate of a path is SLVT already, as in
+the hole counters, whose gates ECO 1 repaired in SLVT.
 
 Plan of the grade
 -----------------
 
-The repairs follow the causes, on the layout's own extraction at SS, which
-read 3.5 ps below sign-off's at the start (-15.9 ps against -12.4 ps).
+The repairs follow the causes, on the layout's extraction at SS in both
+modes, as the layout flow times them. That view cuts the setup paths from
+``scan_en``, which changes only between shift and capture, so the scan enable
+tree takes no repair.
 
 #. Vt swaps on the failing paths. Each round takes the endpoints under a setup
    margin of 5 ps, worst first, and on each path swaps the LVT gate of largest
@@ -1113,21 +1131,28 @@ read 3.5 ps below sign-off's at the start (-15.9 ps against -12.4 ps).
    share footprint and pins and differ only in their implant layers, so a
    swapped gate keeps its wires and its site. Registers, latches, clock gates
    and the clock tree's cells keep their cells, so the tree and its sinks stay
-   as released. This closes the pull dividers, push blend, merge and camera
-   input paths.
+   as released, and no cell the layout does not use is taken. This closes the
+   pull dividers, push blend, merge, warps and camera input paths.
+#. Hold at FF is timed at once after the swaps. A swap speeds up every short
+   path through its gate as well, by about a fifth of the gate's delay at FF,
+   against at least 25.8 ps of hold at the capture pins of the swapped paths.
 #. Sizing and buffering of what the swaps leave, on paths whose gates are all
-   SLVT already. These are expected in ECO 1's hole counters, whose new gates
-   were repaired in SLVT, and which the layout's extraction puts under the
-   margin. A larger cell grows into fill, and only the nets of resized, added
-   or moved cells are routed again, incrementally on M1 to M7.
-#. Hold at FF to the release's margin of 5 ps, after setup. The cells on the
-   failing paths keep at least 10.5 ps of hold at FF, and a swap takes about
-   a fifth of a gate's delay there, so few or no hold buffers are expected.
+   SLVT already (the hole counters). The full adder has one size only, so a
+   carry chain can be swapped but not sized. A larger cell grows into fill,
+   and any neighbour it pushes aside is counted as moved. Only the nets of
+   resized, added or moved cells are routed again, incrementally on M1 to
+   M7.
+#. Hold at FF to the release's margin of 5 ps, should the swaps have taken it
+   below. The hold repair may not take setup below its margin, and setup is
+   timed again after it, so a buffer on a long path's capture pin shows in
+   the final report and in CI's slack gate.
 
-The plan's bounds, which the grade's sign-off holds as goals, are no cell of
-release 1.1 moved, at most 1,000 cells resized (the failing cones hold 873
-cells), and at most 100 cells added (two hold buffers for each of the 47
-registers on failing paths that have under 20 ps of hold).
+The plan's bounds, which the grade's sign-off configuration holds as goals,
+are no cell of release 1.1 moved, at most 1,600 cells resized (the 1,537 LVT
+gates on the paths under the margin, and the few sized gates), and at most
+100 cells added. No capture pin of those paths has under 25.8 ps of hold at
+FF, so the plan expects no hold buffer, and the bound allows two at each of
+50 endpoints.
 
 ======================================  ===================================  ==========
 Quantity                                Derivation                           Value
@@ -1135,24 +1160,33 @@ Quantity                                Derivation                           Val
 cells of release 1.1                    placed, fill and decap aside         112,542
 SLVT budget                             28% of the cells                     31,511
 SLVT in release 1.1                     6.7% of the cells                    about 7,500
-LVT gates on failing paths              sign-off's extraction at SS          604
-SLVT share if all of them are swapped   (7,500 + 604) / 112,542              7.2%
+LVT gates on paths under the margin     the layout's extraction at SS        1,537
+SLVT share if all of them are swapped   (7,500 + 1,537) / 112,542            8.0%
 ======================================  ===================================  ==========
 
 The leakage that the swaps add is small beside the block's power. From the
-libraries' state-independent leakage, swapping 561 gates adds 8.6 uW at TT
-and 49 uW at SS. Dynamic power rises with the clock, by 678 / 645, so the
-workload's 151.3 mW of release 1.1 should become about 159 mW (estimates, on
-the fakeram's typical-only model). The IR drop rises in the same ratio, from
-1.67% to about 1.76% of VDD, against 3%.
+libraries' state-independent leakage, each swap adds about 15 nW at TT and
+87 nW at SS, so 600 swaps add about 9 uW and 52 uW. Dynamic power rises with
+the clock, by 678 / 645, so the workload's 151.3 mW of release 1.1 should
+become about 159 mW (estimates, on the fakeram's typical-only model). The IR
+drop rises in the same ratio, from 1.67% to about 1.76% of VDD, against 3%.
+The shift mode keeps its 5 ns clock and its bounds.
 
 Should the swaps and sizes not close the routed database, a second attempt
 lays out the patched RTL again at 645 ps on the frozen floorplan, outline,
-pin order and macro places. That layout restructures the logic and moves
-every cell, so it is signed off against its own configuration, which keeps
-only ports, pins, pin order and outline of release 1.1 and takes its own
-synthesized netlist.
+pin order and macro places, with the block's floorplan script. That layout
+restructures the logic and moves every cell, so it is signed off against
+the grade's locked limits in a configuration of its own, which keeps only
+ports, pins, pin order and outline of release 1.1 and takes its own
+synthesized netlist. The patched synthesis holds 97,669 cells and release 1.1
+placed 112,542, against the 160,000 that the limits allow, so a layout at 645
+ps has room for the more cells that it will take. A miss after three
+different attempts stays listed with its best figure and what limits it.
 
-What the SoC gives up for the faster grade is the margin. The 1.475 GHz grade
+At 645 ps the other sections' cycle counts hold, and their times shrink by
+645 / 678. The 32-cycle stretch of the core reset, for example, lasts 20.6 ns
+in place of 21.7 ns.
+
+What the SoC gives up for the faster grade is margin. The 1.475 GHz grade
 meets setup with about 20 ps at SS, and the 1.55 GHz grade is closed to a few
 picoseconds, with more SLVT cells and about 5% more power.

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_thread_count $::env(NUM_CORES)
 set report_dir $::env(REPORTS_DIR)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # The constraints must be the grade's: the core clock and the longest bound at the grade's period
 set period [get_property [get_clocks clk] period]
@@ -61,7 +62,8 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
 # LVT and SLVT twins have the same footprint and pins, so a swap keeps its wires and needs no routing. Each round
 # takes the endpoints under the setup margin, worst first, and on each path swaps the LVT gate with the largest
 # delay that no earlier path of the round has taken. Registers, latches and clock gates keep their cells, so the
-# clock tree and its sinks stay as released, and so do cells that the layout holds (port buffers).
+# clock tree and its sinks stay as released, and so do cells that the layout holds. A twin that the layout does not
+# use is not taken.
 proc slvt_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_L$} $master -> stem]} {
     return ""
@@ -186,7 +188,11 @@ if {$setup_left || $hold_left} {
         $inst setPlacementStatus LOCKED
       }
     }
+    # Hold takes the HB delay cells as the release's did
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    unset_dont_use $delay_cells
     source $::env(GRADE_HOLD_TCL)
+    set_dont_use $delay_cells
     detailed_placement
     foreach inst [$block getInsts] {
       if {[dict exists $start [$inst getName]]} {

@@ -88,6 +88,24 @@ foreach side {max min} check {setup hold} {
 }
 close $summary
 
+# SRAM reads and writes
+set srams [get_cells -quiet *.u_ram]
+if {[llength $srams] != 16} {
+  utl::error FLW 985 "[llength $srams] SRAMs found, not 16"
+}
+set sram_file [open $report_dir/$tag.sram.tsv w]
+puts $sram_file "paths\tcheck\tworst_ps"
+foreach label {reads writes} direction {-from -to} {
+  foreach side {max min} check {setup hold} {
+    set paths [find_timing_paths -path_delay $side $direction $srams -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      utl::error FLW 986 "No $check path $direction the SRAMs"
+    }
+    puts $sram_file "$label\t$check\t[ps [get_property [lindex $paths 0] slack]]"
+  }
+}
+close $sram_file
+
 # Every endpoint's worst setup and hold slack, with the start of its worst path
 foreach side {max min} check {setup hold} {
   set all [open $report_dir/$tag.${check}_all.tsv w]
@@ -104,6 +122,8 @@ foreach side {max min} check {setup hold} {
 set ends [open $report_dir/$tag.setup_ends.tsv w]
 puts $ends "slack_ps\tstartpoint\tendpoint\tstart_unit\tend_unit\tlaunch\tcapture\tcells"
 set failing_cells {}
+set failing_ends {}
+set limit [expr {[info exists ::env(LIMIT_PS)] && $::env(LIMIT_PS) ne "" ? $::env(LIMIT_PS) : 0}]
 set path_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
 foreach path_end $path_ends {
   set slack [get_property $path_end slack]
@@ -117,9 +137,12 @@ foreach path_end $path_ends {
     set inst [get_cells -of_objects $pin]
     set master [get_property $inst ref_name]
     lappend cells "[get_full_name $inst]:$master"
-    if {$slack < 0} {
+    if {[ps $slack] < $limit} {
       dict set failing_cells [get_full_name $inst] $master
     }
+  }
+  if {[ps $slack] < $limit} {
+    lappend failing_ends $end
   }
   set launch [clock_name [get_property $path_end startpoint_clock]]
   set capture [clock_name [get_property $path_end endpoint_clock]]
@@ -135,6 +158,36 @@ if {[dict size $failing_cells] > 0} {
     puts $cells_file "$name\t$master\t[vt_of $master]\t[size_of $master]"
   }
   close $cells_file
+}
+
+if {[llength $failing_ends] > 0} {
+  set ends_file [open $report_dir/$tag.failing_ends.tsv w]
+  puts $ends_file "endpoint"
+  foreach end $failing_ends {
+    puts $ends_file $end
+  }
+  close $ends_file
+}
+
+# Hold at the endpoints that another run found failing setup
+if {[info exists ::env(ENDS)] && $::env(ENDS) ne ""} {
+  set margins [open $report_dir/$tag.hold_ends.tsv w]
+  puts $margins "endpoint\thold_slack_ps"
+  set source [open $::env(ENDS)]
+  gets $source
+  while {[gets $source end] >= 0} {
+    set pin [get_pins -quiet $end]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $end]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 984 "No pin or port $end"
+    }
+    set slack [get_property $pin slack_min]
+    puts $margins "$end\t[expr {$slack eq "" || $slack eq "INF" ? "unconstrained" : [ps $slack]}]"
+  }
+  close $source
+  close $margins
 }
 
 # Hold margin of the cells that another run found on failing setup paths

@@ -28,3 +28,10 @@ grade-start-timing: grade-sources
 grade-views: grade grade-sources
 	$(MAKE) --no-print-directory views views-check VIEWS_LAYOUT=$(GRADE_LAYOUT) VIEWS_DIR=$(GRADE_DIR)/views \
 	  VIEWS_MODEL=$(ECO_SRC)/model/dhf_model.sv VIEWS_SIGNOFF=$(GRADE_CONFIG) VIEWS_PERIOD_PS=$(GRADE_PERIOD_PS)
+
+# Tables of the analysis and the leakage of the grade's cell changes
+.PHONY: grade-report
+grade-report: grade-analysis $(GRADE_LAYOUT)/final.def
+	python3 scripts/grade_report.py $(GRADE_ANALYSIS) --period-ps $(GRADE_PERIOD_PS) --out $(GRADE_ANALYSIS)/report.rst \
+	  --changes $(GRADE_LAYOUT)/reports/grade_cell_changes.rpt --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
+	@cat $(GRADE_ANALYSIS)/report.rst

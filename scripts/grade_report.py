@@ -59,6 +59,10 @@ UNIT_GROUPS = (
 
 
 def group_of(start, end):
+    if ".u_ram/" in end:
+        return "SRAM inputs"
+    if ".u_ram/" in start:
+        return "SRAM outputs"
     if re.match(r"^cam_[ab]_(data|valid)", start):
         return "camera inputs"
     if start == "eye_ready" or re.match(r"^eye_(data|valid)", end):
@@ -79,6 +83,30 @@ def group_of(start, end):
     return "other control"
 
 
+def leakage_table(liberty_dir, corner):
+    """State-independent leakage to VDD of every LVT and SLVT cell at one corner, in pW."""
+    import glob
+    import gzip
+    leakage = {}
+    files = [path for path in glob.glob(os.path.join(liberty_dir, "asap7sc7p5t_*_%s_nldm_*.lib*" % corner))
+             if "_LVT_" in path or "_SLVT_" in path]
+    if not files:
+        sys.exit("grade_report: no LVT or SLVT library at %s in %s" % (corner, liberty_dir))
+    cell_pattern = re.compile(r"\n  cell \(([A-Za-z0-9_]+)\) \{(.*?)(?=\n  cell \(|\Z)", re.S)
+    value_pattern = re.compile(r"leakage_power \(\) \{\s*value : ([-\d.eE]+);\s*related_pg_pin : VDD;")
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        if 'leakage_power_unit : "1pW"' not in text:
+            sys.exit("grade_report: %s does not give leakage in pW" % path)
+        for match in cell_pattern.finditer(text):
+            values = value_pattern.findall(match.group(2))
+            if values:
+                leakage[match.group(1)] = float(values[0])
+    return leakage
+
+
 def unit_of(pin):
     match = re.match(r"^([^.\[/]+)", pin)
     return match.group(1) if match else pin
@@ -89,6 +117,8 @@ def main():
     parser.add_argument("analysis", help="folder of make grade-analysis")
     parser.add_argument("--period-ps", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--changes", help="the grade's cell changes, for the leakage that they add")
+    parser.add_argument("--liberty-dir", help="folder of the kit's libraries, with --changes")
     args = parser.parse_args()
     folder = args.analysis
     text = []
@@ -119,6 +149,16 @@ def main():
             for name, (count, worst, failing, tns) in sorted(groups.items(), key=lambda item: item[1][1])]
     text.append("\nSetup by group, func at SS\n\n")
     text.append(table(["Group", "Endpoints", "Worst (ps)", "Failing", "TNS (ps)"], rows))
+
+    # SRAM paths at every corner
+    rows = []
+    for corner in CORNERS:
+        figures = {(row["paths"], row["check"]): row["worst_ps"]
+                   for row in read_tsv(os.path.join(folder, "func_%s.sram.tsv" % corner))}
+        rows.append([corner] + [figures[key] for key in (("reads", "setup"), ("reads", "hold"),
+                                                          ("writes", "setup"), ("writes", "hold"))])
+    text.append("\nSRAM paths, func (estimates, from the fakeram's typical-only model)\n\n")
+    text.append(table(["Corner", "Read setup (ps)", "Read hold (ps)", "Write setup (ps)", "Write hold (ps)"], rows))
 
     # The 2,000 worst endpoints
     worst = read_tsv(os.path.join(folder, "func_SS.setup_ends.tsv"))
@@ -156,6 +196,17 @@ def main():
     text.append("\nCells on failing setup paths, func at SS\n\n")
     text.append(table(["Vt", "Size", "Cells"], rows))
 
+    # Launch and capture registers, and hold at FF at the capture pins
+    captures = read_tsv(os.path.join(folder, "func_FF.hold_ends.tsv"))
+    capture_values = [float(row["hold_slack_ps"]) for row in captures if row["hold_slack_ps"] != "unconstrained"]
+    if not capture_values:
+        sys.exit("grade_report: no hold read at the failing endpoints")
+    bins = collections.Counter(min(int(value // 10 * 10), 100) for value in capture_values)
+    rows = [["%d to %d" % (low, low + 10) if low < 100 else "100 and more", bins[low]] for low in sorted(bins)]
+    text.append("\nHold at FF at the %d endpoints under the limit at SS (%d launch registers on their paths; "
+                "least %.2f ps)\n\n" % (len(captures), len(sequential), min(capture_values)))
+    text.append(table(["Hold slack (ps)", "Endpoints"], rows))
+
     # Hold margin of those cells at FF
     margins = read_tsv(os.path.join(folder, "func_FF.hold_margin.tsv"))
     unconstrained = [row for row in margins if row["hold_slack_ps"] == "unconstrained"]
@@ -168,6 +219,23 @@ def main():
         rows.append(["unconstrained", len(unconstrained)])
     text.append("\nHold margin at FF of the cells on failing setup paths, func (least %.2f ps)\n\n" % min(values))
     text.append(table(["Hold slack (ps)", "Cells"], rows))
+
+    # Leakage that the grade's cell changes add
+    if args.changes:
+        changes = [line.split() for line in open(args.changes).read().splitlines()[1:] if line.strip()]
+        changed = [fields for fields in changes if fields[-1] in ("swap", "resized")]
+        rows = []
+        for corner in CORNERS:
+            leakage = leakage_table(args.liberty_dir, corner)
+            missing = [fields[0] for fields in changed if fields[1] not in leakage or fields[2] not in leakage]
+            if missing:
+                sys.exit("grade_report: no leakage at %s for %s" % (corner, ", ".join(missing[:5])))
+            before = sum(leakage[fields[1]] for fields in changed)
+            after = sum(leakage[fields[2]] for fields in changed)
+            rows.append([corner, len(changed), "%.2f" % (before * 1e-6), "%.2f" % (after * 1e-6),
+                         "%.2f" % ((after - before) * 1e-6)])
+        text.append("\nLeakage of the swapped and resized cells, from the libraries (estimate)\n\n")
+        text.append(table(["Corner", "Cells", "Before (uW)", "After (uW)", "Added (uW)"], rows))
 
     with open(args.out, "w") as handle:
         handle.write("".join(text))

@@ -87,15 +87,14 @@ reason = "Lockup latches stand where a scan chain passes from cfg_clk flops to c
 figure = "cells_moved"
 max = 0
 
-# The failing paths at SS hold 874 cells on sign-off's extraction, 630 of them LVT, and the swaps take one gate a
-# path a round. The bound leaves room for the few gates that are sized where no LVT gate is left.
+# On the layout's extraction, on which the repairs run, the paths under the 5 ps margin hold 1,537 LVT gates, and the
+# swaps take one gate a path a round. The bound adds room for the few gates that are sized where no LVT gate is left.
 [[goal]]
 figure = "cells_resized"
-max = 1000
+max = 1600
 
-# Hold at FF starts at +5.0 ps, the release's margin, and the cells on failing setup paths keep at least 10.5 ps of
-# hold, so the plan expects no hold buffer. The bound allows two buffers for each of the 47 registers on those paths
-# with under 20 ps of hold margin, should the swaps take it.
+# No capture pin of the paths under the margin has under 25.8 ps of hold at FF, so the plan expects no hold buffer.
+# The bound allows two at each of 50 endpoints, should the swaps take hold below the release's 5 ps margin.
 [[goal]]
 figure = "cells_added"
 max = 100
