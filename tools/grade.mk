@@ -16,6 +16,10 @@ GRADE_LIBS_TT = $(call grade_libs,TC_NLDM_LIB_FILES) $(call grade_libs,ADDITIONA
 GRADE_ANALYSIS := $(GRADE_DIR)/analysis
 GRADE_ANALYSIS_ODB ?= $(ECO_RESULTS)/6_final.odb
 GRADE_ANALYSIS_SPEF ?= build/signoff-grade-start/parasitics
+# One SPEF for every corner in place of sign-off's, e.g. the layout's own extraction of release 1.1
+GRADE_ANALYSIS_SPEF_FILE ?=
+# Paths under this slack count as failing for the lists of cells, in ps
+GRADE_ANALYSIS_LIMIT_PS ?= 0
 
 .PHONY: grade-analysis
 grade-analysis: $(foreach mode,func shift,$(foreach corner,SS TT FF,$(GRADE_ANALYSIS)/$(mode)_$(corner).summary))
@@ -25,11 +29,13 @@ $(GRADE_ANALYSIS)/%.summary: flow/grade_analysis.tcl tools/views_timer.tcl
 	@mkdir -p $(@D)
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	case $$corner in SS) libs="$(GRADE_LIBS_SS)";; FF) libs="$(GRADE_LIBS_FF)";; TT) libs="$(GRADE_LIBS_TT)";; esac; \
-	cells=; [ $$corner = FF ] && cells=$(GRADE_ANALYSIS)/$${mode}_SS.failing_cells.tsv; \
-	[ -z "$$cells" ] || [ -s $$cells ] || cells=; \
-	ODB=$(GRADE_ANALYSIS_ODB) LIBERTY_FILES="$$libs" SPEF=$(GRADE_ANALYSIS_SPEF)/$$corner.spef \
+	cells=; ends=; [ $$corner = FF ] && cells=$(GRADE_ANALYSIS)/$${mode}_SS.failing_cells.tsv \
+	  && ends=$(GRADE_ANALYSIS)/$${mode}_SS.failing_ends.tsv; \
+	[ -z "$$cells" ] || [ -s $$cells ] || cells=; [ -z "$$ends" ] || [ -s $$ends ] || ends=; \
+	ODB=$(GRADE_ANALYSIS_ODB) LIBERTY_FILES="$$libs" SPEF=$(or $(GRADE_ANALYSIS_SPEF_FILE),$(GRADE_ANALYSIS_SPEF)/$$corner.spef) \
+	  LIMIT_PS=$(GRADE_ANALYSIS_LIMIT_PS) \
 	  SDC=$$(if [ $$mode = func ]; then echo $(abspath constraints/dhf_func.sdc); else echo $(abspath constraints/dhf_shift.sdc); fi) \
-	  MODE=$$mode CORNER=$$corner PERIOD_PS=$(GRADE_PERIOD_PS) REPORT_DIR=$(GRADE_ANALYSIS) CELLS=$$cells \
+	  MODE=$$mode CORNER=$$corner PERIOD_PS=$(GRADE_PERIOD_PS) REPORT_DIR=$(GRADE_ANALYSIS) CELLS=$$cells ENDS=$$ends \
 	  TIMER_TCL=tools/views_timer.tcl THREADS=$(GRADE_THREADS) \
 	  $(LAYPNR) -no_init -exit flow/grade_analysis.tcl > $(GRADE_ANALYSIS)/$*.log 2>&1 \
 	  || { tail -n 20 $(GRADE_ANALYSIS)/$*.log; exit 1; }
