@@ -4,6 +4,8 @@
 GRADE_DIR       := build/grade
 GRADE_CONFIG    := signoff/dhf_1g55.toml
 GRADE_DESIGN    := $(GRADE_DIR)/design.json
+GRADE_LAYOUT    := $(abspath $(GRADE_DIR)/layout)
+GRADE_RESULTS   := $(GRADE_LAYOUT)/results
 # Core period of the grade in ps, as the constraints take it
 GRADE_PERIOD_PS := 645
 
@@ -35,3 +37,14 @@ grade-report: grade-analysis $(GRADE_LAYOUT)/final.def
 	python3 scripts/grade_report.py $(GRADE_ANALYSIS) --period-ps $(GRADE_PERIOD_PS) --out $(GRADE_ANALYSIS)/report.rst \
 	  --changes $(GRADE_LAYOUT)/reports/grade_cell_changes.rpt --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
 	@cat $(GRADE_ANALYSIS)/report.rst
+
+# Picture of the grade's layout with its swapped and resized cells marked
+PYTHON_EXE ?= python3
+.PHONY: grade-image
+grade-image: doc/grade_cells.png
+
+doc/grade_cells.png: $(GRADE_LAYOUT)/final.def scripts/cells_picture.py
+	awk 'NR > 1 && ($$NF == "swap" || $$NF == "resized") { print $$1 }' $(GRADE_LAYOUT)/reports/grade_cell_changes.rpt \
+	  > $(GRADE_DIR)/changed_cells.txt
+	$(PYTHON_EXE) scripts/cells_picture.py --def $< $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) \
+	  --highlight $(GRADE_DIR)/changed_cells.txt --image $@

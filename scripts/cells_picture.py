@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Picture of a placed DEF: macros, standard cells, and the cells named in a file in a colour of their own."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="LEF files with the cells' sizes")
+    parser.add_argument("--highlight", required=True, help="file of cell names, one a line")
+    parser.add_argument("--image", required=True)
+    parser.add_argument("--width", type=int, default=1000)
+    args = parser.parse_args()
+
+    sizes = {}
+    macros = set()
+    for path in args.lef:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["CLASS", "BLOCK"]:
+                macros.add(name)
+    wanted = set(line.strip() for line in open(args.highlight) if line.strip())
+
+    text = open(args.def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    component = re.compile(r"- (\S+) (\S+)(?:.*?)\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.S)
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("picture")
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("outline", "macro", "cell", "marked"), 1)}
+    top.shapes(layers["outline"]).insert(db.DBox(*die))
+    found = set()
+    for entry in section.split(";"):
+        match = component.search(entry)
+        if not match:
+            continue
+        name, master, x, y, orient = match.groups()
+        if master not in sizes or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = float(x) / units, float(y) / units
+        name = name.replace("\\", "")
+        kind = "macro" if master in macros else ("marked" if name in wanted else "cell")
+        if kind == "marked":
+            found.add(name)
+        top.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
+    missing = wanted - found
+    if missing:
+        sys.exit("cells_picture: %d named cells are not in the DEF, e.g. %s" % (len(missing), sorted(missing)[0]))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    # The last layer in the list is drawn on top
+    styles = (("outline", 0x000000, 0xffffff), ("macro", 0x8fa3bf, 0x8fa3bf), ("cell", 0xd0d0d0, 0xd0d0d0),
+              ("marked", 0xd62728, 0xd62728))
+    for kind, frame, fill in styles:
+        properties = lay.LayerPropertiesNode()
+        properties.source = "%d/0" % (list(layers).index(kind) + 1)
+        properties.frame_color = frame
+        properties.fill_color = fill
+        properties.dither_pattern = 0
+        properties.width = 2 if kind == "marked" else 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(db.DBox(*die).enlarged(2, 2))
+    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(args.image, args.width, height)
+    print("cells_picture: %d of %d named cells marked" % (len(found), len(wanted)))
+
+
+if __name__ == "__main__":
+    main()
