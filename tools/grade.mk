@@ -1,8 +1,6 @@
 # Speed grade 1.55 GHz: analysis of release 1.1's routed layout at the grade's period and the grade's stage on it,
 # with laypnr on OpenROAD-flow-scripts. Included by the top Makefile after grade/grade.mk.
 
-GRADE_LAYOUT   := $(abspath $(GRADE_DIR)/layout)
-GRADE_RESULTS  := $(GRADE_LAYOUT)/results
 GRADE_THREADS  := 4
 
 # Corner libraries of the layout flow, with the SRAMs'
