@@ -10,6 +10,10 @@ that decides the eye pixels is given in the specification (dalhousie-dhf
 specification, section Pixel arithmetic), and the reference model follows it
 exactly.
 
+The block comes in two speed grades with the same ports and function: 1.475
+GHz (678 ps, releases 1.0 and 1.1) and 1.55 GHz (645 ps, release 1.2). Cycle
+counts are the same in both, and every port budget is the same in ps.
+
 
 Ports
 =====
@@ -26,7 +30,7 @@ only every other cycle.
 ================================  ===  =====  ========  ==============================================
 Port                              Dir  Width  Clock     Meaning
 ================================  ===  =====  ========  ==============================================
-``clk``                           in   1                core clock, 678 ps
+``clk``                           in   1                core clock, 678 ps (645 ps in release 1.2)
 ``rst_n``                         in   1      async     core reset, active low
 ``cfg_clk``                       in   1                configuration clock, 4.0 ns, asynchronous
 ``cfg_rst_n``                     in   1      async     configuration reset, active low
