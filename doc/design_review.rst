@@ -436,7 +436,10 @@ reader who had no part in it.
        and the longest ``set_max_delay`` read 645 ps after loading.
      - The stage's own stop, CI's slack gate on the grade, the grade's whole
        sign-off run.
-     - Open
+     - Pass. The stage read back ``clk`` at 645 ps and five max delays, the
+       longest 645 ps. Its final report gave +5.0 ps, CI's slack gate
+       passed, and the whole sign-off run passed slack at 645 ps (+6.3 ps at
+       SS).
    * - G2
      - The functional constraints set the period to 678 and derive six
        bounds from it. Creating ``clk`` again at 645 after reading them
@@ -450,7 +453,10 @@ reader who had no part in it.
      - CI (final DEF checksums 9a28cd8d and 3821bd4e unchanged), the early
        run on the grade's configuration, the ``sdc`` check of the grade's
        sign-off.
-     - Open
+     - Pass. make rebuilt both releases with final DEFs 9a28cd8d and
+       3821bd4e after the edit, in the working tree, the CI dry run and the
+       clean clone of the sign-off run. The grade's early run passed in CI,
+       and its ``sdc`` check passed with a longest bound of 0.645 ns.
    * - G3
      - A second attempt that lays out the patched RTL again restructures the
        logic and moves every cell, so the grade's frozen logic check and its
@@ -460,7 +466,8 @@ reader who had no part in it.
        ports, pins, pin order and outline and takes its own synthesized
        netlist, with its own CI and sign-off steps.
      - That configuration's whole sign-off run, if the attempt is made.
-     - Open
+     - Not needed. The routed database closed, so no second layout was
+       made.
    * - G4
      - Rerouting the pin access of every swapped cell would tear up much of
        the block, where the one overflow edge already lies.
@@ -469,7 +476,9 @@ reader who had no part in it.
        cells are routed again, and the record gives the nets rerouted.
      - The grade's run record (nets rerouted, overflow) and the frozen
        figures of its sign-off.
-     - Open
+     - Pass. 561 swapped gates kept their wires. The router took up the 19
+       nets of the 8 sized cells, and sign-off counts 7 nets rerouted. No
+       new overflow edge.
    * - G5
      - CI is at about 26 minutes, and the grade's stage, proof, early run
        and own checks would take it past 35.
@@ -477,7 +486,8 @@ reader who had no part in it.
      - The grade's bench and early runs join the lanes where they fit, and
        each step's time is recorded.
      - The CI log with step times.
-     - Open
+     - Pass. CI ran 22 steps in 24 minutes 20 seconds (simulation lane
+       1,460 s, build lane 1,378 s), each step's time in the run record.
    * - R1
      - The bounds on resized cells and the SLVT figures were counted on the
        103 endpoints that fail at sign-off's extraction, while the swaps work
@@ -489,7 +499,8 @@ reader who had no part in it.
        resized cells (1,600) and the SLVT share (8.0% at most) from them.
      - The analysis tables in the grade's run record, the goal
        ``cells_resized`` of the grade's sign-off.
-     - Open
+     - Pass. 569 cells resized (561 swaps, 8 sizes) against the bound of
+       1,600; SLVT 7.2%.
    * - R2
      - The 47 registers of the plan are the failing paths' launch
        registers. Hold is checked at the capture pins, of which there are at
@@ -500,7 +511,8 @@ reader who had no part in it.
        from them.
      - The analysis tables in the grade's run record, the goal
        ``cells_added``.
-     - Open
+     - Pass. No hold buffer was needed: hold at FF stayed +5.0 ps at
+       sign-off, and 0 cells were added against the bound of 100.
    * - R3
      - A hold buffer at a capture pin that the swaps have just closed for
        setup sits on the long path too, so setup reopens there, or the
@@ -512,7 +524,8 @@ reader who had no part in it.
        hold fell under the margin.
      - The grade's final report and CI's slack gate, the grade's whole
        sign-off run.
-     - Open
+     - Pass. The hold repair was not needed. Setup after the final routing
+       was +5.0 ps on the layout's extraction and +6.3 ps at sign-off.
    * - R4
      - A swap speeds up every short path through its gate, also at
        endpoints outside the failing set, and three swaps on one path may
@@ -521,7 +534,8 @@ reader who had no part in it.
      - Hold at FF is timed on the whole block right after the swaps, before
        any other step. A hold repair to 5 ps follows only if it is needed.
      - The grade's run record (hold before and after the swaps).
-     - Open
+     - Pass. Hold at FF read +5.37 ps on the layout's extraction before and
+       after the swaps, and +5.0 ps at sign-off, as in release 1.1.
    * - R5
      - The grade's locked limits hold no frozen table and none of the plan's
        goals, so sign-off would check neither.
@@ -531,7 +545,8 @@ reader who had no part in it.
        ports, logic, placement, clock tree, pins, pin order and outline) and
        the three goals, which the project may add and never loosen.
      - The frozen and goals checks of the grade's whole sign-off run.
-     - Open
+     - Pass. The grade's frozen check passed all 7 items and its goals all
+       8.
    * - R6
      - A cell sized up in dense logic may push a neighbour aside, against
        the bound of no cell moved, and the full adder has one size only, so
@@ -541,7 +556,8 @@ reader who had no part in it.
        ``cells_moved``. The plan states that a carry chain can be swapped
        but not sized, and that sizing is for the hole counters' gates.
      - The stage's count of moved cells and the frozen placement check.
-     - Open
+     - Pass. The stage counted 0 cells moved, and the frozen placement
+       check passed.
    * - R7
      - Two swaps close the worst path at sign-off but not on the layout's
        extraction, the hole counters read above the margin at sign-off, the
@@ -560,7 +576,8 @@ reader who had no part in it.
        ``scan_en`` (it changes only between shift and capture), and the
        grade's sign-off times shift at every corner.
      - The shift mode of the grade's sign-off.
-     - Open
+     - Pass. No swap or buffer went on the ``scan_en`` tree; shift passed at
+       every corner (setup +2.19 ns, hold +5.0 ps at FF).
    * - R9
      - The plan's table had no SRAM paths, although the write budget falls
        from 543 to 510 ps and a swap in an SRAM's fan-in shortens its hold.
@@ -569,7 +586,9 @@ reader who had no part in it.
        and the plan gives their margins. Hold at FF is timed on the whole
        block after the swaps, SRAM inputs included.
      - The analysis tables in the grade's run record, the grade's sign-off.
-     - Open
+     - Pass. SRAM writes kept +57.5 ps of setup at SS and +22.7 ps of hold
+       at FF before the grade (estimates); the grade's sign-off passed hold
+       at FF at +5.0 ps over the whole block.
    * - R10
      - The second attempt was one attempt, with its limits and macro places
        left unclear and its cell count unestimated.

@@ -53,6 +53,60 @@ at SS 339.1 ps (clk) and 350.1 ps (cfg_clk), static IR drop 1.67% (VDD) and
 1.33% (VSS) and 151.3 mW at the workload, the last two estimates. The rest of
 these notes gives release 1.0's figures unless a line names release 1.1.
 
+Release 1.2 (1.55 GHz)
+======================
+
+Release 1.2 is the 1.55 GHz grade of release 1.1: the same function, ports,
+pin shapes, pin order, outline, supply straps, clock tree and scan chains,
+closed at a 645 ps core clock (dalhousie-dhf specification, section Speed
+grade 1.55 GHz). No cell of release 1.1 moved and none was added. 561 gates
+went from LVT to their SLVT twins and 8 cells were sized (run record Speed
+grade 1.55 GHz). The SoC picks one grade for its clock and takes that
+grade's views. Both grades stay valid.
+
+=====================================  ====================  ====================
+Figure                                 1.475 GHz (1.1)       1.55 GHz (1.2)
+=====================================  ====================  ====================
+core period                            678 ps                645 ps
+setup at SS, functional (sign-off)     +20.7 ps              +6.3 ps
+hold at FF, functional (sign-off)      +5.0 ps               +5.0 ps
+port skew at SS, clk                   12.1 ps               12.1 ps
+power at the workload (estimate)       151.3 mW              157.5 mW
+leakage at SS (estimate)               4.08 mW               4.12 mW
+static IR drop, VDD / VSS (estimate)   1.67% / 1.33%         1.74% / 1.39%
+SLVT share of the placed cells         6.7%                  7.2%
+final DEF sha256                       3821bd4e...           5bac38a9...
+=====================================  ====================  ====================
+
+The views of release 1.2 are written from the grade's layout at 645 ps
+(``make grade-views``, into ``build/grade/views``), with release 1.1's
+reference model. Their Liberty models time the block at 645 ps, and the
+resolved SDC sets ``clk`` to 645 ps with every bound that follows the
+period (the register-port crossings, the resets and the lockup latch at
+645 ps, the scan budgets at 258 ps). The views of the two grades must not be
+mixed. A top that closes at 678 ps with release 1.2's views is correct but
+runs the block slower than it can, and one that takes release 1.1's views at
+645 ps misses setup inside the block.
+
+The read-back of release 1.2's views gave the same results as release
+1.1's: pins, GDS, netlist with supply pins, SDC and SPEF pass, the Liberty
+model at FF lies -5.30 to +4.80 ps from the block, and the Liberty model at
+SS is 5.46 ps optimistic at the hold of ``cam_a_data[153]`` against the 5 ps
+bound. The grade moved no cell, so that input's buffer stays 16.5 fF of wire
+from its pin and the cause given under Read-back is unchanged.
+
+What the SoC gives up for the faster grade is margin and power. Release 1.2
+meets setup at SS by +6.3 ps where release 1.1 keeps +20.7 ps, so a later
+change of the block has less to spend, and the workload draws 4.1% more
+power, most of it dynamic. The port budgets are the same in ps, so the top's
+paths to and from the block lose the same 33 ps of period that the block
+lost.
+
+The figures of the table come from the whole ``make signoff`` run of commit
+fad413a (run record Speed grade 1.55 GHz), the estimates resting on the
+fakeram's typical-only model.
+
+
 Hand-off views
 ==============
 

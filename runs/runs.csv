@@ -30,3 +30,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 029,2026-12-23,bca5937,ECO 1 route,0.0172,0.000,0.0054,1,0,,112542
 030,2026-12-23,bca5937,ECO 1 sign-off,0.0207,0.000,0.0050,1,0,,97669
 031,2026-12-23,bca5937,sign-off (release 1.0),0.0148,0.000,0.0092,1,0,,97848
+032,2026-12-23,d725ec7,release 1.1 at 645 ps (analysis),-0.0124,-0.330,0.0050,1,,,112542
+033,2026-12-23,fad413a,grade route (router's timing),0.0050,0.000,0.0054,1,0,,112542
+034,2026-12-23,fad413a,sign-off (release 1.0),0.0148,0.000,0.0092,1,0,,97848
+035,2026-12-23,fad413a,sign-off (release 1.1),0.0207,0.000,0.0050,1,0,,97669
+036,2026-12-23,fad413a,grade sign-off (release 1.2),0.0063,0.000,0.0050,1,0,,97669

@@ -16,6 +16,23 @@ dhf,synth_cells,97848
 dhf,tile_lane_cycles,1337
 dhf,timed_endpoints,109694
 dhf,wire_length_um,1.07401e+06
+dhf_1g55,bench_gap_tile_cycles,191
+dhf_1g55,bench_lanes,7
+dhf_1g55,bench_tile_cycles,191
+dhf_1g55,cell_area_um2,19062.2
+dhf_1g55,core_area_um2,68219.2
+dhf_1g55,die_area_um2,70818.3
+dhf_1g55,excepted_endpoints,156
+dhf_1g55,exceptions,14
+dhf_1g55,hold_slack_ns,0.005042
+dhf_1g55,max_delays_ns,0.645
+dhf_1g55,period_ns,0.645
+dhf_1g55,power_mw,157.464
+dhf_1g55,setup_slack_ns,0.006289
+dhf_1g55,synth_cells,97669
+dhf_1g55,tile_lane_cycles,1337
+dhf_1g55,timed_endpoints,110150
+dhf_1g55,wire_length_um,1.08662e+06
 dhf_eco1,bench_gap_tile_cycles,191
 dhf_eco1,bench_lanes,7
 dhf_eco1,bench_tile_cycles,191
