@@ -32,12 +32,17 @@ include tools/synth.mk
 -include tools/layout.mk
 -include tools/views.mk
 include scripts/checks.mk
+include scripts/pin_wires.mk
+include scripts/spares.mk
 include eco/eco.mk
 -include tools/eco.mk
 include eco/signoff.mk
 include grade/grade.mk
 include grade/signoff.mk
 -include tools/grade.mk
+include eco2/eco2.mk
+include eco2/signoff.mk
+-include tools/eco2.mk
 
 # The placed DEF that CI judges early
 PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def
@@ -95,16 +100,16 @@ early: synth
 early-placed: $(PLACED_DEF)
 	$(SIGNOFF_RUN) $(CONFIG) --early $(PLACED_DEF)
 
-# The whole sign-off run. The design is one flat level with no hardened partition, so the timing of this run is
+# The whole sign-off runs. The design is one flat level with no hardened partition, so the timing of each run is
 # already the block's flat timing, and there is no separate flat-timing step.
-# Release 1.0 is signed off first, then the ECO is made on it and signed off (release 1.1), then the speed grade
-# is made on release 1.1 and signed off (release 1.2). RECORD=1 renews runs/signoff.csv from the three runs.
-signoff: synth layout
-	$(SIGNOFF_RUN) $(CONFIG) --out build/signoff/full $(SIGNOFF_RECORD); status=$$?; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	exit $$status
+# Release 1.0 is signed off, ECO 1 is made on it (release 1.1), and the speed grade (release 1.2) and ECO 2
+# (release 1.3) are made on release 1.1. Each run starts once its layout exists, two side by side at three jobs
+# each, which is what the machine's memory carries. RECORD=1 renews runs/signoff.csv from the four runs.
+SIGNOFF_LANE_JOBS ?= 3
+
+signoff:
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_LANE_JOBS=$(SIGNOFF_LANE_JOBS) SIGNOFF_RECORD="$(SIGNOFF_RECORD)" \
+	  scripts/signoff_releases.sh
 
 # Slack of the routed layout, from the flow's own final report. Negative slack fails unless tb/pending lists
 # the slack check.
@@ -131,15 +136,19 @@ check: check-files
 	$(SIGNOFF) validate $(ECO_CONFIG)
 	$(SIGNOFF) validate $(GRADE_CONFIG)
 	$(SIGNOFF) validate signoff/dhf_1g55.limits.toml
+	$(SIGNOFF) validate $(ECO2_CONFIG)
+	$(SIGNOFF) validate signoff/dhf_eco2.limits.toml
 	$(SIGNOFF) lock
 
 # Continuous integration: every step runs, and any failure fails the whole. The simulation steps (four threads)
-# run beside the build steps (eight), each lane in its own order, after the patched sources are made once so that
-# neither lane remakes them under the other. A lane's log is shown when it ends.
-CI_SIM_STEPS ?= bench unit eco-bench eco-unit grade-bench
+# run beside the build steps (eight), each lane in its own order, after the patched sources and ECO 1's synthesis
+# are made once so that neither lane remakes them under the other. The grade's early run needs no layout, so it
+# takes the simulation lane, which has room. A lane's log is shown when it ends.
+CI_SIM_STEPS ?= bench unit eco-bench eco-unit grade-bench grade-early
 CI_BUILD_STEPS ?= synth equiv layout equiv-routed layout-slack early-placed checks \
-                  eco-synth grade-early eco eco-equiv eco-slack eco-checks \
-                  grade grade-equiv grade-slack grade-checks
+                  eco eco-equiv eco-slack eco-checks \
+                  grade grade-equiv grade-slack grade-checks \
+                  eco2 eco2-equiv eco2-slack eco2-early eco2-checks
 CI_STEPS = $(CI_SIM_STEPS) $(CI_BUILD_STEPS)
 
 ci_lane = for step in $(1); do \
@@ -151,7 +160,7 @@ ci_lane = for step in $(1); do \
 .PHONY: ci
 ci:
 	@mkdir -p build; rm -f build/ci-*.log; \
-	$(MAKE) --no-print-directory eco-sources grade-sources > build/ci-sources.log 2>&1 \
+	$(MAKE) --no-print-directory eco-sources grade-sources eco-synth > build/ci-sources.log 2>&1 \
 	  || { cat build/ci-sources.log; echo "the patched sources could not be made"; exit 1; }; \
 	( $(call ci_lane,$(CI_SIM_STEPS)) ) > build/ci-sim.log 2>&1 & sim=$$!; \
 	( $(call ci_lane,$(CI_BUILD_STEPS)) ) > build/ci-build.log 2>&1; \

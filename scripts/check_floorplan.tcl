@@ -131,6 +131,64 @@ proc feeds_register {flop} {
   return 0
 }
 
+proc is_spare {inst} {
+  return [string match "spare_*" [$inst getName]]
+}
+
+# Why a spare flop's CLK net is not an ungated leaf of clk, empty when it is one
+proc clk_leaf_fault {net} {
+  if {$net eq "NULL"} {
+    return "is open"
+  }
+  set leaf [$net getName]
+  set inverters 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set ports [lmap port [$net getBTerms] {$port getName}]
+      if {$ports ne "clk"} {
+        return "is on $leaf, which does not come from port clk"
+      }
+      if {$inverters % 2} {
+        return "is on $leaf, behind an odd number of inverters ($inverters) from clk"
+      }
+      return ""
+    }
+    set source [$driver getInst]
+    if {[regexp {^ICG} [[$source getMaster] getName]]} {
+      return "is on $leaf, gated by [$source getName]"
+    }
+    if {[is_inverter $source]} {
+      incr inverters
+    } elseif {![is_buffer $source]} {
+      return "is on $leaf, driven by [terminal_name $driver]"
+    }
+    set net [[$source findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "is on $leaf, behind [$source getName] whose input is open"
+    }
+  }
+  return "is on $leaf, more than 100 cells from any port"
+}
+
+# Why a spare flop's pin is not on a spare tie cell's net, empty when it is
+proc tie_fault {flop pin} {
+  set iterm [$flop findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "is open"
+  }
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return "is on [$net getName], which no cell drives"
+  }
+  set source [$driver getInst]
+  if {![regexp {^TIE(LO|HI)} [[$source getMaster] getName]] || ![is_spare $source]} {
+    return "is on [$net getName], driven by [terminal_name $driver]"
+  }
+  return ""
+}
+
 proc terminal_name {terminal} {
   if {[string match "*dbBTerm*" $terminal]} {
     return [$terminal getName]
@@ -467,12 +525,18 @@ if {[catch {
   }
 
   # Scan chains
+  # Spare flops (named spare_*) belong to no chain and are checked on their own below.
   set chain_count [dict get $settings SCAN_CHAINS]
   set scan_flops 0
+  set chain_flops {}
+  set spare_flops {}
   set latches 0
   foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[regexp {^SDF} $cell]} {
+    if {[regexp {^SDF} $cell] && [is_spare $inst]} {
+      lappend spare_flops $inst
+    } elseif {[regexp {^SDF} $cell]} {
+      lappend chain_flops $inst
       incr scan_flops
     } elseif {[regexp {^(DLL|DHL)} $cell]} {
       incr latches
@@ -578,11 +642,38 @@ if {[catch {
       fail "chains of $shortest_chain to $longest flops differ by more than one"
     }
   }
-  if {[dict size $on_chain] != $scan_flops} {
-    fail "[dict size $on_chain] of $scan_flops scan flops are on a chain"
+  set off_chain [lmap inst $chain_flops {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
+  if {[llength $off_chain] > 0} {
+    fail "[llength $off_chain] of $scan_flops scan flops are on no chain, such as [lrange $off_chain 0 4]"
   }
   if {$latches != $lockups} {
     fail "$latches latches in the design, $lockups of them lockup latches on a chain"
+  }
+
+  # Spare flops: on no chain, D, SI and SE tied, CLK on an ungated leaf of clk
+  set bad_spares 0
+  foreach flop $spare_flops {
+    set faults {}
+    if {[dict exists $on_chain $flop]} {
+      lappend faults "is on chain [dict get $on_chain $flop]"
+    }
+    foreach pin {D SI SE} {
+      set fault [tie_fault $flop $pin]
+      if {$fault ne ""} {
+        lappend faults "$pin $fault"
+      }
+    }
+    set fault [clk_leaf_fault [[$flop findITerm CLK] getNet]]
+    if {$fault ne ""} {
+      lappend faults "CLK $fault"
+    }
+    if {[llength $faults] > 0} {
+      fail "spare flop [$flop getName]: [join $faults {; }]"
+      incr bad_spares
+    }
+  }
+  if {[llength $spare_flops] > 0 && $bad_spares == 0} {
+    pass "[llength $spare_flops] spare flops on no chain, D, SI and SE on spare ties, CLK on ungated clk leaves"
   }
 
   # Layers: signals up to M7, supply straps on M8 and M9 with rails and SRAM straps below

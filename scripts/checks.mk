@@ -102,7 +102,8 @@ check-xprop: $(CELL_MODELS)
 # Latest scan_en arrival at every SE pin of the routed layout at SS, against one shift cycle
 # Parasitics: sign-off's SS extraction if its record holds this DEF's checksum, else the layout flow's own
 # extraction of it, else a placement estimate, which the report then names.
-SCAN_EN_REPORT_LINES = parasitics:;scan flops in the netlist:;clock gates in the netlist:;SE pins reached from scan_en:
+SCAN_EN_REPORT_LINES = parasitics:;scan flops in the netlist:;clock gates in the netlist:;spare flops left out:
+SCAN_EN_REPORT_LINES += ;SE pins reached from scan_en:
 SCAN_EN_REPORT_LINES += ;latest at a scan flop:;latest at a clock gate:;shift cycle:;scan_en_timing: PASS
 
 check-scan-en:

@@ -49,16 +49,47 @@ if {[catch {
   set_timing_derate -late 1.05 -net_delay
 
   # Scan enables in the netlist
-  set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+  # Spare flops are told by their name (spare_*). Their SE must be tied, so
+  # scan_en never reaches them and they are left out of the arrivals.
+  set flops {}
+  set spares {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
+    if {[string match "spare_*" [get_full_name $cell]]} {
+      lappend spares $cell
+    } else {
+      lappend flops $cell
+    }
+  }
   set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
   say "scan flops in the netlist: [llength $flops]"
   say "clock gates in the netlist: [llength $gates]"
+  say "spare flops left out: [llength $spares]"
   if {[llength $flops] == 0 || [llength $gates] == 0} {
     stop "no scan flop or no clock gate in [file tail $::env(DEF)]"
   }
   set expected {}
   foreach cell [concat $flops $gates] {
     dict set expected "[get_full_name $cell]/SE" [expr {[lsearch -exact $gates $cell] >= 0 ? "gate" : "flop"}]
+  }
+
+  # Spare SE pins on tie cells
+  set untied {}
+  foreach cell $spares {
+    set tied 0
+    set net [get_nets -quiet -of_objects [get_pins -quiet "[get_full_name $cell]/SE"]]
+    if {[llength $net] == 1} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match "TIE*" [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend untied "[get_full_name $cell]/SE"
+    }
+  }
+  if {[llength $untied] > 0} {
+    stop "[llength $untied] spare SE pins are not on a tie cell's net, such as [lrange $untied 0 4]"
   }
 
   # Pins that scan_en reaches
