@@ -1190,3 +1190,205 @@ in place of 21.7 ns.
 What the SoC gives up for the faster grade is margin. The 1.475 GHz grade
 meets setup with about 20 ps at SS, and the 1.55 GHz grade is closed to a few
 picoseconds, with more SLVT cells and about 5% more power.
+
+
+Spare cells and port buffers, release 1.3
+=========================================
+
+Release 1.3 is release 1.1 with spare cells spread over its logic and with
+the first cell of each long port wire moved to its pin. Both changes are made
+as ECO 2 on release 1.1's routed database, and release 1.3 is the base for
+later metal-only fixes. The function, RTL, model, bench, constraints,
+clocks, port budgets and limits are release 1.1's. Macros, ports, pins, pin
+order, outline, power grid, scan chains and clock tree stay as released, and
+no cell of release 1.1 moves except the port cells named below. Release 1.2
+(the 1.55 GHz grade) stays as released, without spares.
+
+Spare kinds
+-----------
+
+A metal-only fix is most often a change of control: a decode, an enable, a
+counter bit. The spares therefore follow the cells of the control logic,
+which we take as the fan-in of the control units' registers (register file,
+register port, sequencer, reset stretcher, hole counters) in release 1.1's
+synthesized netlist, traced back to the first register or port
+(``scripts/spare_kinds.py``). Those 789 registers are DFFHQNx1 (one is
+DFFHQNx2), placed as their scan twin SDFHx1, and their logic holds 2,047
+cells.
+
+=========  =====  =====
+Function   Cells  Share
+=========  =====  =====
+INV        774    37.8%
+AO32       570    27.8%
+AO21       79     3.9%
+NOR2       77     3.8%
+OR2        47     2.3%
+OA331      43     2.1%
+AND2       42     2.1%
+AND3       40     2.0%
+OAI21      38     1.9%
+XOR2       31     1.5%
+=========  =====  =====
+
+A fix of a few tens of gates also needs the common inverting gates and
+parity. Each cluster holds 20 spares and one tie cell (``eco2/spares.csv``),
+all LVT at the smallest size that the layout flow uses.
+
+=====================  =====  =============================================
+Cell                   Count  Use
+=====================  =====  =============================================
+INVx1                  3      the most used control cell
+BUFx2                  1      a buffer for a longer fix wire
+NAND2x1, NAND3x1       1, 1   decode
+NOR2x1, NOR3x1         1, 1   decode
+AND2x2, OR2x2          1, 1   enables
+XOR2x1, XNOR2x1        1, 1   parity, compare
+AOI21x1, OAI21x1       1, 1   set and clear terms
+AOI22x1, OAI22x1       1, 1   two-way select
+AO21x1                 1      the third most used control cell
+AO32x1                 2      register write select, the second most used
+SDFHx1                 1      a control register, scan flop of its kind
+TIELOx1                1      the cluster's tie
+=====================  =====  =============================================
+
+Cluster pitch
+-------------
+
+A fix wires a spare between a driver and its loads, so the new wire runs out
+to the spare and back. We take L, the longest wire that a spare can drive at
+SS without a repeater, as the length at which one BUFx2 at its middle first
+makes the path faster (``scripts/spare_pitch.py``, Elmore delays on the SS
+libraries). A fix wire runs on M2 and M3, half on each, at 41.3 ohm/um and
+0.169 fF/um. The weakest spare output (NAND3x1, AO32x1) drives 5.09 kOhm,
+the BUFx2 2.56 kOhm after 25.1 ps.
+
+=======================================  =====================================  ==========
+Quantity                                 Derivation                             Value
+=======================================  =====================================  ==========
+L                                        repeater first helps                   76 um
+delay of L at SS                         89.9 ps, 13.3% of the 678 ps period    --
+reach of a cluster                       L / 2, the wire runs out and back      38 um
+pitch                                    at most the reach on a square grid     32 um
+clusters                                 56 grid places and 2 for cells         58
+                                         out of reach
+spare and tie cells                      58 x 21                                1,218
+share of the placed cells                1,218 / 113,830                        1.07%
+leakage at SS (estimate)                 58 x 250.6 nW                          14.5 uW
+leakage at TT (estimate)                 58 x 25.8 nW                           1.5 uW
+=======================================  =====================================  ==========
+
+On a square grid the worst Manhattan distance to the nearest point is the
+pitch. A pitch of 32 um leaves 6 um of the 38 um reach for a cluster's
+spread once its cells are legalized and for places that a keep-out moved.
+The leakage is the mean of each cell's state leakage in the libraries, and
+the clusters add about 0.4% to the block's leakage at SS.
+
+Cluster places start on the 32 um grid over the core. A place moves to the
+nearest allowed point within half a pitch, or is dropped, where it lies
+within 5 um of an SRAM (its 2 um halo and a margin), in the densest 5% of the
+10 um routing bins of release 1.1 (usage of the tracks on M2 to M7 at 0.304
+and over, from ``scripts/route_density.py``: the channel east of the level-0
+east SRAMs, the west canyon and parts of the south strip), or within 5 um of
+release 1.1's one overflow edge (69.0, 59.3 um). A cluster is added at any
+standard cell that lies beyond 34 um of every place. The cells of a cluster
+start at its place, and legalization moves only them, with release 1.1's
+cells locked, into the free sites that fill and decap left. Fill and decap
+are placed again afterwards. The distance check measures every standard cell
+against the nearest cluster's centre, the mean of its cells.
+
+Ties and clocks
+---------------
+
+Every input of a spare is tied to its cluster's TIELOx1, and every output is
+left open. The spare flop's D, SI and SE are tied too, but its clock pin
+goes to the nearest ungated leaf of ``clk``, found through the flop of
+release 1.1 nearest it, as ECO 1 joined its flops. A flop whose clock pin is
+tied would be an unclocked register to the timer, which sign-off's
+``constrained`` check and CI's early run fail. The 58 clock pins add an
+SDFHx1 clock load (0.46 fF) to 46 of the 255 ``clk`` leaves, three to a leaf
+at most, and the spare
+flops' clock arrives within 6 ps of their neighbours'. The frozen check
+counts the new sinks as changes of the clock tree and of the logic, which
+its ``except`` entry ``spare_*`` covers, so ``clock_tree`` and ``logic`` stay
+on the keep list. Spares and tie nets are marked do-not-touch, so that repair
+never splits a tie net into a tie cell for each input. Every spare and tie
+instance is named ``spare_c<cluster>_<kind><n>`` or ``spare_c<cluster>_tielo``
+and its tie net ``spare_c<cluster>_lo``, so every list names them by one
+pattern.
+
+Metal-only fixes
+----------------
+
+A metal-only fix on release 1.3 changes wires and vias only, on M1 to M7
+for signals, and keeps every cell, fill and decap cell in its place, so the
+base layers (diffusion, gate, implants and the cells' own shapes) stay as
+released. A fix cuts the tie wire of each spare input that it uses, wires
+the input to its new driver, and wires the spare's output to its loads. A
+spare flop already has its clock. Should the fix need it on a scan chain, its
+SI takes the previous chain flop's output, the next flop's SI takes its
+output, and its SE moves from the tie to the nearest ``scan_en`` buffer, all
+in metal. Sign-off proves such a fix with ``[frozen]`` keeping
+``base_layers`` against release 1.3's final DEF, beside ``ports``, ``pins``,
+``pin_order`` and ``outline``. Fill and decap cannot move in a metal-only
+change, so the spares are placed before fill and decap.
+
+Port buffers
+------------
+
+A timing model cannot hold a pin wire's resistance. Release 1.1's SS model
+reads the hold of ``cam_a_data[153]`` 5.46 ps optimistic, against the
+read-back's 5 ps bound, because 13.0 ps of wire lie between that pin and its
+buffer. The bound on a pin wire's delay is therefore 13.0 ps x 5 / 5.46, or
+11.9 ps. ``scripts/pin_wires.py`` measures each port's wire as its Elmore
+delay on an extraction, with the first cell's pin capacitance, and gives the
+capacitance and routed length beside it. The 13.0 ps of the model is the
+timer's delay of a step at the pin, which is about 0.69 of that Elmore delay
+(18.75 ps on the layout flow's extraction without the pin), so the bound of
+11.9 ps on the Elmore delay is stricter than the read-back asks.
+
+Release 1.1 on sign-off's SS extraction (FF gives the same 101 ports over the
+bound):
+
+=========  =====  ======  ======  ====================  =========  =========
+Interface  Ports  Median  90%     Largest               Over 11.9  Over 9.5
+=========  =====  ======  ======  ====================  =========  =========
+camera A   518    0.12    1.31    18.22 (data[153])     4          9
+eye        242    9.66    19.56   32.45 (data[90])      96         124
+camera B   518    0.11    0.83    11.91 (data[430])     1          2
+west       112    0.18    1.09    2.46 (scan_out[4])    0          0
+=========  =====  ======  ======  ====================  =========  =========
+
+Delays are in ps. The eye outputs leave their buffers beside the push
+blend, up to 129 um from the south pins, with up to 20 fF of wire on M2 to
+M7. The layout flow's extraction reads up to 1.8 ps more on a pin wire than
+sign-off's, so ECO 2 moves every port over 80% of the bound (9.5 ps) on
+sign-off's extraction, 135 ports in all (``eco2/ports.txt``, generated by
+``make eco2-ports``). The check then passes on either extraction.
+
+Each port's first cell (an input buffer, an input's hold buffer or an output
+buffer) goes to the free site nearest its pin, with every other cell locked.
+Registers, clock gates, cells on clock nets, taps and do-not-touch cells
+never move, and a port whose first cell is one of them, or that finds no
+site within the bound, would be listed with its figure. The nets on both
+sides of a moved cell are routed again. The wire moves to the cell's other
+side, where the register or gate behind it now drives it, so the stage times
+both modes at SS and FF on its extraction and repairs only where a path falls
+under release 1.1's margins (10 ps of setup, 5 ps of hold), with release
+1.1's cells held. The south port registers do not move, so their skew is
+release 1.1's.
+
+Bounds
+------
+
+The sign-off configuration of release 1.3 holds the plan's bounds as goals.
+
+=================  ======  ==================================================
+Figure             Bound   Source
+=================  ======  ==================================================
+cells moved        135     one first cell for each port in the list
+cells added        1,488   1,218 spares and ties, and two repair buffers for
+                           each moved port cell (270)
+cells resized      0       repair holds release 1.1's cells
+cells removed      0       no cell of release 1.1 goes
+=================  ======  ==================================================
