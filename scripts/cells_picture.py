@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the cells' sizes")
     parser.add_argument("--highlight", required=True, help="file of cell names, one a line")
+    parser.add_argument("--second", help="file of cell names marked in a second colour")
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
@@ -31,6 +32,7 @@ def main():
             elif name and words[:2] == ["CLASS", "BLOCK"]:
                 macros.add(name)
     wanted = set(line.strip() for line in open(args.highlight) if line.strip())
+    second = set(line.strip() for line in open(args.second) if line.strip()) if args.second else set()
 
     text = open(args.def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -41,7 +43,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("outline", "macro", "cell", "marked"), 1)}
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("outline", "macro", "cell", "marked", "second"), 1)}
     top.shapes(layers["outline"]).insert(db.DBox(*die))
     found = set()
     for entry in section.split(";"):
@@ -56,11 +58,12 @@ def main():
             width, height = height, width
         x, y = float(x) / units, float(y) / units
         name = name.replace("\\", "")
-        kind = "macro" if master in macros else ("marked" if name in wanted else "cell")
-        if kind == "marked":
+        kind = "macro" if master in macros else ("marked" if name in wanted else
+                                                 ("second" if name in second else "cell"))
+        if kind in ("marked", "second"):
             found.add(name)
         top.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
-    missing = wanted - found
+    missing = (wanted | second) - found
     if missing:
         sys.exit("cells_picture: %d named cells are not in the DEF, e.g. %s" % (len(missing), sorted(missing)[0]))
 
@@ -70,20 +73,20 @@ def main():
     view.show_layout(layout, False)
     # The last layer in the list is drawn on top
     styles = (("outline", 0x000000, 0xffffff), ("macro", 0x8fa3bf, 0x8fa3bf), ("cell", 0xd0d0d0, 0xd0d0d0),
-              ("marked", 0xd62728, 0xd62728))
+              ("marked", 0xd62728, 0xd62728), ("second", 0x1f4fd6, 0x1f4fd6))
     for kind, frame, fill in styles:
         properties = lay.LayerPropertiesNode()
         properties.source = "%d/0" % (list(layers).index(kind) + 1)
         properties.frame_color = frame
         properties.fill_color = fill
         properties.dither_pattern = 0
-        properties.width = 2 if kind == "marked" else 1
+        properties.width = 2 if kind in ("marked", "second") else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_box(db.DBox(*die).enlarged(2, 2))
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.image, args.width, height)
-    print("cells_picture: %d of %d named cells marked" % (len(found), len(wanted)))
+    print("cells_picture: %d of %d named cells marked" % (len(found), len(wanted | second)))
 
 
 if __name__ == "__main__":
