@@ -18,7 +18,7 @@ ECO2_SPARE_KEEP_OUT_UM := 5
 ECO2_DENSE_QUANTILE   := 0.95
 
 # Port buffers. The bound on a pin wire's delay at SS is 13.0 ps x 5 / 5.46. Ports over 80% of it on release 1.1's
-# sign-off extraction move, since the layout flow's extraction reads up to 1.4 ps more on the eye outputs.
+# sign-off extraction move, since the layout flow's extraction reads up to 1.8 ps more on a pin wire.
 ECO2_PIN_WIRE_BOUND_PS := 11.9
 ECO2_PORT_SELECT_PS   := 9.5
 ECO2_PORTS            := eco2/ports.txt

@@ -47,4 +47,19 @@ eco2-checks: eco-sources
 	else spef=$(ECO2_RESULTS)/6_final.spef; echo "pin wires on the layout flow's extraction"; fi; \
 	$(MAKE) --no-print-directory check-pin-wires PIN_WIRE_DEF=$(ECO2_LAYOUT)/final.def PIN_WIRE_SPEF=$$spef \
 	  PIN_WIRE_BOUND_PS=$(ECO2_PIN_WIRE_BOUND_PS) PIN_WIRE_DIR=$(ECO2_DIR)/checks/pin-wires || status=1; \
+	$(MAKE) --no-print-directory check-eco2-moves || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco2-checks: failed"; exit 1; fi; echo "eco2-checks: all passed"
+
+# The cells of release 1.1 that moved are exactly the first cells of the listed ports
+.PHONY: check-eco2-moves
+check-eco2-moves:
+	@moved=$(ECO2_LAYOUT)/reports/eco2_moved.rpt; ports=$(ECO2_LAYOUT)/reports/eco2_port_cells.rpt; \
+	$(call need_files,$@,$$moved $$ports $(ECO2_PORTS)); \
+	listed=$$(grep -vc '^#' $(ECO2_PORTS)); placed=$$(awk 'NR > 1' $$ports | wc -l); \
+	other=$$(grep -vc '  first cell of a port, to its pin$$' $$moved); \
+	missing=$$(grep -v '^#' $(ECO2_PORTS) | while read -r port; do \
+	  awk -v port="$$port" 'NR > 1 && $$1 == port { found = 1 } END { exit !found }' $$ports || echo "$$port"; done); \
+	moved_ports=$$(awk 'NR > 1 { print $$2 }' $$ports | sort); moved_cells=$$(awk '{ print $$1 }' $$moved | sort); \
+	echo "$@: $$listed listed ports, $$placed port cells placed, $$(wc -l < $$moved) cells of release 1.1 moved, $$other for another reason"; \
+	if [ $$listed -eq $$placed ] && [ $$other -eq 0 ] && [ -z "$$missing" ] && [ "$$moved_ports" = "$$moved_cells" ]; then \
+	  echo "$@: PASS"; else echo "$@: FAIL$${missing:+, ports not moved: $$missing}"; exit 1; fi

@@ -276,13 +276,29 @@ if {[catch {
   close $map
   puts "info: spare map of $cluster_count clusters in $::env(MAP)"
 
-  # Reach: Manhattan distance from every standard cell to its nearest cluster centre
+  # Reach: Manhattan distance from every standard cell to the nearest spare of
+  # each kind. A cell whose nearest cluster holds every kind within reach needs
+  # no search over the other clusters.
   if {[llength $cells] == 0} {
     error "no standard cell in $::env(DEF)"
   }
   set reach [expr {$reach_um * $dbu}]
+  set by_kind {}
+  set spread {}
+  foreach entry $centres {
+    lassign $entry index cx cy
+    set largest 0
+    foreach member [dict get $clusters $index] {
+      lassign $member inst kind
+      lassign [centre $inst] x y
+      dict lappend by_kind $kind [list $x $y]
+      set largest [expr {max($largest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    dict set spread $index $largest
+  }
   set worst -1
   set beyond 0
+  set searched 0
   foreach inst $cells {
     lassign [centre $inst] x y
     set nearest ""
@@ -294,21 +310,47 @@ if {[catch {
         set nearest_index $index
       }
     }
-    if {$nearest > $reach} {
+    set bound [expr {$nearest + [dict get $spread $nearest_index]}]
+    set farthest $bound
+    set farthest_kind "any"
+    if {$bound > $reach} {
+      incr searched
+      set farthest 0
+      dict for {kind places} $by_kind {
+        set best ""
+        foreach place $places {
+          set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+          }
+        }
+        if {$best > $farthest} {
+          set farthest $best
+          set farthest_kind $kind
+        }
+      }
+    }
+    if {$farthest > $reach} {
       incr beyond
     }
-    if {$nearest > $worst} {
-      set worst $nearest
-      set worst_cell [list [$inst getName] $x $y $nearest_index]
+    if {$farthest > $worst} {
+      set worst $farthest
+      set worst_cell [list [$inst getName] $x $y $farthest_kind $nearest_index]
     }
   }
-  lassign $worst_cell name x y index
-  set line [format "%s at (%.3f, %.3f) um, %.2f um from cluster %d" $name [um $x] [um $y] [um $worst] $index]
+  lassign $worst_cell name x y kind index
+  if {$kind eq "any"} {
+    set line [format "%s at (%.3f, %.3f) um, at most %.2f um from every spare of cluster %d" \
+      $name [um $x] [um $y] [um $worst] $index]
+  } else {
+    set line [format "%s at (%.3f, %.3f) um, %.2f um from its nearest %s spare" $name [um $x] [um $y] [um $worst] $kind]
+  }
+  puts [format "info: %d cells searched kind by kind, the others reach every kind in their nearest cluster" $searched]
   if {$beyond == 0} {
-    pass [format "every one of %d standard cells within %.1f um of a cluster, the farthest is %s" \
+    pass [format "every one of %d standard cells within %.1f um of a spare of every kind, the farthest is %s" \
       [llength $cells] $reach_um $line]
   } else {
-    fail [format "%d of %d standard cells lie beyond %.1f um of every cluster, the farthest is %s" \
+    fail [format "%d of %d standard cells lie beyond %.1f um of a spare of some kind, the farthest is %s" \
       $beyond [llength $cells] $reach_um $line]
   }
 
