@@ -599,3 +599,83 @@ reader who had no part in it.
        after three attempts stays listed with its best figure.
      - The specification's plan of the grade.
      - Pass. Text corrected.
+
+
+ECO 2 review (release 1.3)
+==========================
+
+ECO 2 adds spare cells and moves the first cells of long port wires to their
+pins on release 1.1's routed database (dalhousie-dhf specification, section
+Spare cells and port buffers, release 1.3). Rows S1 to S5 were found in the
+plan before the work began, and rows T1 onwards by a reading of the plan in
+the specification against the requirements by a reader who had no part in
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - S1
+     - A spare flop with its clock pin tied is a register that no clock
+       reaches. The timer reports it unclocked and its pins unconstrained,
+       so sign-off's ``constrained`` check and CI's early run fail.
+     - high
+     - Each spare flop's clock goes to the nearest ungated ``clk`` leaf, as
+       ECO 1 joined its flops. D, SI and SE stay tied. The added sink load
+       and the skew to the neighbour on the leaf are reported, and the
+       frozen check's ``except`` covers the new sinks, so ``clock_tree``
+       stays kept.
+     - ``constrained`` in release 1.3's whole sign-off run, ``--early`` on
+       release 1.3 in CI, the floorplan check's spare rule.
+     - S1_OUTCOME
+   * - S2
+     - The ``scan_en`` settling check expects every scan flop's enable in
+       ``scan_en``'s fan-out and stops when one is not, so it fails on the
+       spare flops, whose enable is tied.
+     - medium
+     - The check leaves ``spare_*`` flops out by name, and fails if a
+       spare's enable is not on a tie cell's net or a flop that is not a
+       spare lacks ``scan_en``.
+     - Own checks on release 1.3's layout. Seen to fail on a spare with SE
+       on ``scan_en`` and on a flop of the chains renamed off them.
+     - S2_OUTCOME
+   * - S3
+     - A pin wire bound in fF or um misses the wire's resistance. An M3 wire
+       reaches the RC of ``cam_a_data[153]``'s M4 wire at about 11 fF, passes
+       a bound of 15 fF and keeps the same gap.
+     - medium
+     - The bound is on the wire's delay from the extraction's resistances and
+       capacitances (13.0 ps x 5 / 5.46, 11.9 ps), with capacitance and
+       length reported beside it. The Liberty read-back at SS and FF stays
+       the acceptance test.
+     - Own pin wire check on release 1.3, ``make eco2-views``.
+     - S3_OUTCOME
+   * - S4
+     - A pitch that puts every cell within L of a cluster lets a fix that
+       puts a spare between a driver and its load add 2L of wire, and on a
+       square grid the worst distance is the pitch.
+     - medium
+     - Every standard cell lies within L/2 (38 um) of a cluster's centre.
+       The pitch is 32 um, and clusters are added where a cell lies beyond
+       34 um of every place.
+     - Own spare check on release 1.3's layout (largest distance against
+       38 um). Seen to fail with one cluster removed (70 cells beyond 38 um).
+     - S4_OUTCOME
+   * - S5
+     - Freeing a site at a pin by moving neighbours can move a south port
+       register, a clock buffer or a hold cell, which fails the frozen
+       ``clock_tree`` keep or changes the port registers' skew.
+     - medium
+     - Only the port's first cell moves, into free sites, with every other
+       cell locked. Registers, clock gates, cells on clock nets, taps and
+       do-not-touch cells never move, and a port whose cell could not move
+       would be listed with its figure.
+     - ``frozen`` and ``clocks`` in release 1.3's sign-off run, the moved
+       cells with their reasons in the stage's report.
+     - S5_OUTCOME
