@@ -679,3 +679,83 @@ it.
      - ``frozen`` and ``clocks`` in release 1.3's sign-off run, the moved
        cells with their reasons in the stage's report.
      - S5_OUTCOME
+   * - T1
+     - Once the port cells move, the register or gate behind each eye output
+       drives up to 124 um of wire. The plan repaired only paths under the
+       setup and hold margins, so the 90 pins over their slew limit that the
+       stage's extraction showed before repair would fail ``electrical``.
+       The repair also padded 40 endpoints of release 1.1 whose hold was
+       already above 5 ps, outside the plan's count.
+     - medium
+     - The plan now orders the repair: slew, capacitance and fanout limits
+       on the rerouted nets first, then setup and hold below release 1.1's
+       margins, with the padding named. The cells added bound (1,488) holds
+       the 70 repair buffers beside the 1,218 spares.
+     - ``electrical`` and ``goals`` in release 1.3's sign-off run, the
+       stage's repair lines.
+     - T1_OUTCOME
+   * - T2
+     - The 58 spare flops hang on 46 ``clk`` leaves, some of which clock
+       camera and eye port registers, and the router takes up and routes
+       those leaves again. The stage reports only each spare's skew to one
+       neighbour, so a shift of release 1.1's own sinks on those leaves, and
+       its cost to hold at FF, is not measured.
+     - medium
+     - No change to the stage. Sign-off's port skew and hold at FF on
+       release 1.3 are compared with release 1.1's in the run record.
+     - ``clocks`` and hold at FF in both modes in release 1.3's sign-off
+       run.
+     - T2_OUTCOME
+   * - T3
+     - The reach was measured to a cluster's centre, but 15 of 17 kinds have
+       one spare a cluster, and legalization moved a spare flop 4.7 um from
+       its place. A cell 37.9 um from a centre could lie 43 um from the only
+       SDFHx1 near it.
+     - low
+     - The spare check measures every standard cell against the nearest
+       spare of each kind.
+     - Own spare check. Seen to fail with one spare flop moved 60 um (565
+       cells beyond 38 um).
+     - T3_OUTCOME
+   * - T4
+     - The spare flops are all on ``clk``. A fix in the ``cfg_clk`` front end
+       of the register port would have to move one to a ``cfg_clk`` leaf,
+       which changes the clock tree and needs a crossing entry.
+     - low
+     - None in this release. The specification states it, and the
+       integration notes list it.
+     - Reading.
+     - Open, listed.
+   * - T5
+     - Each cluster has only a tie to 0, so a spare used with an input held
+       at 1 needs a constant 1.
+     - low
+     - A spare inverter on the tie gives the 1, as the specification now
+       says.
+     - Reading.
+     - Stated in the specification.
+   * - T6
+     - A spare flop joined to a scan chain in metal lengthens the chain and,
+       between flops of other leaves, leaves shift hold at FF untimed.
+     - low
+     - The specification says to join it beside its neighbour on the same
+       leaf and to renew the chain report, the flush and shift hold at FF
+       with the fix.
+     - The fix's own checks, when one is made.
+     - Stated in the specification.
+   * - T7
+     - The goals count the moved cells but not which ones, so a skipped port
+       and another moved cell would pass.
+     - low
+     - A check in ``make eco2-checks`` requires the moved cells to be exactly
+       the first cells of the listed ports.
+     - Own check, seen to fail on one extra moved cell.
+     - T7_OUTCOME
+   * - T8
+     - Some figures disagreed: 1.4 against 1.8 ps between the extractions,
+       129 um as a distance where it is a routed length, and a share whose
+       count was not named.
+     - low
+     - Corrected in the specification and the make settings.
+     - Reading.
+     - Corrected.
