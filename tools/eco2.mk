@@ -99,3 +99,22 @@ $(ECO2_EQUIV)/verdict.txt: $(ECO_LAYOUT)/final.v $(ECO2_LAYOUT)/final.v scripts/
 	  echo "budget_wall_s: 1800"; } > $(ECO2_EQUIV)/job.yaml
 	cd "$$(cd $(ECO2_EQUIV) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.log | sed 's/.*Verdict/Verdict/' | tee verdict.txt; exit $$status
+
+# Setup and hold through the listed ports at SS and FF, on release 1.1 (sign-off's extraction of it) and on
+# release 1.3 (sign-off's, once its run exists, else the layout flow's)
+ECO2_PORT_TIMING := $(ECO2_DIR)/port-timing
+
+.PHONY: eco2-port-timing
+eco2-port-timing:
+	@mkdir -p $(ECO2_PORT_TIMING)
+	for release in 1.1 1.3; do for corner in SS FF; do \
+	  if [ $$release = 1.1 ]; then odb=$(ECO_RESULTS)/6_final.odb; spef=build/signoff-eco2-start/parasitics/$$corner.spef; \
+	  else odb=$(ECO2_RESULTS)/6_final.odb; spef=build/signoff/eco2/parasitics/$$corner.spef; \
+	    [ -s $$spef ] || spef=$(ECO2_RESULTS)/6_final.spef; fi; \
+	  case $$corner in SS) libs="$(GRADE_LIBS_SS)";; FF) libs="$(GRADE_LIBS_FF)";; esac; \
+	  ODB=$$odb SPEF=$$spef LIBERTY_FILES="$$libs" SDC=$(abspath constraints/dhf_func.sdc) PORTS=$(abspath $(ECO2_PORTS)) \
+	    REPORT=$(ECO2_PORT_TIMING)/$${release}_$$corner.tsv TIMER_TCL=tools/views_timer.tcl THREADS=4 \
+	    $(LAYPNR) -no_init -exit flow/eco2_port_timing.tcl > $(ECO2_PORT_TIMING)/$${release}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO2_PORT_TIMING)/$${release}_$$corner.log; exit 1; }; \
+	  echo "$$release $$corner: $$spef"; \
+	done; done
