@@ -143,8 +143,9 @@ check: check-files
 # Continuous integration: every step runs, and any failure fails the whole. The simulation steps (four threads)
 # run beside the build steps (eight), each lane in its own order, after the patched sources and ECO 1's synthesis
 # are made once so that neither lane remakes them under the other. The grade's early run needs no layout, so it
-# takes the simulation lane, which has room. A lane's log is shown when it ends.
-CI_SIM_STEPS ?= bench unit eco-bench eco-unit grade-bench grade-early
+# takes the simulation lane, which has room, by a rule that remakes none of its inputs. A lane's log is shown when
+# it ends.
+CI_SIM_STEPS ?= bench unit eco-bench eco-unit grade-bench grade-early-made
 CI_BUILD_STEPS ?= synth equiv layout equiv-routed layout-slack early-placed checks \
                   eco eco-equiv eco-slack eco-checks \
                   grade grade-equiv grade-slack grade-checks \

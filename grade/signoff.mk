@@ -13,6 +13,13 @@ grade-bench: grade-sources
 grade-early: grade-sources $(ECO_SYNTH)/dhf.v
 	$(SIGNOFF_RUN) $(GRADE_CONFIG) --early $(ECO_SYNTH)/dhf.v --out build/signoff-grade-early
 
+# The same run for CI's simulation lane, with no rule to remake its inputs, which CI's first step has made, so that
+# it never remakes a stamp beside the build lane
+.PHONY: grade-early-made
+grade-early-made:
+	@[ -s $(ECO_SYNTH)/dhf.v ] && [ -s $(GRADE_DESIGN) ] || { echo "$@: ECO 1's netlist or the grade's description is missing"; exit 1; }
+	$(SIGNOFF_RUN) $(GRADE_CONFIG) --early $(ECO_SYNTH)/dhf.v --out build/signoff-grade-early
+
 # The grade's routed netlist against release 1.1's (tools/grade.mk). Sign-off's equivalence check proves it
 # against the patched RTL's synthesized netlist in the whole run.
 grade-equiv: grade-equiv-routed
