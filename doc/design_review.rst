@@ -633,7 +633,7 @@ it.
        stays kept.
      - ``constrained`` in release 1.3's whole sign-off run, ``--early`` on
        release 1.3 in CI, the floorplan check's spare rule.
-     - S1_OUTCOME
+     - Pass. ``constrained`` passed in release 1.3's whole run (19 of 19) and in CI's early run; 58 spare flops on 46 leaves, skew to the neighbour at most 5.68 ps.
    * - S2
      - The ``scan_en`` settling check expects every scan flop's enable in
        ``scan_en``'s fan-out and stops when one is not, so it fails on the
@@ -644,7 +644,7 @@ it.
        spare lacks ``scan_en``.
      - Own checks on release 1.3's layout. Seen to fail on a spare with SE
        on ``scan_en`` and on a flop of the chains renamed off them.
-     - S2_OUTCOME
+     - Pass. 58 spare flops left out by name, every other SE reached from ``scan_en``.
    * - S3
      - A pin wire bound in fF or um misses the wire's resistance. An M3 wire
        reaches the RC of ``cam_a_data[153]``'s M4 wire at about 11 fF, passes
@@ -655,7 +655,7 @@ it.
        length reported beside it. The Liberty read-back at SS and FF stays
        the acceptance test.
      - Own pin wire check on release 1.3, ``make eco2-views``.
-     - S3_OUTCOME
+     - Pass. Largest pin wire 9.33 ps on sign-off's SS extraction against 11.9 ps; the views' Liberty read-back passed at SS and FF (within 2.44 ps).
    * - S4
      - A pitch that puts every cell within L of a cluster lets a fix that
        puts a spare between a driver and its load add 2L of wire, and on a
@@ -666,7 +666,7 @@ it.
        34 um of every place.
      - Own spare check on release 1.3's layout (largest distance against
        38 um). Seen to fail with one cluster removed (70 cells beyond 38 um).
-     - S4_OUTCOME
+     - Pass. Every standard cell at most 36.40 um from a spare of every kind.
    * - S5
      - Freeing a site at a pin by moving neighbours can move a south port
        register, a clock buffer or a hold cell, which fails the frozen
@@ -678,7 +678,7 @@ it.
        would be listed with its figure.
      - ``frozen`` and ``clocks`` in release 1.3's sign-off run, the moved
        cells with their reasons in the stage's report.
-     - S5_OUTCOME
+     - Pass. ``frozen`` and ``clocks`` passed; the 135 moved cells are the listed ports' first cells; port skew 12.2 ps (release 1.1: 12.1 ps).
    * - T1
      - Once the port cells move, the register or gate behind each eye output
        drives up to 124 um of wire. The plan repaired only paths under the
@@ -693,7 +693,7 @@ it.
        the 70 repair buffers beside the 1,218 spares.
      - ``electrical`` and ``goals`` in release 1.3's sign-off run, the
        stage's repair lines.
-     - T1_OUTCOME
+     - Pass. ``electrical`` passed; 30 slew and 40 hold buffers, 1,288 cells added of 1,488.
    * - T2
      - The 58 spare flops hang on 46 ``clk`` leaves, some of which clock
        camera and eye port registers, and the router takes up and routes
@@ -705,7 +705,7 @@ it.
        release 1.3 are compared with release 1.1's in the run record.
      - ``clocks`` and hold at FF in both modes in release 1.3's sign-off
        run.
-     - T2_OUTCOME
+     - Port skew 12.2 ps (12.1 ps), hold at FF +9.4 ps (+5.0 ps); sink-by-sink shift not measured, listed.
    * - T3
      - The reach was measured to a cluster's centre, but 15 of 17 kinds have
        one spare a cluster, and legalization moved a spare flop 4.7 um from
@@ -716,7 +716,7 @@ it.
        spare of each kind.
      - Own spare check. Seen to fail with one spare flop moved 60 um (565
        cells beyond 38 um).
-     - T3_OUTCOME
+     - Pass (36.40 um).
    * - T4
      - The spare flops are all on ``clk``. A fix in the ``cfg_clk`` front end
        of the register port would have to move one to a ``cfg_clk`` leaf,
@@ -750,7 +750,7 @@ it.
      - A check in ``make eco2-checks`` requires the moved cells to be exactly
        the first cells of the listed ports.
      - Own check, seen to fail on one extra moved cell.
-     - T7_OUTCOME
+     - Pass (135 of 135).
    * - T8
      - Some figures disagreed: 1.4 against 1.8 ps between the extractions,
        129 um as a distance where it is a routed length, and a share whose

@@ -107,6 +107,80 @@ fad413a (run record Speed grade 1.55 GHz), the estimates resting on the
 fakeram's typical-only model.
 
 
+Release 1.3 (spare cells)
+=========================
+
+Release 1.3 is release 1.1 with 58 clusters of spare cells and with the
+first cells of 135 long port wires moved to their pins (dalhousie-dhf
+specification, section Spare cells and port buffers, release 1.3). The
+function, ports, pin shapes, pin order, outline, supply straps, clock tree
+and scan chains are release 1.1's, and so is every port budget. It is the
+release for masks and the base for later metal-only fixes.
+
+=====================================  ====================  ====================
+Figure                                 release 1.1           release 1.3
+=====================================  ====================  ====================
+setup at SS, functional (sign-off)     +20.7 ps              +20.6 ps
+hold at FF, functional (sign-off)      +5.0 ps               +9.4 ps
+port skew at SS, clk                   12.1 ps               12.2 ps
+power at the workload (estimate)       151.3 mW              151.4 mW
+leakage at SS (estimate)               4.08 mW               4.09 mW
+static IR drop, VDD / VSS (estimate)   1.67% / 1.33%         1.67% / 1.33%
+largest pin wire delay at SS (Elmore)  32.45 ps              9.33 ps
+placed cells                           112,542               113,830
+final DEF sha256                       3821bd4e...           ba729e34...
+=====================================  ====================  ====================
+
+Spare map
+---------
+
+Every cluster holds the same 21 cells: INVx1 (3), BUFx2, NAND2x1, NAND3x1,
+NOR2x1, NOR3x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AOI21x1, OAI21x1, AOI22x1,
+OAI22x1, AO21x1, AO32x1 (2), SDFHx1 and TIELOx1, all LVT. Each instance is
+named ``spare_c<cluster>_<kind><n>`` (``spare_c07_nand20``,
+``spare_c07_inv2``), the tie ``spare_c<cluster>_tielo`` and its net
+``spare_c<cluster>_lo``. Every standard cell lies within 38 um of a spare of
+every kind. Places are the centres of the clusters' cells.
+
+.. include:: spare_map.rst
+
+Metal-only fixes
+----------------
+
+A fix on release 1.3 changes wires and vias on M1 to M7 only. It cuts the
+tie wire of each spare input it uses and wires the input to its driver, and
+wires the spare's output, which is open, to its loads. A spare flop is
+already clocked from the ``clk`` leaf in the table; it joins a scan chain
+beside its neighbour on that leaf, with its SE moved from the tie to
+``scan_en``'s nearest buffer. A constant 1 comes from a spare inverter on
+the tie. A fix in the ``cfg_clk`` front end has no spare flop of its clock.
+The fix is signed off with a configuration whose ``[frozen]`` start is
+release 1.3's final DEF, keeping ``base_layers``, ``ports``, ``pins``,
+``pin_order`` and ``outline``, so that every cell, fill and decap cell stays
+in its place.
+
+Releases and their views
+------------------------
+
+=======  ==========  ======  ==================================================
+Release  Grade       Spares  Views
+=======  ==========  ======  ==================================================
+1.0      1.475 GHz   none    ``make views`` (``build/views``)
+1.1      1.475 GHz   none    ``make views VIEWS_LAYOUT=build/eco/layout ...``
+1.2      1.55 GHz    none    ``make grade-views`` (``build/grade/views``)
+1.3      1.475 GHz   58      ``make eco2-views`` (``build/eco2/views``)
+=======  ==========  ======  ==================================================
+
+Release 1.2 carries no spares, and its SS model keeps the 5.46 ps read-back
+miss at ``cam_a_data[153]``, since the grade moved no cell. Release 1.3's views (``make eco2-views``) pass every read-back check: the
+Liberty models lie -1.75 to +2.03 ps from the block at SS and -2.44 to +2.36
+ps at FF, and the hold of ``cam_a_data[153]`` now reads 0.02 ps from the
+block, since its buffer sits 2.5 um from the pin. The figures of the table
+come from the whole ``make signoff`` run of commit a2d208e (run record ECO 2:
+spare cells and port buffers at their pins), the estimates resting on the
+fakeram's typical-only model.
+
+
 Hand-off views
 ==============
 

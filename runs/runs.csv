@@ -35,3 +35,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 034,2026-12-23,fad413a,sign-off (release 1.0),0.0148,0.000,0.0092,1,0,,97848
 035,2026-12-23,fad413a,sign-off (release 1.1),0.0207,0.000,0.0050,1,0,,97669
 036,2026-12-23,fad413a,grade sign-off (release 1.2),0.0063,0.000,0.0050,1,0,,97669
+037,2026-12-23,a2d208e,ECO 2 route (router's timing),0.0173,0.000,0.0097,1,0,,113830
+038,2026-12-23,a2d208e,sign-off (release 1.0),0.0148,0.000,0.0092,1,0,,97848
+039,2026-12-23,a2d208e,sign-off (release 1.1),0.0207,0.000,0.0050,1,0,,97669
+040,2026-12-23,a2d208e,grade sign-off (release 1.2),0.0063,0.000,0.0050,1,0,,97669
+041,2026-12-23,a2d208e,ECO 2 sign-off (release 1.3),0.0206,0.000,0.0094,1,0,,97669
