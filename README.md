@@ -11,32 +11,54 @@ flat ASAP7 macro, level and top `dhf`, with 16 SRAMs, in two speed grades:
 
 ![dhf layout, routed, cells only](doc/layout.png)
 
-![release 1.2: the 569 swapped and sized cells in red](doc/grade_cells.png)
+**Release 1.3: commit a2d208e (records in later commits), signed off (SIGNOFF PASS).** Release 1.3 is
+release 1.1 with 58 clusters of 21 spare cells (1,218 cells, 1.07% of the
+placed cells) and with the first cells of 135 long port wires moved to their
+pins, made as ECO 2 on release 1.1's routed database with the same function
+(specification, section Spare cells and port buffers, release 1.3). It is
+the 1.475 GHz release for masks and the base for metal-only fixes. From a
+clean clone of commit a2d208e, one `make signoff RECORD=1` ran whole in its
+own order (247 minutes, two sign-off runs side by side): it rebuilt and
+signed off release 1.0 (SIGNOFF PASS), release 1.1 (SIGNOFF PASS), release
+1.2 (SIGNOFF PASS) and release 1.3 (SIGNOFF PASS), with nothing pending in
+`tb/pending`, and the project's own checks passed on all four layouts
+(`runs/009`). Later commits add the kind-by-kind spare reach and the moved-cells checks (run on the same layout, final DEF sha256 ba729e34...), CI's lane change for the grade's early run, and documents and records.
 
-**Release 1.2: commit bb6c148, signed off (SIGNOFF PASS).** Release 1.2 is
-the 1.55 GHz grade of release 1.1, closed at a 645 ps core clock on release
-1.1's routed database with the same function (specification, section Speed
-grade 1.55 GHz). 561 gates went from LVT to SLVT and 8 were sized; no cell
-moved and none was added. From a clean clone of commit fad413a, one `make
-signoff RECORD=1` ran whole in its own order (205 minutes): it rebuilt and signed
-off release 1.0 (SIGNOFF PASS), release 1.1 (SIGNOFF PASS) and the grade
-(SIGNOFF PASS), with nothing pending in `tb/pending`, and the project's own
-checks passed on all three layouts (`runs/008`). Later commits change only
-documents and run records.
+**Release 1.2: commit bb6c148**, the 1.55 GHz grade of release 1.1 (Vt swaps
+and sizes on its routed database, no spares), final DEF sha256 5bac38a9...
+(`runs/008`).
 
 **Release 1.1: commit bca5937**, the 1.475 GHz grade with the hole counters
 (HOLES_0, HOLES_1), made by ECO 1 on release 1.0's routed database, and the
-base of release 1.2. Make rebuilds it exactly (final DEF sha256 3821bd4e...),
-and the grade starts from that database only (`runs/007`).
+base of releases 1.2 and 1.3. Make rebuilds it exactly (final DEF sha256
+3821bd4e...), and the grade and ECO 2 start from that database only
+(`runs/007`).
 
 **Release 1.0: commit 7281303**, the base of 1.1. Its RTL, tests and scripts
 are unchanged, so make still rebuilds its layout exactly (final DEF sha256
 9a28cd8d...), and ECO 1 starts from that database only (`runs/006`).
 
-The figures below come from that `make signoff` run on commit fad413a,
+The figures below come from that `make signoff` run on commit a2d208e,
 unless a row names another run.
 
 ## Targets and results
+
+Release 1.3 (`signoff/dhf_eco2.toml`), from that run:
+
+| Target (the specification's) | Bound | Measured (release 1.3) | Run |
+|---|---|---|---|
+| Core clock 678 ps, setup at SS, TT, FF, both modes | slack >= 0 | met; worst +0.021 ns (functional, SS); TT +0.135, FF +0.193; shift +2.19 ns | `runs/009` |
+| Hold at SS, TT, FF, both modes | slack >= 0 | met; worst +0.009 ns (FF) | `runs/009` |
+| South port registers about their mean clock arrival | within 30 ps | 12.2 ps at SS | `runs/009` |
+| Pin wire delay of every signal port (Elmore, SS) | <= 11.9 ps | 9.33 ps largest (was 32.45 ps) | `make eco2-checks` in `runs/009` |
+| Liberty read-back of the views | within 5 ps | SS -1.75 to +2.03 ps, FF -2.44 to +2.36 ps, passes | `make eco2-views` |
+| Spare cells | plan | 58 clusters of 21 cells, 1,218 (1.07%); every cell within 38 um of a spare of every kind (36.40 um) | `runs/009` |
+| Cells added / moved / resized / removed | <= 1,488 / 135 / 0 / 0 | 1,288 / 135 / 0 / 0 | `runs/009` (goals) |
+| Static IR drop per rail | <= 3% | VDD 1.67%, VSS 1.33% (estimate) | `runs/009` |
+| Power at the workload | none | 151.4 mW, leakage 4.09 mW at SS (estimates) | `runs/009` |
+| Function | release 1.1's | routed netlist equal to release 1.1's with `spare_*` out (`make eco2-equiv`), sign-off's equiv and rtl pass | `runs/009`, CI |
+
+The tables below for releases 1.2 and 1.1 come from the `make signoff` run of `runs/008`; the run of `runs/009` gave the same figures for both (setup +0.006 and +0.021 ns, hold +0.005 ns).
 
 The 1.55 GHz grade, release 1.2 (sign-off configuration `signoff/dhf_1g55.toml`):
 
@@ -116,12 +138,14 @@ on commit f5d6eb4, whose code is that of the release.
 
 Open:
 
+* `make signoff` of four releases took 247 minutes at two runs side by side, three jobs each (memory peaked at 46.4 of 47 GB), above the three and a half hours aimed at (`runs/009`).
+* Release 1.3's spare flops are on `clk` only, so a fix in the `cfg_clk` front end has none of its own clock; no metal-only fix has yet been made on release 1.3.
 * Global-route overflow: 1 edge, one track over the router's reserve, with
   free tracks left, in release 1.0's layout (from 7 on the layout of commit
   d32fdcc; eleven layouts judged, `runs/006`), kept by ECO 1's and the
   grade's incremental routes. Best figure 1.
 * The Liberty read-back of `make views-check` fails at SS on the views of
-  releases 1.1 and 1.2: the model is 5.46 ps optimistic at the hold of
+  releases 1.1 and 1.2 (release 1.3's passes, its port buffers at their pins): the model is 5.46 ps optimistic at the hold of
   `cam_a_data[153]`, against a 5 ps bound; FF lies within 5.3 ps of the
   block. Timing each gate input on its own in the writer removed the
   register port's 5.31 ps error; the rest comes from the 16.5 fF wire
@@ -158,7 +182,8 @@ which also says which tool runs each step.
 | `make grade` | the 1.55 GHz grade on release 1.1's routed database, to GDS in `build/grade/layout/` (about 2 minutes); it stops unless the start's final DEF is release 1.1's |
 | `make grade-analysis`, `make grade-report` | release 1.1 timed at 645 ps in both modes at SS, TT and FF, and its tables |
 | `make grade-views` | the grade's views at 645 ps in `build/grade/views/`, read back |
-| `make signoff` | synthesis, layout, release 1.0's whole sign-off run and own checks, then ECO 1's and the grade's, each with its own checks (about three and a half hours; `RECORD=1` renews `runs/signoff.csv`) |
+| `make eco2`, `make eco2-views`, `make eco2-checks` | ECO 2 (release 1.3) on release 1.1's routed database to GDS in `build/eco2/layout/` (about 90 s), its views, its own checks with the spare and pin wire checks |
+| `make signoff` | all four releases rebuilt and signed off, two runs side by side, then the own checks of each (about four hours; `RECORD=1` renews `runs/signoff.csv`) |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
@@ -172,6 +197,6 @@ CI runs `.ci/run`, which checks the tools and calls `make ci`.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | layout settings and hooks, the ECO's and grade's stage scripts; pin order generator, analysis tables and own checks |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the 1.55 GHz grade, and the locked limits |
-| `eco/`, `grade/` | ECO 1's RTL and test patches and its make rules; the grade's make rules |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.55 GHz grade and ECO 2, and the locked limits |
+| `eco/`, `grade/`, `eco2/` | ECO 1's RTL and test patches and its make rules; the grade's make rules; ECO 2's spare plan, port list and make rules |
 | `runs/` | run table and records |
