@@ -52,3 +52,10 @@ doc/eco2_spares.png: $(ECO2_LAYOUT)/final.def scripts/cells_picture.py
 eco2-views: eco2 eco-sources
 	$(MAKE) --no-print-directory views views-check VIEWS_LAYOUT=$(ECO2_LAYOUT) VIEWS_DIR=$(ECO2_DIR)/views \
 	  VIEWS_MODEL=$(ECO_SRC)/model/dhf_model.sv VIEWS_SIGNOFF=$(ECO2_CONFIG)
+
+# The spare map of the integration notes, from the spare check's map of release 1.3
+.PHONY: eco2-spare-map
+eco2-spare-map: doc/spare_map.rst
+
+doc/spare_map.rst: $(ECO2_DIR)/checks/spares/spare_map.csv $(ECO2_LAYOUT)/reports/eco2_spare_map.rpt scripts/spare_map_table.py
+	python3 scripts/spare_map_table.py --map $< --stage $(ECO2_LAYOUT)/reports/eco2_spare_map.rpt -o $@
