@@ -167,13 +167,14 @@ Registers
 =========
 
 Registers are 32 bits wide and indexed by ``reg_addr``. Unused bits read 0 and
-are ignored when written. A write returns ``reg_rdata`` 0, and reads have no
-side effects. All registers are in the core domain and are reset by the core
-reset only.
+are ignored when written. A write returns ``reg_rdata`` 0, except a write of
+TILES_OUT in release 1.4, which returns the counter that it clears (see Tile
+counter). Reads have no side effects. All registers are in the core domain and
+are reset by the core reset only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 16 7 14 41
+   :widths: 8 13 16 11 13 39
 
    * - Index
      - Name
@@ -196,17 +197,20 @@ reset only.
      - 1 when EN is 0 and no tile is in the block.
    * - 0x02
      - TILES_OUT
-     - 15:0
-     - RO
+     - 15:0, and 16 WRAPPED (1.4)
+     - RO, a write reads and clears (1.4)
      - 0
-     - Tiles whose last eye beat was taken since the core reset. Wraps to 0
-       after 65,535.
+     - Tiles whose last eye beat was taken since the core reset, and in
+       release 1.4 since the last write of TILES_OUT. Bits 15:0 wrap to 0
+       after 65,535. See Tile counter.
    * - 0x03
      - ID
-     - 7:0 LANES, 31:8 0x000DF1
+     - 7:0 LANES, 31:8 0x000DF2 (1.4) or 0x000DF1 (1.0 to 1.3)
      - RO
      - constant
-     - Reads 0x000DF107 at the default 7 lanes.
+     - Reads 0x000DF207 at the default 7 lanes in release 1.4, and
+       0x000DF107 in releases 1.0 to 1.3, the 1.55 GHz release 1.2 included.
+       The new code tells software that TILES_OUT reads and clears.
    * - 0x04
      - GAIN_A0
      - 15:0, signed
@@ -275,6 +279,33 @@ GAIN, THRESHOLD, BG_SHIFT and BG_TABLE are taken into a snapshot when a tile
 starts, so a write applies from a tile boundary (see Where requests meet). A
 tile uses the gain pair of its own eye (GAIN_A0 and GAIN_B0 for eye 0, GAIN_A1
 and GAIN_B1 for eye 1), and no other setting depends on the eye.
+
+
+Tile counter
+============
+
+TILES_OUT counts a tile when its last eye beat is taken. Its 16 bits wrap
+after 65,536 tiles, which is 2.9 stereo frames of 3,600x3,200 at 22,600 tiles
+a stereo frame. In releases 1.0 to 1.3 it is read only, so software takes a
+frame's count as the difference of two reads modulo 2^16 and cannot see a
+turn that it missed.
+
+Release 1.4 adds a read-and-clear access and a wrap flag. A write of TILES_OUT,
+whatever its data, returns bits 16:0 as they stood on ``reg_rdata`` and clears
+them. WRAPPED (bit 16) is set by a count that takes bits 15:0 from 0xFFFF to
+0, and it holds until the next write of TILES_OUT or a core reset. With
+WRAPPED at 0 a write's value is the number of tiles since the previous write.
+With WRAPPED at 1 more than 65,535 tiles have passed, and the number is bits
+15:0 plus an unknown multiple of 65,536. Reads of TILES_OUT return the same
+bits without side effect, and the configuration reset leaves them.
+
+The write takes the counter's value and clears it in one core cycle, so no
+tile is lost between the two, as it would be between a read and a separate
+clearing write. Software writes TILES_OUT once at each frame end and takes each frame's tiles from the values (see Where
+requests meet for the timing). For example, a write that returns 0x00005848
+covered 22,600 tiles, one stereo frame. One that returns 0x00010123 covered
+291 tiles and at least one whole turn, so at least two frame-end writes were
+missed.
 
 
 Hole counters
@@ -350,6 +381,35 @@ Where requests meet
        includes every hole of each tile whose first eye beat left before
        ``C0``, and none of a row whose segment 1 had not been accepted on both
        cameras by ``C1``.
+   * - A write of TILES_OUT while a tile finishes (release 1.4)
+     - The tile is in the value of exactly one write, this one or the next.
+       Its count (``tile_out``) is high in the core cycle after the edge at
+       which its last eye beat is taken, and bits 15:0 change at the end of
+       that cycle. The write takes its value and clears the bits in one core
+       cycle, and a count in that cycle goes into the cleared counter. A last
+       eye beat taken at an edge before the one that starts the write's cycle
+       is therefore in the write's value. One taken at the edge that starts the
+       write's cycle (just before it), at the edge that ends it (in it) or at
+       the edge after (just after it) is in the next write's value, and in the
+       first case TILES_OUT reads 1 after the write. At the port, with the
+       core edges after ``C0`` numbered from 1, the write's cycle runs from
+       edge 3 to 4, or from 4 to 5 with the synchronizer's extra cycle, and
+       edge 5 comes before ``C1``. A tile whose last eye beat is taken at or
+       before edge 2 is in the write's value, one taken at edge 4 or later
+       (so at ``C1`` or later) is in the next write's, and one taken at edge
+       3 is in either.
+   * - A write of TILES_OUT while bits 15:0 wrap (release 1.4)
+     - The clear comes first. If the count that takes bits 15:0 from 0xFFFF to
+       0 falls in the write's cycle, the write returns 0x0000FFFF (0x0001FFFF
+       after an earlier wrap), and TILES_OUT then reads 1 with WRAPPED 0. The
+       wrapping tile is in the next write's value, and no wrap is flagged. If
+       the count falls in the cycle before, the write returns 0x00010000 and
+       TILES_OUT then reads 0. The two writes cover the same tiles either way.
+   * - A read of TILES_OUT while bits 15:0 wrap (release 1.4)
+     - The value from before the wrap (0x0000FFFF, or 0x0001FFFF after an
+       earlier wrap) or after it (0x00010000). WRAPPED and bits 15:0 change
+       at the same edge and are read as one word, so a read never shows
+       wrapped bits without WRAPPED.
    * - Two register requests
      - They cannot overlap, and they are performed in the order issued.
    * - EN cleared while both cameras are inside the same tile
@@ -409,6 +469,48 @@ Where requests meet
        start after EN is set counts as eye 0. A tile that starts just as the
        write takes effect counts for the eye that the row on EN against the
        eye of a tile gives it, which is also the eye of its gains.
+   * - A core reset while tiles run, and a write of TILES_OUT raised in the
+       first ``cfg_clk`` cycle after ``rst_n`` rises (release 1.4)
+     - The reset clears bits 16:0, so the tiles counted since the previous
+       write are lost along with the tiles that the reset drops. The write is
+       held, performed after the core leaves reset, and returns what was
+       counted since, which is 0 because no tile can finish before EN is set
+       again. A write of TILES_OUT in flight at the reset returns the value
+       from before the reset if the core performed it before, and 0 if it is
+       performed after.
+   * - A configuration reset while tiles run, and a write of TILES_OUT raised
+       in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises (release 1.4)
+     - Bits 16:0 keep counting through the reset. The write is taken once the
+       front end leaves reset, like a request held through it, and returns and
+       clears them as at any other time.
+   * - A configuration reset while a write of TILES_OUT is in flight (release
+       1.4)
+     - If ``reg_ack`` has not been given, the master issues the write again,
+       as for every request. If the core had performed the first write, the
+       value that it returned is lost and its tiles with it, and the second
+       write returns only the tiles counted since. Otherwise the second write
+       returns them all. Software cannot tell the two apart, so it must take
+       that value as a lower bound.
+   * - One write of TILES_OUT at each frame end while tiles stream (release
+       1.4)
+     - Every tile is in exactly one write's value, so the values add up to
+       the tiles that left, whatever the timing of the writes, unless WRAPPED
+       is 1, a core reset clears the bits, or a configuration reset cuts off a
+       write. A frame-end write whose ``reg_req`` rises after the last eye
+       beat of the frame's last tile always counts that tile, because ``C0``
+       follows ``reg_req`` and the tile only needs its beat at or before edge
+       2 after ``C0``. The write holds no tile of the next frame if ``C1``
+       comes no later than the last eye beat of that frame's first tile. A
+       frame-end write thus gives the frame's tiles exactly if it is taken in
+       the gap between the two tiles, which is one slot while tiles stream
+       (190 core cycles or 129 ns at 7 lanes) and never under 128 core
+       cycles (86.8 ns), since a tile is 128 eye beats. A write outside the
+       gap moves tiles between the values of two frames and keeps the sum.
+       For example, at 7 lanes let the frame's last tile finish at 0 ns and
+       the next frame's first tile at 129 ns. A write raised at 40 ns with
+       the port idle is taken by 44 ns, has ``C1`` by 48 ns and returns
+       0x00005848, the 22,600 tiles of a stereo frame. Raised at 130 ns, it
+       would return 22,601 tiles and the next frame's write 22,599.
 
 
 Resets

@@ -331,7 +331,8 @@ Index      Name           Bits      Read by
 =========  =============  ========  ============================================
 0x00       CTRL           0         camera inputs and sequencer, live
 0x01       STATUS         0         read only, from the sequencer
-0x02       TILES_OUT      15:0      read only, counted from ``tile_out``
+0x02       TILES_OUT      15:0      read only, counted from ``tile_out``, with
+                                    WRAPPED at 16 and a clearing write (1.4)
 0x03       ID             31:0      read only, constant
 0x04       GAIN_A0        15:0      front end, snapshot, eye 0
 0x05       GAIN_B0        15:0      front end, snapshot, eye 0
@@ -438,6 +439,90 @@ least once in 371 frames. The counters neither clear on read nor saturate. A
 counter cleared by its read was considered and rejected, because the holes
 that arrive in the 35 to 41 core cycles between the read and the clear would
 be lost, up to about 330 holes a frame.
+
+
+Tile counter
+============
+
+TILES_OUT counts ``tile_out``, the push unit's ``done``, which is high for one
+cycle after a tile's last eye beat is taken. Release 1.4 (ECO 3) makes a write
+of TILES_OUT return the counter and clear it, and adds a wrap flag, WRAPPED, at
+bit 16. ID then reads 0x000DF2 in place of 0x000DF1. The change is made in
+metal on release 1.3's spare cells (see Metal-only fix, release 1.4), and the
+other registers are those of release 1.3.
+
+Why the counter clears on a write
+---------------------------------
+
+=====================================  ==================================  ==============
+Quantity                               Derivation                          Value
+=====================================  ==================================  ==============
+tiles per stereo frame                 3,600 x 3,200, 113 x 100 per eye    22,600
+stereo frames in one turn of 16 bits   65,536 / 22,600                     2.9
+back-to-back register accesses         6 or 7 ``cfg_clk`` cycles           35 to 41 core
+                                       (24 to 28 ns) at 678 ps             cycles
+=====================================  ==================================  ==============
+
+Before release 1.4 software takes a frame's tiles as the difference of two
+reads modulo 2^16, and a turn that happens between two reads goes unseen. A
+read followed by a clearing write would lose the tiles counted in the 35 to 41
+core cycles between the two accesses, the same loss that ruled out a clearing
+read for the hole counters (Hole counters, Width). We therefore take the value
+and clear the counter in the same access, and flag a wrap so that software
+sees when more than 65,535 tiles have passed since the previous write.
+
+Counter and flag
+----------------
+
+``dhf_regs`` holds the count (``tiles_out_count``) and the flag
+(``tiles_out_wrapped``) in one register block. ``tiles_out_clear`` decodes a
+write to 0x02 in the access cycle. The block takes the first of these that
+applies:
+
+#. The core reset clears the count and the flag.
+#. ``tiles_out_clear`` loads the count with ``tile_out`` (0 or 1) and clears
+   the flag.
+#. ``tile_out`` adds 1 to the count, and sets the flag when the count was
+   0xFFFF.
+
+The clear wins over the count, so a tile counted in the write's cycle lands
+in the cleared counter and belongs to the next write. At a count of 0xFFFF
+such a tile leaves 1 with the flag at 0, because the counter never wrapped.
+
+The read multiplexer gives ``{tiles_out_wrapped, tiles_out_count}`` at 0x02.
+The read data register (``rdata``) loads zero on every write except one to
+0x02, where it loads the multiplexer's value. That happens at the same edge as
+the clear, so the write returns the bits as they stood in its access cycle.
+The hole counters' read register holds zero on a write, so the OR of the two
+registers is the counter's value. For this write, step 2 of the access table
+(Clocks and modes) both writes the register and registers the read data.
+
+Timing
+------
+
+The core edges are counted from the first one after ``C0``, the ``cfg_clk``
+edge that takes the request (interface document, section Register port).
+
+===============================  ==========================================  =============================
+Event                            Derivation                                  When
+===============================  ==========================================  =============================
+``tile_out`` high                ``done`` registered from the last accept    the cycle after the edge of
+                                                                             the tile's last eye beat
+count includes the tile          counter registered from ``tile_out``        one edge after ``tile_out``
+                                                                             rises
+synchronized request             two-flop synchronizer from ``C0``           2 (3)
+``access`` high                  ``start`` registered as ``access_pending``  from 3 to 4 (4 to 5)
+clear and read data              end of the access cycle                     4 (5)
+latest clear after ``C0``        5 x 678 ps                                  3.39 ns, before ``C1`` at
+                                                                             4.0 ns
+===============================  ==========================================  =============================
+
+The figures in parentheses hold when the synchronizer takes its extra cycle.
+A tile whose last eye beat is taken at edge 2 or earlier has its count in the
+counter by the start of the access cycle, and one taken at edge 4 or later
+counts in the access cycle or after it. The outcomes at the ports, the resets
+and the software sequence are given in the interface document, section Where
+requests meet.
 
 
 Clocks, modes and resets
