@@ -43,6 +43,8 @@ include grade/signoff.mk
 include eco2/eco2.mk
 include eco2/signoff.mk
 -include tools/eco2.mk
+include eco3/eco3.mk
+-include tools/eco3.mk
 
 # The placed DEF that CI judges early
 PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def
