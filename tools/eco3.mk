@@ -144,3 +144,84 @@ $(ECO3_TIMING)/%.tsv: flow/eco3_timing.tcl tools/views_timer.tcl $(ECO3_TIMING_G
 	  $(LAYPNR) -no_init -exit flow/eco3_timing.tcl > $(ECO3_TIMING)/$*.log 2>&1 \
 	  || { tail -n 20 $(ECO3_TIMING)/$*.log; exit 1; }
 	mv $@.new $@
+
+# Release 1.4's routed netlist against the reference netlist, with the unused spares taken out by the list of used
+# ones and scan held in its functional mode
+ECO3_EQUIV := $(ECO3_DIR)/equiv-routed
+ECO3_EQUIV_ROUTED_LIBS = $(ECO3_EQUIV_LIBS) $(subst SEQ_LVT,SEQ_SLVT,$(filter %SEQ_LVT_SS_nldm_220123.lib,$(ECO3_EQUIV_LIBS)))
+
+.PHONY: eco3-equiv-routed
+eco3-equiv-routed: $(ECO3_EQUIV)/verdict.txt
+
+$(ECO3_EQUIV)/verdict.txt: $(ECO3_LAYOUT)/final.v $(ECO3_SYNTH)/dhf.v eco3/used_spares.csv scripts/proof_netlist.py
+	rm -rf $(ECO3_EQUIV)
+	mkdir -p $(ECO3_EQUIV)/in
+	python3 scripts/proof_netlist.py $(ECO3_SYNTH)/dhf.v --no-scan-out -o $(ECO3_EQUIV)/in/ref.v
+	python3 scripts/proof_netlist.py $(ECO3_LAYOUT)/final.v --used eco3/used_spares.csv --no-scan-out \
+	  -o $(ECO3_EQUIV)/in/dhf.v
+	cp -r $(ECO3_SYNTH)/run/stages $(ECO3_EQUIV)/in/stages
+	{ echo "input_paths: [in/ref.v, in/dhf.v]"; \
+	  echo "verilog_design1_top: dhf"; \
+	  echo "verilog_design2_top: dhf"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(ECO3_EQUIV_ROUTED_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: [in/stages]"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; } > $(ECO3_EQUIV)/job.yaml
+	cd "$$(cd $(ECO3_EQUIV) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log | sed 's/.*Verdict/Verdict/' | tee verdict.txt; exit $$status
+
+# Release 1.4's routed netlist against release 1.3's, register by register with scan in both: the points that
+# differ must be exactly those of eco3/points.txt
+ECO3_POINTS := $(ECO3_DIR)/points
+
+.PHONY: eco3-points
+eco3-points: $(ECO3_POINTS)/verdict.txt
+
+$(ECO3_POINTS)/verdict.txt: $(ECO2_LAYOUT)/final.v $(ECO3_LAYOUT)/final.v eco3/points.txt scripts/eco3_points.py
+	rm -rf $(ECO3_POINTS)
+	mkdir -p $(ECO3_POINTS)/in
+	cp $(ECO2_LAYOUT)/final.v $(ECO3_POINTS)/in/release13.v
+	cp $(ECO3_LAYOUT)/final.v $(ECO3_POINTS)/in/release14.v
+	{ echo "input_paths: [in/release13.v, in/release14.v]"; \
+	  echo "verilog_design1_top: dhf"; \
+	  echo "verilog_design2_top: dhf"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(ECO3_EQUIV_ROUTED_LIBS)))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "report_json: report.json"; \
+	  echo "search: points"; \
+	  echo "max_reported_differences: 1000"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; } > $(ECO3_POINTS)/job.yaml
+	cd "$$(cd $(ECO3_POINTS) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  echo "eqcheck exit $$?" > exit.txt
+	python3 scripts/eco3_points.py $(ECO3_POINTS)/report.json --expect eco3/points.txt --exit-file $(ECO3_POINTS)/exit.txt \
+	  | tee $(ECO3_POINTS)/verdict.txt.new
+	mv $(ECO3_POINTS)/verdict.txt.new $@
+
+# Global-route overflow of releases 1.3 and 1.4: a fresh global route of each release's DEF with the layout flow's
+# layer adjustments. The edges over the adjusted capacity must be the same in both.
+ECO3_CONGESTION := $(ECO3_DIR)/congestion
+
+.PHONY: eco3-congestion
+eco3-congestion: $(ECO2_LAYOUT)/final.def $(ECO3_LAYOUT)/final.def flow/route_congestion.tcl
+	@mkdir -p $(ECO3_CONGESTION)
+	for release in 1.3 1.4; do \
+	  case $$release in 1.3) def=$(ECO2_LAYOUT)/final.def;; 1.4) def=$(ECO3_LAYOUT)/final.def;; esac; \
+	  LEFS="$(LAYOUT_LEFS)" DEF=$$def REPORT=$(ECO3_CONGESTION)/$$release.rpt THREADS=4 \
+	    FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	    MIN_CLK_ROUTING_LAYER=M5 $(LAYPNR) -no_init -exit flow/route_congestion.tcl > $(ECO3_CONGESTION)/$$release.log 2>&1 \
+	    || { tail -n 20 $(ECO3_CONGESTION)/$$release.log; exit 1; }; \
+	  grep -h '^Global-route overflow' $(ECO3_CONGESTION)/$$release.log | sed "s/^/release $$release: /"; \
+	done
+	@grep -h bbox $(ECO3_CONGESTION)/1.3.rpt | sort > $(ECO3_CONGESTION)/1.3.edges; \
+	grep -h bbox $(ECO3_CONGESTION)/1.4.rpt | sort > $(ECO3_CONGESTION)/1.4.edges; \
+	if cmp -s $(ECO3_CONGESTION)/1.3.edges $(ECO3_CONGESTION)/1.4.edges; then echo "eco3-congestion: the same edges in both"; \
+	else diff $(ECO3_CONGESTION)/1.3.edges $(ECO3_CONGESTION)/1.4.edges | head -n 20; echo "eco3-congestion: FAIL, release 1.4 changes the overflow"; exit 1; fi
