@@ -44,6 +44,8 @@ include eco2/eco2.mk
 include eco2/signoff.mk
 -include tools/eco2.mk
 include eco3/eco3.mk
+include eco3/signoff.mk
+-include eco3/masks.mk
 -include tools/eco3.mk
 
 # The placed DEF that CI judges early
@@ -104,14 +106,17 @@ early-placed: $(PLACED_DEF)
 
 # The whole sign-off runs. The design is one flat level with no hardened partition, so the timing of each run is
 # already the block's flat timing, and there is no separate flat-timing step.
-# Release 1.0 is signed off, ECO 1 is made on it (release 1.1), and the speed grade (release 1.2) and ECO 2
-# (release 1.3) are made on release 1.1. Each run starts once its layout exists, two side by side at three jobs
-# each, which is what the machine's memory carries. RECORD=1 renews runs/signoff.csv from the four runs.
+# make signoff rebuilds all five layouts, release 1.0, ECO 1 on it (release 1.1), the speed grade (release 1.2) and
+# ECO 2 (release 1.3) on release 1.1, and ECO 3 (release 1.4) on release 1.3, and signs off the two releases in
+# production, 1.4 and 1.2, side by side at three jobs each, which is what the machine's memory carries. SIGNOFF_ALL=1
+# signs off all five in two lanes. The project's own checks run on all five layouts either way. RECORD=1 renews
+# runs/signoff.csv from the runs.
 SIGNOFF_LANE_JOBS ?= 3
+SIGNOFF_ALL ?=
 
 signoff:
 	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_LANE_JOBS=$(SIGNOFF_LANE_JOBS) SIGNOFF_RECORD="$(SIGNOFF_RECORD)" \
-	  scripts/signoff_releases.sh
+	  SIGNOFF_ALL="$(SIGNOFF_ALL)" scripts/signoff_releases.sh
 
 # Slack of the routed layout, from the flow's own final report. Negative slack fails unless tb/pending lists
 # the slack check.
@@ -140,18 +145,27 @@ check: check-files
 	$(SIGNOFF) validate signoff/dhf_1g55.limits.toml
 	$(SIGNOFF) validate $(ECO2_CONFIG)
 	$(SIGNOFF) validate signoff/dhf_eco2.limits.toml
+	$(SIGNOFF) validate $(ECO3_CONFIG)
+	$(SIGNOFF) validate signoff/dhf_eco3.limits.toml
 	$(SIGNOFF) lock
 
 # Continuous integration: every step runs, and any failure fails the whole. The simulation steps (four threads)
-# run beside the build steps (eight), each lane in its own order, after the patched sources and ECO 1's synthesis
-# are made once so that neither lane remakes them under the other. The grade's early run needs no layout, so it
-# takes the simulation lane, which has room, by a rule that remakes none of its inputs. A lane's log is shown when
-# it ends.
-CI_SIM_STEPS ?= bench unit eco-bench eco-unit grade-bench grade-early-made
+# run beside the build steps (eight), each lane in its own order, after the patched sources and the synthesis of
+# ECO 1 and ECO 3 are made once so that neither lane remakes them under the other. The grade's early run and the
+# proof of ECO 3's reference netlist need no layout, so they take the simulation lane, which has room, by rules
+# that remake none of their inputs. A lane's log is shown when it ends.
+# Steps that make signoff still runs and CI leaves out:
+# - bench and eco-bench, the top testbench on release 1.0's RTL and on ECO 1's patch: RTL, patches, model and
+#   testbench are all held by the lock check, and release 1.2's sign-off runs the same patched bench at 645 ps.
+# - eco2-early and eco2-checks, release 1.3's early run and own checks: eco3-early and eco3-checks run the same
+#   checks on release 1.4's layout, which is release 1.3's with the fix in metal, and every build up to release 1.4
+#   stays in CI.
+CI_SIM_STEPS ?= unit eco-unit grade-bench grade-early-made eco3-unit eco3-bench eco3-equiv-synth
 CI_BUILD_STEPS ?= synth equiv layout equiv-routed layout-slack early-placed checks \
                   eco eco-equiv eco-slack eco-checks \
                   grade grade-equiv grade-slack grade-checks \
-                  eco2 eco2-equiv eco2-slack eco2-early eco2-checks
+                  eco2 eco2-equiv eco2-slack \
+                  eco3 eco3-equiv-routed eco3-points eco3-slack eco3-early eco3-checks
 CI_STEPS = $(CI_SIM_STEPS) $(CI_BUILD_STEPS)
 
 ci_lane = for step in $(1); do \
@@ -163,7 +177,7 @@ ci_lane = for step in $(1); do \
 .PHONY: ci
 ci:
 	@mkdir -p build; rm -f build/ci-*.log; \
-	$(MAKE) --no-print-directory eco-sources grade-sources eco-synth > build/ci-sources.log 2>&1 \
+	$(MAKE) --no-print-directory eco-sources grade-sources eco3-sources eco-synth eco3-synth > build/ci-sources.log 2>&1 \
 	  || { cat build/ci-sources.log; echo "the patched sources could not be made"; exit 1; }; \
 	( $(call ci_lane,$(CI_SIM_STEPS)) ) > build/ci-sim.log 2>&1 & sim=$$!; \
 	( $(call ci_lane,$(CI_BUILD_STEPS)) ) > build/ci-build.log 2>&1; \

@@ -68,3 +68,9 @@ eco3-unit-makefiles: eco3-sources
 .PHONY: eco3-used-spares
 eco3-used-spares:
 	python3 scripts/used_spares.py eco3/fix.csv --plan $(ECO2_SPARE_PLAN) -o eco3/used_spares.csv
+
+# The specification's table of the fix's connections, from the connection table and release 1.4's stage report
+.PHONY: eco3-connection-table
+eco3-connection-table:
+	python3 scripts/eco3_connection_table.py eco3/fix.csv $(ECO3_DIR)/layout/reports/eco3_connections.rpt \
+	  -o doc/eco3_connections.rst

@@ -273,5 +273,70 @@ if {$moved + $resized + $added + $removed > 0} {
   utl::error ECO 320 "The fix changed the base layers"
 }
 
+# Scan chains of release 1.4: release 1.3's, with each used spare flop
+# counted on the chain that it joined, found by following the chain from the
+# flop to its scan_out port
+proc chain_end {inst} {
+  set steps 0
+  while {$steps < 5000} {
+    incr steps
+    set out [$inst findITerm QN]
+    if {$out eq "NULL"} {
+      set out [$inst findITerm Q]
+    }
+    if {$out eq "NULL"} {
+      set out [$inst findITerm Y]
+    }
+    set net [$out getNet]
+    foreach port [$net getBTerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [$port getName] -> index]} {
+        return $index
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      foreach iterm [$net getITerms] {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|DLL|DHL)} $cell]} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    if {$next eq ""} {
+      utl::error ECO 321 "The scan chain after [$inst getName] ends at net [$net getName]"
+    }
+    set inst $next
+  }
+  utl::error ECO 322 "No scan_out within 5000 steps"
+}
+
+set added_flops {}
+foreach name [dict keys $used] {
+  set inst [$block findInst $name]
+  if {[regexp {^SDF} [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne "NULL"
+      && ![string match spare_c*_lo [[[$inst findITerm SE] getNet] getName]]} {
+    dict incr added_flops [chain_end $inst]
+    utl::info ECO 323 "Spare flop $name joins scan chain [chain_end $inst]"
+  }
+}
+set handle [open $::env(ECO3_START_CHAINS)]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [lindex $lines 0]
+foreach line [lrange $lines 1 end] {
+  if {[regexp {^(\d+)(\s+)(\d+)(.*)$} $line -> chain gap flops rest] && [dict exists $added_flops $chain]} {
+    set width [string length "$gap$flops"]
+    set line [format "%-*s%*d%s" [string length $chain] $chain $width [expr {$flops + [dict get $added_flops $chain]}] $rest]
+  }
+  puts $report $line
+}
+close $report
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/eco3_0_start.sdc $::env(RESULTS_DIR)/5_route.sdc

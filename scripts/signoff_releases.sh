@@ -1,17 +1,20 @@
 #!/usr/bin/env bash
-# Rebuild and sign off releases 1.0, 1.1, 1.2 and 1.3, two sign-off runs side by side
+# Rebuild all five layouts and sign off the releases in production, 1.4 and 1.2, side by side
 #
-# A sign-off run starts as soon as its layout exists, beside the builds that follow: release 1.0's run and then
-# release 1.2's in one lane, release 1.1's and then release 1.3's in the other. The project's own checks follow
-# once both lanes end, one release after another, so that no two makes share the build folder's stamps.
+# The layouts build in their order of descent: release 1.0, then 1.1 on it, then 1.2 and 1.3 on 1.1, then 1.4 on
+# 1.3. A sign-off run starts as soon as its layout exists, beside the builds that follow: release 1.2 in one lane,
+# release 1.4 in the other. With SIGNOFF_ALL=1 the lanes sign off all five releases, 1.0 then 1.2 in one and 1.1,
+# 1.3 and 1.4 in the other. The project's own checks follow once both lanes end, one release after another, so that
+# no two makes share the build folder's stamps.
 set -u
 make=${MAKE:-make}
 signoff=${SIGNOFF:-signoff}
 jobs=${SIGNOFF_LANE_JOBS:-3}
 record=${SIGNOFF_RECORD:-}
+all=${SIGNOFF_ALL:-}
 out=build/signoff
 mkdir -p $out
-rm -f $out/*.built $out/*.status
+rm -f $out/*.built $out/*.failed $out/*.status
 
 run() {
     local config=$1 folder=$2
@@ -26,6 +29,12 @@ wait_for() {
     [ -e $out/$1.built ]
 }
 
+# Sign-off of a release in a lane once its layout exists
+lane_run() {
+    local layout=$1 config=$2 folder=$3
+    if wait_for $layout; then run $config $folder; else echo 1 > $out/$folder.status; fi
+}
+
 build() {
     local name=$1; shift
     start=$SECONDS
@@ -36,28 +45,39 @@ build() {
     fi
 }
 
-build release synth layout || exit 1
-( run signoff/dhf.toml full
-  if wait_for grade; then run signoff/dhf_1g55.toml grade; else echo 1 > $out/grade.status; fi ) &
-lane_a=$!
-if build eco eco-sources eco; then
-    ( run signoff/dhf_eco1.toml eco1
-      if wait_for eco2; then run signoff/dhf_eco2.toml eco2; else echo 1 > $out/eco2.status; fi ) &
+if [ -n "$all" ]; then
+    folders="full eco1 grade eco2 eco3"
+    ( lane_run release signoff/dhf.toml full; lane_run grade signoff/dhf_1g55.toml grade ) &
+    lane_a=$!
+    ( lane_run eco signoff/dhf_eco1.toml eco1; lane_run eco2 signoff/dhf_eco2.toml eco2
+      lane_run eco3 signoff/dhf_eco3.toml eco3 ) &
     lane_b=$!
-    build grade grade-sources grade
-    build eco2 eco2
 else
-    touch $out/grade.failed $out/eco2.failed
-    echo 1 > $out/eco1.status
-    lane_b=
+    folders="grade eco3"
+    ( lane_run grade signoff/dhf_1g55.toml grade ) &
+    lane_a=$!
+    ( lane_run eco3 signoff/dhf_eco3.toml eco3 ) &
+    lane_b=$!
 fi
-wait $lane_a ${lane_b:-}
+
+# A failed build fails every layout built on it
+if build release synth layout && build eco eco-sources eco; then
+    build grade grade-sources grade || true
+    if build eco2 eco2; then
+        build eco3 eco3-sources eco3 || true
+    else
+        touch $out/eco3.failed
+    fi
+else
+    touch $out/release.failed $out/eco.failed $out/grade.failed $out/eco2.failed $out/eco3.failed
+fi
+wait $lane_a $lane_b
 
 status=0
-for folder in full eco1 grade eco2; do
+for folder in $folders; do
     [ "$(cat $out/$folder.status 2>/dev/null)" = 0 ] || { echo "sign-off run $folder did not pass"; status=1; }
 done
-for checks in checks eco-checks grade-checks eco2-checks; do
+for checks in checks eco-checks grade-checks eco2-checks eco3-checks; do
     $make --no-print-directory $checks || { echo "$checks failed"; status=1; }
 done
 exit $status
