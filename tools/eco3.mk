@@ -75,6 +75,7 @@ ECO3_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH)/dhf.v) \
   SDC_FILE=$(ECO3_RESULTS)/eco3_0_start.sdc \
   ECO3_FIX=$(abspath $(ECO3_FIX)) \
+  ECO3_START_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.rpt \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*'
 
 .PHONY: eco3 eco3-start eco3-route
@@ -82,7 +83,7 @@ ECO3_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco3: $(ECO3_LAYOUT)/final.def $(ECO3_LAYOUT)/final.v $(ECO3_LAYOUT)/final.gds
 
 $(ECO3_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$(ECO2_LAYOUT)/final.def $(ECO3_FIX) flow/eco3.tcl flow/final.tcl flow/shift_mode.tcl \
+	$(call content_stamp,$(ECO2_LAYOUT)/final.def $(ECO_LAYOUT)/reports/scan_chains.rpt $(ECO3_FIX) flow/eco3.tcl flow/final.tcl flow/shift_mode.tcl \
 	  flow/global_route.tcl,)
 
 $(ECO3_RESULTS)/eco3_0_start.odb: $(ECO3_DIR)/inputs.sha $(ECO2_LAYOUT)/final.def $(ECO2_RESULTS)/6_final.odb
@@ -206,16 +207,16 @@ $(ECO3_POINTS)/verdict.txt: $(ECO2_LAYOUT)/final.v $(ECO3_LAYOUT)/final.v eco3/p
 	  | tee $(ECO3_POINTS)/verdict.txt.new
 	mv $(ECO3_POINTS)/verdict.txt.new $@
 
-# Global-route overflow of releases 1.3 and 1.4: a fresh global route of each release's DEF with the layout flow's
-# layer adjustments. The edges over the adjusted capacity must be the same in both.
+# Global-route congestion that the databases of releases 1.3 and 1.4 hold, against the layout flow's adjusted
+# capacities. The edges over capacity must be the same in both.
 ECO3_CONGESTION := $(ECO3_DIR)/congestion
 
 .PHONY: eco3-congestion
 eco3-congestion: $(ECO2_LAYOUT)/final.def $(ECO3_LAYOUT)/final.def flow/route_congestion.tcl
 	@mkdir -p $(ECO3_CONGESTION)
 	for release in 1.3 1.4; do \
-	  case $$release in 1.3) def=$(ECO2_LAYOUT)/final.def;; 1.4) def=$(ECO3_LAYOUT)/final.def;; esac; \
-	  LEFS="$(LAYOUT_LEFS)" DEF=$$def REPORT=$(ECO3_CONGESTION)/$$release.rpt THREADS=4 \
+	  case $$release in 1.3) odb=$(ECO2_RESULTS)/6_final.odb;; 1.4) odb=$(ECO3_RESULTS)/6_final.odb;; esac; \
+	  ODB=$$odb REPORT=$(ECO3_CONGESTION)/$$release.rpt THREADS=4 \
 	    FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	    MIN_CLK_ROUTING_LAYER=M5 $(LAYPNR) -no_init -exit flow/route_congestion.tcl > $(ECO3_CONGESTION)/$$release.log 2>&1 \
 	    || { tail -n 20 $(ECO3_CONGESTION)/$$release.log; exit 1; }; \
