@@ -74,3 +74,20 @@ eco3-used-spares:
 eco3-connection-table:
 	python3 scripts/eco3_connection_table.py eco3/fix.csv $(ECO3_DIR)/layout/reports/eco3_connections.rpt \
 	  -o doc/eco3_connections.rst
+
+# Hand-off views of release 1.4, written from its layout and read back
+.PHONY: eco3-views
+eco3-views: eco3 eco3-sources
+	$(MAKE) --no-print-directory views views-check VIEWS_LAYOUT=$(ECO3_LAYOUT) VIEWS_DIR=$(ECO3_DIR)/views \
+	  VIEWS_MODEL=$(ECO3_SRC)/model/dhf_model.sv VIEWS_SIGNOFF=$(ECO3_CONFIG)
+
+# Picture of release 1.4's south-west quarter, where the fix lies: the used spares in red, the wires of the nets that
+# the stage took up in blue
+.PHONY: eco3-image
+eco3-image: doc/eco3_fix.png
+
+doc/eco3_fix.png: $(ECO3_DIR)/layout/final.def eco3/used_spares.csv scripts/cells_picture.py
+	awk -F, '!/^#/ && $$1 != "instance" { print $$1 }' eco3/used_spares.csv > $(ECO3_DIR)/used_cells.txt
+	$(PYTHON_EXE) scripts/cells_picture.py --def $< $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) \
+	  --highlight $(ECO3_DIR)/used_cells.txt --nets $(ECO3_LAYOUT)/reports/eco3_nets_taken_up.rpt \
+	  --zoom 0 20 140 100 --image $@

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a placed DEF: macros, standard cells, and the cells named in a file in a colour of their own."""
+"""Picture of a placed DEF: macros, standard cells, the cells named in a file in a colour of their own, and the wires
+of named nets."""
 
 import argparse
 import re
@@ -15,6 +16,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the cells' sizes")
     parser.add_argument("--highlight", required=True, help="file of cell names, one a line")
     parser.add_argument("--second", help="file of cell names marked in a second colour")
+    parser.add_argument("--nets", help="file of net names whose routed wires are drawn")
+    parser.add_argument("--zoom", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"), help="area shown, in um")
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
@@ -43,7 +46,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("outline", "macro", "cell", "marked", "second"), 1)}
+    layers = {kind: layout.layer(number, 0)
+              for number, kind in enumerate(("outline", "macro", "cell", "marked", "second", "wire"), 1)}
     top.shapes(layers["outline"]).insert(db.DBox(*die))
     found = set()
     for entry in section.split(";"):
@@ -67,13 +71,35 @@ def main():
     if missing:
         sys.exit("cells_picture: %d named cells are not in the DEF, e.g. %s" % (len(missing), sorted(missing)[0]))
 
+    # Routed wires of the named nets, as segments between the points of each ROUTED or NEW statement
+    nets = set(line.strip() for line in open(args.nets) if line.strip()) if args.nets else set()
+    drawn = set()
+    if nets:
+        net_section = text[text.index("\nNETS"):text.index("\nEND NETS")]
+        point = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
+        for entry in net_section.split(";"):
+            header = re.match(r"\s*- (\S+)", entry)
+            if not header or header.group(1).replace("\\", "") not in nets:
+                continue
+            drawn.add(header.group(1).replace("\\", ""))
+            for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+                last = None
+                for x, y in point.findall(statement):
+                    x = float(x) / units if x != "*" else last[0]
+                    y = float(y) / units if y != "*" else last[1]
+                    if last is not None and (x, y) != last:
+                        top.shapes(layers["wire"]).insert(db.DPath([db.DPoint(*last), db.DPoint(x, y)], 0.4))
+                    last = (x, y)
+        if nets - drawn:
+            sys.exit("cells_picture: %d named nets are not in the DEF, e.g. %s" % (len(nets - drawn), sorted(nets - drawn)[0]))
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     # The last layer in the list is drawn on top
     styles = (("outline", 0x000000, 0xffffff), ("macro", 0x8fa3bf, 0x8fa3bf), ("cell", 0xd0d0d0, 0xd0d0d0),
-              ("marked", 0xd62728, 0xd62728), ("second", 0x1f4fd6, 0x1f4fd6))
+              ("wire", 0x1f4fd6, 0x1f4fd6), ("marked", 0xd62728, 0xd62728), ("second", 0x1f4fd6, 0x1f4fd6))
     for kind, frame, fill in styles:
         properties = lay.LayerPropertiesNode()
         properties.source = "%d/0" % (list(layers).index(kind) + 1)
@@ -83,10 +109,11 @@ def main():
         properties.width = 2 if kind in ("marked", "second") else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_box(db.DBox(*die).enlarged(2, 2))
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    area = args.zoom if args.zoom else die
+    view.zoom_box(db.DBox(*area).enlarged(2, 2))
+    height = int(args.width * (area[3] - area[1]) / (area[2] - area[0]))
     view.save_image(args.image, args.width, height)
-    print("cells_picture: %d of %d named cells marked" % (len(found), len(wanted | second)))
+    print("cells_picture: %d of %d named cells marked, wires of %d nets" % (len(found), len(wanted | second), len(drawn)))
 
 
 if __name__ == "__main__":
