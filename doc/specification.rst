@@ -1490,3 +1490,149 @@ cells added        1,488   1,218 spares and ties, and 270 repair buffers, two
 cells resized      0       repair holds release 1.1's cells
 cells removed      0       no cell of release 1.1 goes
 =================  ======  ==================================================
+
+
+Metal-only fix, release 1.4
+===========================
+
+Release 1.4 is release 1.3 with the TILES_OUT change of Tile counter made in
+metal on 17 of its spares (ECO 3). Every cell, fill and decap included, keeps
+its master and its place, so the base-layer masks are release 1.3's. The
+constraints, clocks, port budgets and limits are release 1.3's. The reference
+netlist is the patched RTL's synthesis (97,459 cells, one register more than
+release 1.1's, the WRAPPED flop), proved equal to the patched RTL.
+
+Points that differ
+------------------
+
+An equivalence run of release 1.4's routed netlist against release 1.3's,
+registers paired by name with scan in both, finds 35 compare points that
+differ and none undecided (``eco3/points.txt``, ``make eco3-points``).
+
+==========================================  ======  ===========================================
+Point                                       Count   Change
+==========================================  ======  ===========================================
+``u_regs.tiles_out_count[15:0]``            16      a write of TILES_OUT clears, the clear first
+``u_regs.rdata[15:0]``                      16      a write of TILES_OUT returns the count;
+                                                    bits 8 and 9 also carry the new ID
+``u_regs.rdata[16]``                        1       WRAPPED on a read or write of TILES_OUT
+``spare_c13_sdfh0``                         1       the WRAPPED register
+``u_merge.even_pixels[12]``                 1       its scan input now follows the WRAPPED flop
+==========================================  ======  ===========================================
+
+Release 1.3 already carries most of what the fix needs. We found each signal
+on the routed netlist by tracing the cones of these registers back to the
+register port's fields, and checked the function of every candidate net over
+all addresses.
+
+=============================  =====================================================================
+Signal                         Net of release 1.3
+=============================  =====================================================================
+address bits 3:0 are 2         ``_040870_`` (AND3 ``_118399_``)
+address bits 7:4 are 0         ``net5557`` (buffered ``_040861_``)
+write, low active              ``_000137_``, QN of ``u_reg_port.core_fields[40]``
+core access                    ``net3812``, ``net3810`` (inverted ``access_pending``)
+core reset, low active         ``net2832``, ``net2831`` (buffered ``u_reset.copies[13]``), 17 pins in
+                               the counter's cone
+count into bit 15              ``_061242_`` (``tile_out`` and bits 14:0 all 1)
+counter bit 0 and bit 15       ``_000314_``, ``_000329_`` (QN of the counter flops)
+TILES_OUT read select          NAND2 ``_118400_``, whose second input is read and bits 7:4 zero
+read data write gating         ``_136518_`` A1 (bit 3), ``_136367_`` E (bit 0)
+read data bit 16               OAI21 ``_156240_``, input B from ``net6114`` (read of ID)
+ID bits 8 and 9                AO32 ``_136523_`` A3 (bit 8), OAI21 ``_155825_`` B (bit 9)
+=============================  =====================================================================
+
+Release 1.3 has no net for the whole TILES_OUT decode, so the fix makes it
+from the two halves. The read data's write gating is shared by every bit and
+every address. Forcing each gating pin under address 2 and a write showed that
+only three pins decide the TILES_OUT bits: the read select ``_118400_`` and
+the gating of bits 0 and 3. The read select needs no spare, because a write
+of TILES_OUT must select the count just as a read does, so its input moves
+from "read and bits 7:4 zero" to "bits 7:4 zero". Moving the shared gating net
+itself put the decode in front of the ID bits' path and missed setup by
+160 ps in a first trial.
+
+Logic and spares
+----------------
+
+All spares lie within 38 um of their loads except the two that serve read
+data bit 16, whose register sits in the west corner by the register port.
+
+===================  =======  =======  ============================================================
+Spare                Cluster  Kind     Function
+===================  =======  =======  ============================================================
+``spare_c13_and20``  13       AND2     TILES_OUT decode (bits 3:0 are 2, bits 7:4 are 0)
+``spare_c13_inv1``   13       INV      write, from the write field's QN
+``spare_c13_nand30`` 13       NAND3    no write of TILES_OUT: access, write and the decode
+``spare_c13_inv0``   13       INV      write of TILES_OUT (the clear)
+``spare_c12_and20``  12       AND2     counter kept: no core reset and no clear, on the 16 reset
+                                       pins of bits 1 to 15 and the hold term
+``spare_c13_or20``   13       OR2      bit 0 loads the tile of the clear's cycle
+``spare_c13_ao210``  13       AO21     bit 3's gating: a read or a write of TILES_OUT keeps the value
+``spare_c13_aoi210`` 13       AOI21    bit 0's gating: zero only for a write other than TILES_OUT
+``spare_c12_inv1``   12       INV      counter bit 15
+``spare_c13_ao320``  13       AO32     WRAPPED next: kept and (set by the count into bit 16, or held)
+``spare_c13_sdfh0``  13       SDFHx1   WRAPPED, same polarity as the reference's register
+``spare_c13_inv2``   13       INV      WRAPPED from the flop's QN
+``spare_c13_nand20`` 13       NAND2    TILES_OUT decode and WRAPPED, low active
+``spare_c10_inv0``   10       INV      TILES_OUT decode and WRAPPED
+``spare_c10_aoi210`` 10       AOI21    read data bit 16 term: read of ID, or access to TILES_OUT with
+                                       WRAPPED
+``spare_c12_inv0``   12       INV      constant 1, input on its tie: bit 8 loses the ID term
+``spare_c11_and20``  11       AND2     bit 9 gains the ID term
+===================  =======  =======  ============================================================
+
+Clusters 10 to 13 lie at y = 50 um, 32 um apart, beside the register file.
+Where a shared net could be split so that one spare serves many pins, it is:
+the counter's reset term feeds 16 pins from one AND2. WRAPPED is held in the
+spare flop of cluster 13, already on the ``clk`` leaf ``clknet_leaf_142_clk``,
+and joins scan chain 3 between ``u_merge.even_pixels[46]`` and
+``u_merge.even_pixels[12]``, both on the same leaf, with its SE on their
+``scan_en`` net. Chain 3 grows from 1,630 to 1,631 flops, and since every flop
+shifts through QN, the chain's end-to-end polarity flips.
+
+The fix cuts 59 connections and makes 76, and one spare input stays on its
+tie (``doc/eco3_connections.rst``, generated from ``eco3/fix.csv`` and the
+stage's report).
+
+.. include:: eco3_connections.rst
+
+Stage and timing
+----------------
+
+``make eco3`` reads release 1.3's routed database, stops unless its final DEF
+has release 1.3's checksum, makes the connections by name, takes up the wires
+of the 23 nets that lose or gain pins, routes them and the 17 new nets
+incrementally on M1 to M7, and stops on any router violation or on any cell
+that moved, changed master, or was added or removed. The global route stores
+no new congestion marker. Both databases hold the same 528 gcell edges over
+the adjusted capacity, all with free tracks, from release 1.3's repair route
+(``make eco3-congestion``).
+
+Setup slack of the changed registers on the layout flow's extraction, worst
+of each group, in the functional mode (``make eco3-timing``):
+
+=====================  ===========  ===========  ===========  ===========
+Group                  1.3 SS (ps)  1.4 SS (ps)  1.3 TT (ps)  1.4 TT (ps)
+=====================  ===========  ===========  ===========  ===========
+counter                120.4        51.9         286.0        230.0
+read data              82.9         56.6         253.7        233.8
+hole read registers    68.2         36.8         240.2        221.9
+WRAPPED                -            98.7         -            265.9
+whole block            17.3         17.3         133.7        133.7
+=====================  ===========  ===========  ===========  ===========
+
+Hold at FF is unchanged to within 0.4 ps on these groups, and the WRAPPED flop
+has 41.0 ps in both modes. The hole read registers lose 31 ps because the new
+write inverter adds wire to the write field's output. No path needed mending.
+
+Bounds
+------
+
+The sign-off configuration of release 1.4 keeps ``base_layers``, ``ports``,
+``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against release 1.3's
+final DEF with no exception, and bounds cells added, removed, moved and
+resized at 0. Nets rerouted is recorded without a bound, because the router
+also moves neighbours of the nets that it takes up. Sign-off's ``equiv``
+matches the spare flop to the reference's WRAPPED register by behaviour, with
+no rename and no entry in the configuration.
