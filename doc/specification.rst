@@ -1555,8 +1555,10 @@ itself put the decode in front of the ID bits' path and missed setup by
 Logic and spares
 ----------------
 
-All spares lie within 38 um of their loads except the two that serve read
-data bit 16, whose register sits in the west corner by the register port.
+Every used spare lies within 38 um of the cells that it drives. The inverter
+and AOI21 of cluster 10 sit by read data bit 16's register in the west corner,
+and take the decode and WRAPPED over about 95 um from cluster 13, on a path
+with over 50 ps of setup slack.
 
 ===================  =======  =======  ============================================================
 Spare                Cluster  Kind     Function
