@@ -29,7 +29,15 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
    // dut ports
    logic clk;
    logic rst_n;
-@@ -270,6 +285,8 @@
+@@ -227,6 +242,7 @@
+ 
+   // run settings
+   string test_name;
++  string then_name;
+   real period_ns;
+   real cfg_period_ns;
+   real cfg_phase_ns;
+@@ -270,6 +286,8 @@
    logic eye_valid_last;
    logic eye_ready_last;
    logic [239:0] eye_data_last;
@@ -38,7 +46,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
  
    // scoreboard
    eye_tile_t expected_ring [RING];
-@@ -309,6 +326,16 @@
+@@ -309,6 +327,16 @@
    longint core_edge_at_cfg_edge [$];
    int holes_reads;
  
@@ -55,7 +63,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
    // register shadow of acknowledged writes
    logic [31:0] shadow [256];
    bit en_known_zero;
-@@ -331,6 +358,8 @@
+@@ -331,6 +359,8 @@
    real last_ack_time;
    real last_req_time;
    bit last_request_clean;
@@ -64,7 +72,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
    logic reg_ack_last;
    int reg_accesses;
  
-@@ -470,6 +499,7 @@
+@@ -470,6 +500,7 @@
        tiles_out++;
        tiles_out_total++;
        last_beat_cycle.push_back(cycle + 1);
@@ -72,7 +80,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      end
    endfunction
  
-@@ -559,6 +589,9 @@
+@@ -559,6 +590,9 @@
      flush_pending = 0;
      clear_holes();
      mark_holes();
@@ -82,7 +90,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
    endfunction
  
    function automatic bit core_ports_forced_low(longint edge_index);
-@@ -659,6 +692,8 @@
+@@ -659,6 +693,8 @@
      // eye sink
      if (edge_index >= eye_block_from && edge_index < eye_block_until)
        eye_ready_q <= 1'b0;
@@ -91,7 +99,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      else
        eye_ready_q <= random_below(100) >= eye_ready_low_pct;
  
-@@ -710,6 +745,7 @@
+@@ -710,6 +746,7 @@
      longint ack_edge;
      longint earliest;
      longint latest;
@@ -99,7 +107,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      bit clean;
      int core_resets_before;
      int cfg_resets_before;
-@@ -717,6 +753,7 @@
+@@ -717,6 +754,7 @@
      read_data = '0;
      core_resets_before = core_resets;
      cfg_resets_before = cfg_resets;
@@ -107,7 +115,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
  
      if (!at_once)
        @(negedge cfg_clk);
-@@ -747,7 +784,7 @@
+@@ -747,7 +785,7 @@
      ack_edge = cfg_cycle + 1;
      if (acked) begin
        read_data = reg_rdata;
@@ -116,7 +124,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
          bench_fail($sformatf("write of register 0x%02h returned reg_rdata %h", address, read_data));
        if (write) begin
          shadow[address] = stored_value(address, data);
-@@ -780,6 +817,15 @@
+@@ -780,6 +818,15 @@
                               ack_edge - request_edge));
      end
      last_request_clean = core_resets == core_resets_before && cfg_resets == cfg_resets_before;
@@ -132,7 +140,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      last_req_edge = request_edge;
      last_ack_edge = ack_edge;
      reg_accesses++;
-@@ -806,7 +852,7 @@
+@@ -806,7 +853,7 @@
      logic [31:0] expected;
      reg_read(address, data);
      if (address == REG_ID)
@@ -141,7 +149,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      else
        expected = shadow[address];
      if (data !== expected)
-@@ -832,7 +878,7 @@
+@@ -832,7 +879,7 @@
          check_holes_read(addresses[i] == REG_HOLES_1, data, least, most);
          continue;
        end
@@ -150,7 +158,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
        if (!acked || data !== expected)
          bench_fail($sformatf("register 0x%02h read %h, expected %h", addresses[i], data, expected));
      end
-@@ -848,13 +894,103 @@
+@@ -848,13 +895,103 @@
        bench_fail($sformatf("STATUS.IDLE reads %0d, expected %0d", data[0], expect_idle));
    endtask
  
@@ -258,7 +266,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
    endtask
  
    // HOLES_0 and HOLES_1
-@@ -1347,7 +1483,7 @@
+@@ -1347,7 +1484,7 @@
      fork
        begin
          reg_access(0, REG_ID, '0, data, acked, 1);
@@ -267,7 +275,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
            bench_fail("read held through a configuration reset returned wrong data");
        end
        begin
-@@ -1515,7 +1651,7 @@
+@@ -1515,7 +1652,7 @@
      repeat (3) @(negedge cfg_clk);
      cfg_reset_release();
      reg_access(0, REG_ID, '0, data, acked);
@@ -276,7 +284,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
        bench_fail($sformatf("first read after a configuration reset returned %h", data));
      if (last_req_edge != cfg_rise_edge + 1 || !(last_ack_edge - cfg_rise_edge inside {12, 13}))
        bench_fail($sformatf("first request after a configuration reset acknowledged at edge %0d after release",
-@@ -1593,6 +1729,14 @@
+@@ -1593,6 +1730,14 @@
      reg_write(REG_BG_TABLE + 8'd7, 32'd64);
      reg_write(REG_HOLES_0, 32'hFFFF_FFFF);
      reg_write(REG_HOLES_1, 32'h0000_0001);
@@ -291,7 +299,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      reg_write(8'h20, 32'hFFFF_FFFF);
      reg_write(REG_ID, 32'h0);
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -1879,6 +2023,143 @@
+@@ -1879,6 +2024,143 @@
      $display("holes after the core reset: eye 0 %0d, eye 1 %0d", holes_least[0], holes_least[1]);
    endtask
  
@@ -435,7 +443,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
    // run
    initial begin
      logic [31:0] id;
-@@ -1924,6 +2205,15 @@
+@@ -1924,6 +2206,15 @@
      clear_holes();
      holes_marks.push_back('{0, 32'd0, 32'd0, 32'd0, 32'd0});
      holes_reads = 0;
@@ -451,7 +459,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      reset_shadow();
      en_known_zero = 1;
      checks_armed = 0;
-@@ -1941,6 +2231,8 @@
+@@ -1941,6 +2232,8 @@
      last_ack_time = 0;
      last_req_time = 0;
      last_request_clean = 0;
@@ -460,7 +468,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
      reg_ack_last = 1'b0;
      reg_accesses = 0;
      lanes = 0;
-@@ -2005,7 +2297,7 @@
+@@ -2005,7 +2298,7 @@
  
      // lanes
      reg_read(REG_ID, id);
@@ -469,7 +477,7 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
        bench_fail($sformatf("ID reads %h", id));
      lanes = int'(id[7:0]);
      $display("FIGURE lanes %0d", lanes);
-@@ -2024,6 +2316,7 @@
+@@ -2024,9 +2317,19 @@
        "enable_clear": test_enable_clear();
        "gaps": test_gaps();
        "holes": test_holes();
@@ -477,7 +485,19 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
        default: bench_fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2034,10 +2327,13 @@
++    // A second test in the same run, since the bench has at most twelve runs
++    if ($value$plusargs("then=%s", then_name)) begin
++      wait_cycles(50);
++      case (then_name)
++        "tiles_clear": test_tiles_clear();
++        default: bench_fail($sformatf("unknown test %s", then_name));
++      endcase
++    end
++
+     // nothing left behind
+     wait_cycles(50);
+     if (ring_head != ring_tail || eye_beat != 0)
+@@ -2034,10 +2337,13 @@
      if (mismatches_total != 0)
        bench_fail("wrong eye pixels");
      check_holes_idle();

@@ -9,8 +9,9 @@ ECO3_PATCHES  := $(ECO_PATCHES) eco/eco3_rtl.patch eco/eco3_bench.patch
 ECO3_DESIGN   := $(ECO3_DIR)/design.json
 ECO3_CONFIG   := signoff/dhf_eco3.toml
 
-# Runs of the patched top testbench beyond the block's own: ECO 1's hole counters and ECO 3's read-and-clear
-ECO3_PLUSARGS := $(ECO_PLUSARGS) +test=tiles_clear
+# Runs of the patched top testbench beyond the block's own: ECO 1's hole counters, followed in the same run by
+# ECO 3's read-and-clear, since sign-off allows the bench twelve runs
+ECO3_PLUSARGS := '$(ECO_PLUSARGS) +then=tiles_clear'
 
 ECO3_RTL_PATHS = $(wildcard $(ECO3_SRC)/rtl/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO3_SRC)/rtl/*.sv)))
 
