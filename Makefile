@@ -18,8 +18,8 @@ RTL_FOUND = $(wildcard rtl/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard rtl
 # on a new date alone.
 define content_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1) && echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1) && echo '$(2)'; } > $@.$$PPID.new
+@if cmp -s $@.$$PPID.new $@; then rm -f $@.$$PPID.new; else mv $@.$$PPID.new $@; fi
 endef
 
 .PHONY: FORCE
@@ -149,44 +149,55 @@ check: check-files
 	$(SIGNOFF) validate signoff/dhf_eco3.limits.toml
 	$(SIGNOFF) lock
 
-# Continuous integration: every step runs, and any failure fails the whole. The simulation steps (four threads)
-# run beside the build steps (eight), each lane in its own order, after the patched sources and the synthesis of
-# ECO 1 and ECO 3 are made once so that neither lane remakes them under the other. The grade's early run and the
-# proof of ECO 3's reference netlist need no layout, so they take the simulation lane, which has room, by rules
-# that remake none of their inputs. A lane's log is shown when it ends.
+# Continuous integration: every step runs, and any failure fails the whole. Four lanes run side by side after the
+# patched sources and the synthesis of ECO 1 and ECO 3 are made once: the layouts in their order of descent (eight
+# threads), the simulations, the proofs and early runs, and the own checks. A step written STEP@LAYOUT waits until
+# the build lane has made that layout, and fails if it could not. The content stamps are written under a name of
+# each make's own, so that lanes that look at the same stamp at once never clash. A lane's log is shown when it
+# ends.
 # Steps that make signoff still runs and CI leaves out:
 # - bench and eco-bench, the top testbench on release 1.0's RTL and on ECO 1's patch: RTL, patches, model and
 #   testbench are all held by the lock check, and release 1.2's sign-off runs the same patched bench at 645 ps.
 # - eco2-early and eco2-checks, release 1.3's early run and own checks: eco3-early and eco3-checks run the same
 #   checks on release 1.4's layout, which is release 1.3's with the fix in metal, and every build up to release 1.4
 #   stays in CI.
-CI_SIM_STEPS ?= unit eco-unit grade-bench grade-early-made eco3-unit eco3-bench eco3-equiv-synth
-CI_BUILD_STEPS ?= synth equiv layout equiv-routed layout-slack early-placed checks \
-                  eco eco-equiv eco-slack eco-checks \
-                  grade grade-equiv grade-slack grade-checks \
-                  eco2 eco2-equiv eco2-slack \
-                  eco3 eco3-equiv-routed eco3-points eco3-slack eco3-early eco3-checks
-CI_STEPS = $(CI_SIM_STEPS) $(CI_BUILD_STEPS)
+CI_BUILD_STEPS ?= synth layout layout-slack eco eco-slack eco2 eco2-slack eco3 eco3-slack grade grade-slack
+CI_SIM_STEPS ?= unit eco-unit grade-bench grade-early-made eco3-unit eco3-bench eco3-equiv-synth eco3-points@eco3
+CI_PROOF_STEPS ?= equiv@synth equiv-routed@layout early-placed@layout eco-equiv@eco eco2-equiv@eco2 \
+                  eco3-equiv-routed@eco3 grade-equiv@grade
+CI_CHECK_STEPS ?= checks@layout eco-checks@eco eco3-checks@eco3 eco3-early@eco3 grade-checks@grade
+CI_STEPS = $(CI_BUILD_STEPS) $(CI_SIM_STEPS) $(CI_PROOF_STEPS) $(CI_CHECK_STEPS)
 
-ci_lane = for step in $(1); do \
-	    start=$$SECONDS; echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed in $$((SECONDS - start)) s"; \
-	    else echo "=== $$step failed in $$((SECONDS - start)) s"; fi; \
+ci_lane = for entry in $(1); do \
+	    step=$${entry%@*}; layout=$${entry\#*@}; start=$$SECONDS; echo "=== $$step"; \
+	    if [ "$$layout" != "$$entry" ]; then \
+	      until [ -e build/ci-made-$$layout ] || [ -e build/ci-failed-$$layout ]; do sleep 10; done; fi; \
+	    if [ "$$layout" != "$$entry" ] && [ -e build/ci-failed-$$layout ]; then \
+	      echo "=== $$step failed in $$((SECONDS - start)) s: $$layout was not made"; \
+	    elif $(MAKE) --no-print-directory $$step; then echo "=== $$step passed in $$((SECONDS - start)) s"; \
+	      touch build/ci-made-$$step; \
+	    else echo "=== $$step failed in $$((SECONDS - start)) s"; touch build/ci-failed-$$step; fi; \
 	  done
+
+CI_LANES = build sim proof check
 
 .PHONY: ci
 ci:
-	@mkdir -p build; rm -f build/ci-*.log; \
+	@mkdir -p build; rm -f build/ci-*.log build/ci-made-* build/ci-failed-*; start=$$SECONDS; \
 	$(MAKE) --no-print-directory eco-sources grade-sources eco3-sources eco-synth eco3-synth > build/ci-sources.log 2>&1 \
 	  || { cat build/ci-sources.log; echo "the patched sources could not be made"; exit 1; }; \
-	( $(call ci_lane,$(CI_SIM_STEPS)) ) > build/ci-sim.log 2>&1 & sim=$$!; \
-	( $(call ci_lane,$(CI_BUILD_STEPS)) ) > build/ci-build.log 2>&1; \
-	wait $$sim; \
-	cat build/ci-sim.log build/ci-build.log; \
-	passed=$$(cat build/ci-sim.log build/ci-build.log | grep -c '^=== .* passed in '); \
-	failures=$$(cat build/ci-sim.log build/ci-build.log | sed -n 's/^=== \(.*\) failed in .*/\1/p' | tr '\n' ' '); \
+	echo "patched sources and synthesis of ECO 1 and ECO 3 in $$((SECONDS - start)) s"; \
+	( $(call ci_lane,$(CI_SIM_STEPS)); echo "=== lane ends at $$((SECONDS - start)) s" ) > build/ci-sim.log 2>&1 & sim=$$!; \
+	( $(call ci_lane,$(CI_PROOF_STEPS)); echo "=== lane ends at $$((SECONDS - start)) s" ) > build/ci-proof.log 2>&1 & proof=$$!; \
+	( $(call ci_lane,$(CI_CHECK_STEPS)); echo "=== lane ends at $$((SECONDS - start)) s" ) > build/ci-check.log 2>&1 & check=$$!; \
+	( $(call ci_lane,$(CI_BUILD_STEPS)); echo "=== lane ends at $$((SECONDS - start)) s" ) > build/ci-build.log 2>&1; \
+	wait $$sim $$proof $$check; \
+	logs="$(foreach lane,$(CI_LANES),build/ci-$(lane).log)"; \
+	cat $$logs; \
+	passed=$$(cat $$logs | grep -c '^=== .* passed in '); \
+	failures=$$(cat $$logs | sed -n 's/^=== \([^ ]*\) failed in .*/\1/p' | tr '\n' ' '); \
 	failed=$$(echo $$failures | wc -w); \
 	if [ $$((passed + failed)) -ne $(words $(CI_STEPS)) ]; then echo "only $$((passed + failed)) of $(words $(CI_STEPS)) steps reported"; exit 1; fi; \
 	if [ $$failed -ne 0 ]; then echo "failed: $$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$((SECONDS - start)) s"; \
 	[ $$failed -eq 0 ]
