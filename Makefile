@@ -161,8 +161,12 @@ check: check-files
 # - eco2-early and eco2-checks, release 1.3's early run and own checks: eco3-early and eco3-checks run the same
 #   checks on release 1.4's layout, which is release 1.3's with the fix in metal, and every build up to release 1.4
 #   stays in CI.
+# The lock check holds the RTL, patches, model and testbenches of the runs that leave, but not the design's
+# description, the sign-off configurations, the SRAM and clock gate models or ECO 1's make file, so
+# ci-dropped-inputs fails if any of those differs from scripts/ci_dropped_inputs.sha256, the content with which the
+# dropped runs last passed in make signoff. Renew the list only after such a run.
 CI_BUILD_STEPS ?= synth layout layout-slack eco eco-slack eco2 eco2-slack eco3 eco3-slack grade grade-slack
-CI_SIM_STEPS ?= unit eco-unit grade-bench grade-early-made eco3-unit eco3-bench eco3-equiv-synth eco3-points@eco3
+CI_SIM_STEPS ?= ci-dropped-inputs unit eco-unit grade-bench grade-early-made eco3-unit eco3-bench eco3-equiv-synth eco3-points@eco3
 CI_PROOF_STEPS ?= equiv@synth equiv-routed@layout early-placed@layout eco-equiv@eco eco2-equiv@eco2 \
                   eco3-equiv-routed@eco3 grade-equiv@grade
 CI_CHECK_STEPS ?= checks@layout eco-checks@eco eco3-checks@eco3 eco3-early@eco3 grade-checks@grade
@@ -180,6 +184,11 @@ ci_lane = for entry in $(1); do \
 	  done
 
 CI_LANES = build sim proof check
+
+.PHONY: ci-dropped-inputs
+ci-dropped-inputs:
+	@sha256sum --check --strict scripts/ci_dropped_inputs.sha256 || \
+	  { echo "inputs of the bench runs that CI leaves out have changed: run them (make bench eco-bench) and renew the list"; exit 1; }
 
 .PHONY: ci
 ci:
