@@ -759,3 +759,188 @@ it.
      - Corrected in the specification and the make settings.
      - Reading.
      - Corrected.
+
+
+ECO 3 review (release 1.4)
+==========================
+
+ECO 3 makes TILES_OUT read-and-clear, adds WRAPPED at bit 16 and changes the
+ID, in metal on release 1.3's spares (dalhousie-dhf specification, sections
+Tile counter and Metal-only fix, release 1.4). Rows M1 to M9 were found in the
+plan before the work began, and rows N1 onwards by a reading of the plan, the
+specification and the requirements by a reader who had no part in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - M1
+     - A clear by a separate write loses the tiles counted between the read
+       and the clear, about one frame end in five, and a write replayed after
+       a configuration reset clears again.
+     - high
+     - One access reads and clears, the clear first. The interface states
+       that a returned value is lost when a configuration reset cuts off the
+       write's acknowledge.
+     - Top testbench run ``tiles_clear``: values returned plus the last
+       count equal the tiles that left, on RTL and netlists.
+     - Pass. 30 writes, 3 met a count in their own cycle; sign-off's bench
+       and gate simulation pass; four bad RTL copies fail the run.
+   * - M2
+     - A bound on nets rerouted fails, because sign-off counts the
+       neighbours that the router moves.
+     - high
+     - Nets rerouted is a goal without a bound, beside the stage's count of
+       nets taken up; cells added, removed, moved and resized stay at 0.
+     - ``goals`` and ``frozen`` in release 1.4's sign-off.
+     - Pass. 40 nets taken up, 45 rerouted by sign-off's count, 0 cells
+       changed (trial of ``frozen`` and ``equiv``).
+   * - M3
+     - CI cannot stay near 30 minutes with ECO 3's bench added.
+     - high
+     - The top bench runs of releases 1.0 and 1.1 leave CI, with a check on
+       their unlocked inputs (row N10), and CI runs in four lanes.
+     - CI dry run on an idle machine, each step timed.
+     - See the run record of release 1.4.
+   * - M4
+     - A test that writes only in the cycle of a tile's last beat passes an
+       RTL in which the clear simply wins.
+     - medium
+     - The top run writes at many phases and holds the last beat so that its
+       count falls before, in and after the write's cycle; the unit bench
+       writes in the wrap's cycle and the one before.
+     - Top run ``tiles_clear``, register unit testbench.
+     - Pass. A count-wins copy fails both.
+   * - M5
+     - A wrap flag in STATUS and the count in TILES_OUT need two reads, and a
+       wrap between them gives a whole-turn error.
+     - medium
+     - WRAPPED is TILES_OUT bit 16, read and cleared with the count.
+     - Register unit testbench across the wrap.
+     - Pass.
+   * - M6
+     - The floorplan check fails any ``spare_*`` flop on a chain, so it fails
+       release 1.4 if only the spare and ``scan_en`` checks learn the used
+       spares.
+     - medium
+     - All three checks read one list, ``eco3/used_spares.csv``, generated
+       from the connection table.
+     - Own checks on release 1.4's layout.
+     - See the run record of release 1.4.
+   * - M7
+     - "Each used input off its tie" fails the inverter that gives a
+       constant 1.
+     - low
+     - Constant-1 inverters are a use of their own in the list.
+     - Spare check on release 1.4.
+     - See the run record of release 1.4.
+   * - M8
+     - Using a spare of cluster 0 leaves cells by the south-west corner about
+       65 um from the next spare of that kind, so release 1.3's 38 um reach
+       check would fail.
+     - low
+     - Reach over the unused spares is reported as a figure, with the cells
+       that lost a kind listed, and is no longer a bound.
+     - Spare check on release 1.4.
+     - See the run record of release 1.4.
+   * - M9
+     - The used SDFHx1 lengthens its chain and flips its polarity while the
+       documents keep the old length.
+     - low
+     - The stage writes the chain report with the flop on its chain; the
+       flush, the interface's scan table and the integration notes give the
+       new length and polarity.
+     - Scan flush through all 16 chains on release 1.4.
+     - Chain 3 now has 1,631 flops; flush: see the run record.
+   * - N1
+     - The build lane, not the simulation lane, sets CI's time, and ECO 3
+       adds to it.
+     - high
+     - CI runs four lanes: layouts, simulations, proofs and early runs, own
+       checks. Each step that needs a layout waits for it, and release 1.4
+       is built before the grade so that its proofs overlap the grade's
+       build.
+     - CI dry run, each lane's end time.
+     - See the run record of release 1.4.
+   * - N2
+     - Only the equivalence proofs can see WRAPPED on a netlist, since no top
+       run reaches a wrap, and the plan left the flop's match and polarity
+       open.
+     - medium
+     - The spare flop holds WRAPPED in the reference's polarity, with no
+       rename or exception. The routed proof was seen to fail on a netlist
+       whose WRAPPED is set from bit 15's output in place of the count into
+       it.
+     - ``equiv`` in release 1.4's run, ``make eco3-equiv``.
+     - Pass in the trial; the faulty netlist gave no proof (exit 2).
+   * - N3
+     - A proof that strips every ``spare_*`` cell would strip the fix.
+     - medium
+     - The proofs take out only the unused spares, by the list of used ones,
+       and the points of release 1.4 against release 1.3 must be exactly the
+       35 of ``eco3/points.txt``.
+     - ``make eco3-equiv-routed``, ``make eco3-points``.
+     - Pass. EQUIVALENT; 35 points, exactly the expected ones; the points
+       check fails on a list without one of them.
+   * - N4
+     - Chains of spares over several clusters can miss setup.
+     - medium
+     - The fix reuses release 1.3's decode halves and the count into bit 15,
+       keeps its gates in clusters 10 to 13, and splits shared nets only where
+       the changed bits need it. A first trial that gated all read data through
+       the new decode missed by 160 ps and was replaced.
+     - ``make eco3-timing``, sign-off's ``slack``.
+     - Pass on the layout flow's extraction: the changed groups keep 36.8 ps
+       or more at SS.
+   * - N5
+     - The incremental router may move clock wiring, and no cell is allowed
+       to mend a skew shift.
+     - medium
+     - No clock net loses or gains a pin, so none is taken up. Slack and port
+       skew are judged in the whole run.
+     - Sign-off's ``slack`` and ``clocks`` of release 1.4.
+     - See the run record of release 1.4.
+   * - N6
+     - A cover point on the write's core cycle cannot see that cycle on a
+       netlist.
+     - medium
+     - The bench derives the core edge of each access from the ports with
+       constants taken from the RTL's synchronizers, and checks them on every
+       exact access.
+     - Top run on RTL and in sign-off's gate simulation.
+     - Pass on both.
+   * - N7
+     - One write at each frame end gives a frame's tiles exactly only within
+       one tile interval after the frame's last tile.
+     - medium
+     - The interface gives that window and states that the values always add
+       up to the tiles that left.
+     - Interface, Where requests meet.
+     - Stated.
+   * - N8
+     - Rerouting near the south-west may lengthen camera A pin wires.
+     - low
+     - The pin wire check runs on release 1.4.
+     - ``make eco3-checks``.
+     - See the run record of release 1.4.
+   * - N9
+     - The link after the spare flop may cross to another leaf and lose
+       shift hold at FF.
+     - low
+     - The flop joins chain 3 between two flops on its own leaf.
+     - ``make eco3-timing`` (group ``wrapped`` and the neighbours).
+     - Pass. 41.0 ps of hold at FF in the shift mode.
+   * - N10
+     - The lock does not hold every input of the bench runs that leave CI.
+     - low
+     - ``ci-dropped-inputs`` fails when the description, the sign-off
+       configurations, the SRAM and clock gate models or ECO 1's make file
+       change.
+     - CI.
+     - Seen to fail on a changed ``design.json``.
