@@ -45,7 +45,7 @@ include eco2/signoff.mk
 -include tools/eco2.mk
 include eco3/eco3.mk
 include eco3/signoff.mk
--include eco3/masks.mk
+include eco3/masks.mk
 -include tools/eco3.mk
 
 # The placed DEF that CI judges early

@@ -171,6 +171,40 @@ proc clk_leaf_fault {net} {
   return "is on $leaf, more than 100 cells from any port"
 }
 
+# Why a used spare flop's SE is not on the scan_en network, empty when it is.
+# The network has buffers and inverter pairs between the port and the pins.
+proc scan_en_fault {net} {
+  if {$net eq "NULL"} {
+    return "is open"
+  }
+  set first [$net getName]
+  set inverters 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set ports [lmap port [$net getBTerms] {$port getName}]
+      if {$ports ne "scan_en"} {
+        return "is on $first, which does not come from port scan_en"
+      }
+      if {$inverters % 2} {
+        return "is on $first, behind an odd number of inverters ($inverters) from scan_en"
+      }
+      return ""
+    }
+    set source [$driver getInst]
+    if {[is_inverter $source]} {
+      incr inverters
+    } elseif {![is_buffer $source]} {
+      return "is on $first, driven by [terminal_name $driver]"
+    }
+    set net [[$source findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "is on $first, behind [$source getName] whose input is open"
+    }
+  }
+  return "is on $first, more than 100 cells from any port"
+}
+
 # Why a spare flop's pin is not on a spare tie cell's net, empty when it is
 proc tie_fault {flop pin} {
   set iterm [$flop findITerm $pin]
@@ -215,6 +249,10 @@ if {[catch {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "$name is not set"
     }
+  }
+  set used_list ""
+  if {[info exists ::env(USED_SPARES)]} {
+    set used_list [string trim $::env(USED_SPARES)]
   }
   foreach lef $::env(LEFS) {
     read_lef $lef
@@ -524,8 +562,60 @@ if {[catch {
     }
   }
 
+  # Used spares of a metal-only fix
+  # Only a used scan flop changes the rules here, since it joins a chain. A
+  # kind is the master's function in lower case (sdfh for SDFHx1), and the
+  # spare check holds the rest of the list to the plan.
+  set used_flops {}
+  if {$used_list ne ""} {
+    set entries 0
+    set wrong 0
+    set header 0
+    foreach line [read_lines $used_list] {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {!$header} {
+        if {$line ne "instance,kind,use"} {
+          error "$used_list does not begin with the columns instance,kind,use"
+        }
+        set header 1
+        continue
+      }
+      if {![regexp {^([^,\s]+),([^,\s]+),([^,\s]+)$} $line -> name kind use]} {
+        error "unreadable line in $used_list: $line"
+      }
+      incr entries
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "$name of the used list is not in $::env(DEF)"
+        incr wrong
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^spare_c[0-9]+_[a-z]} $name]} {
+        fail "$name of the used list is not a spare cell ($master)"
+        incr wrong
+      } elseif {![string match -nocase "${kind}x*" $master]} {
+        fail "$name is listed as $kind, but it is $master"
+        incr wrong
+      } elseif {($use eq "scan_flop") != [regexp {^SDF} $master]} {
+        fail "$name ($master) is listed for use $use, which does not fit it"
+        incr wrong
+      } elseif {$use eq "scan_flop"} {
+        dict set used_flops $inst 1
+      }
+    }
+    if {$entries == 0} {
+      error "$used_list lists no spare"
+    }
+    if {$wrong == 0} {
+      pass "$entries used spares listed, all in the layout, [dict size $used_flops] of them scan flops"
+    }
+  }
+
   # Scan chains
-  # Spare flops (named spare_*) belong to no chain and are checked on their own below.
+  # Unused spare flops (named spare_*) belong to no chain and are checked on
+  # their own below. A used one is a chain flop.
   set chain_count [dict get $settings SCAN_CHAINS]
   set scan_flops 0
   set chain_flops {}
@@ -533,7 +623,7 @@ if {[catch {
   set latches 0
   foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[regexp {^SDF} $cell] && [is_spare $inst]} {
+    if {[regexp {^SDF} $cell] && [is_spare $inst] && ![dict exists $used_flops $inst]} {
       lappend spare_flops $inst
     } elseif {[regexp {^SDF} $cell]} {
       lappend chain_flops $inst
@@ -543,6 +633,7 @@ if {[catch {
     }
   }
   set lengths {}
+  set joined_total 0
   set on_chain {}
   set lockups 0
   set passages 0
@@ -554,6 +645,7 @@ if {[catch {
     }
     set sinks [scan_sinks [$port getNet]]
     set length 0
+    set joined {}
     set inversions 0
     set previous ""
     set latch ""
@@ -611,6 +703,9 @@ if {[catch {
         break
       }
       dict set on_chain $inst $chain
+      if {[dict exists $used_flops $inst]} {
+        lappend joined [$inst getName]
+      }
       incr length
       incr inversions
       set previous $inst
@@ -625,8 +720,13 @@ if {[catch {
     if {($inversions - $length) % 2 != 0} {
       fail "chain $chain has an odd number of inverters on its links"
     }
-    puts [format "info: chain %2d: %d flops, %s" $chain $length [expr {$inversions % 2 ? "inverting" : "not inverting"}]]
-    lappend lengths $length
+    # A used spare flop lengthens its chain by one, so the chains are
+    # balanced on their lengths without the used flops.
+    set own [expr {$length - [llength $joined]}]
+    set added [expr {[llength $joined] ? " ($own and [join $joined {, }])" : ""}]
+    puts [format "info: chain %2d: %d flops%s, %s" $chain $length $added [expr {$inversions % 2 ? "inverting" : "not inverting"}]]
+    lappend lengths $own
+    incr joined_total [llength $joined]
   }
   if {[llength $lengths] == 16 && $chain_count == 16} {
     pass "16 scan chains, $lockups lockup latches on $passages passages between clocks"
@@ -636,10 +736,11 @@ if {[catch {
   if {[llength $lengths] > 0} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest_chain [tcl::mathfunc::min {*}$lengths]
+    set without [expr {$joined_total ? " not counting $joined_total used spare [expr {$joined_total == 1 ? "flop" : "flops"}]" : ""}]
     if {$longest - $shortest_chain <= 1} {
-      pass "chains of $shortest_chain to $longest flops"
+      pass "chains of $shortest_chain to $longest flops$without"
     } else {
-      fail "chains of $shortest_chain to $longest flops differ by more than one"
+      fail "chains of $shortest_chain to $longest flops$without differ by more than one"
     }
   }
   set off_chain [lmap inst $chain_flops {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
@@ -673,7 +774,39 @@ if {[catch {
     }
   }
   if {[llength $spare_flops] > 0 && $bad_spares == 0} {
-    pass "[llength $spare_flops] spare flops on no chain, D, SI and SE on spare ties, CLK on ungated clk leaves"
+    pass "[llength $spare_flops] [expr {$used_list eq "" ? "" : "unused "}]spare flops on no chain, D, SI and SE on spare ties, CLK on ungated clk leaves"
+  }
+
+  # Used spare flops: on a chain, D from the fix, SE on scan_en, CLK as before
+  set bad_used 0
+  foreach flop [dict keys $used_flops] {
+    set faults {}
+    if {![dict exists $on_chain $flop]} {
+      lappend faults "is on no chain"
+    }
+    set net [[$flop findITerm D] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "D is open"
+    } elseif {[driver_of $net] eq ""} {
+      lappend faults "D is on [$net getName], which no cell drives"
+    } elseif {[tie_fault $flop D] eq ""} {
+      lappend faults "D is still on tie net [$net getName]"
+    }
+    set fault [scan_en_fault [[$flop findITerm SE] getNet]]
+    if {$fault ne ""} {
+      lappend faults "SE $fault"
+    }
+    set fault [clk_leaf_fault [[$flop findITerm CLK] getNet]]
+    if {$fault ne ""} {
+      lappend faults "CLK $fault"
+    }
+    if {[llength $faults] > 0} {
+      fail "used spare flop [$flop getName]: [join $faults {; }]"
+      incr bad_used
+    }
+  }
+  if {[dict size $used_flops] > 0 && $bad_used == 0} {
+    pass "used spare flops on chains, D from the fix, SE on scan_en, CLK on ungated clk leaves: [lmap flop [dict keys $used_flops] {$flop getName}]"
   }
 
   # Layers: signals up to M7, supply straps on M8 and M9 with rails and SRAM straps below

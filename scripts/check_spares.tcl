@@ -50,6 +50,84 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Pins of a spare that the fix uses. Every input leaves the tie, except a
+# constant one's, and every output drives a load of the fix.
+proc check_used {inst use tie_net} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$iterm getNet]
+    set pin [pin_name $iterm]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} continue
+      if {$use eq "constant_one"} {
+        if {$net eq "NULL" || [$net getId] != [$tie_net getId]} {
+          fail_listed used_pin "$pin of a constant one is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on its cluster's tie net"
+        }
+      } elseif {$net eq "NULL"} {
+        fail_listed used_pin "$pin of a used spare is open"
+      } elseif {[$net getId] == [$tie_net getId]} {
+        fail_listed used_pin "$pin of a used spare is still on its cluster's tie net [$net getName]"
+      } elseif {[tie_driven $net]} {
+        fail_listed used_pin "$pin of a used spare is on tie net [$net getName]"
+      }
+    } elseif {$net eq "NULL" || [loads_of $net] == 0} {
+      fail_listed used_pin "$pin of a used spare drives nothing"
+    } elseif {[tie_driven $net]} {
+      fail_listed used_pin "$pin of a used spare is on tie net [$net getName]"
+    }
+  }
+}
+
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc loads_of {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Nearest unused spare of every kind from one point. Clusters are visited in
+# the order of the least distance that any of their cells can have, and the
+# walk stops once no cluster left can bring a kind closer.
+proc nearest_by_kind {x y} {
+  global reach_clusters reach_kinds
+  set order {}
+  foreach entry $reach_clusters {
+    lassign $entry cx cy spread members
+    lappend order [list [expr {abs($x - $cx) + abs($y - $cy) - $spread}] $members]
+  }
+  set best {}
+  foreach kind $reach_kinds {
+    dict set best $kind Inf
+  }
+  set farthest Inf
+  foreach entry [lsort -real -index 0 $order] {
+    lassign $entry bound members
+    if {$bound >= $farthest} break
+    foreach member $members {
+      lassign $member kind sx sy
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$distance < [dict get $best $kind]} {
+        dict set best $kind $distance
+      }
+    }
+    set farthest [tcl::mathfunc::max {*}[dict values $best]]
+  }
+  return $best
+}
+
 if {[catch {
 
   # Inputs
@@ -68,6 +146,14 @@ if {[catch {
     if {![string is integer -strict $clusters_min] || $clusters_min < 0} {
       error "CLUSTERS_MIN is not a count: $clusters_min"
     }
+  }
+  set used_list ""
+  if {[info exists ::env(USED_SPARES)]} {
+    set used_list [string trim $::env(USED_SPARES)]
+  }
+  set reach_report ""
+  if {[info exists ::env(REACH_REPORT)]} {
+    set reach_report $::env(REACH_REPORT)
   }
   foreach lef $::env(LEFS) {
     read_lef $lef
@@ -119,8 +205,42 @@ if {[catch {
   # and a cell's number follows its kind directly (spare_c07_nand21).
   set kinds [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} [dict keys $plan]]
 
+  # Used spares of a metal-only fix, none without a list
+  set used {}
+  set unused [expr {$used_list eq "" ? "" : "unused "}]
+  if {$used_list ne ""} {
+    set handle [open $used_list]
+    set number 0
+    set header 0
+    while {[gets $handle line] >= 0} {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {!$header} {
+        if {$line ne "instance,kind,use"} {
+          error "$used_list does not begin with the columns instance,kind,use"
+        }
+        set header 1
+        continue
+      }
+      if {![regexp {^([^,\s]+),([^,\s]+),([^,\s]+)$} $line -> name kind use]} {
+        error "unreadable line $number of $used_list: $line"
+      }
+      if {[dict exists $used $name]} {
+        fail_listed used "$name is listed twice in $used_list"
+        continue
+      }
+      dict set used $name [list $kind $use]
+    }
+    close $handle
+    if {[dict size $used] == 0} {
+      error "$used_list lists no spare"
+    }
+  }
+
   # Spares, placed cells and standard cells
   set clusters {}
+  set spare_kinds {}
   set placed_cells 0
   set cells {}
   foreach inst [$block getInsts] {
@@ -160,10 +280,65 @@ if {[catch {
     }
     scan $digits %d index
     dict lappend clusters $index [list $inst $found]
+    dict set spare_kinds $name $found
   }
   listed_total cell "spare cells break the names or masters of the plan"
   if {[dict size $clusters] == 0} {
     error "no spare cluster in $::env(DEF)"
+  }
+
+  # Used list against the layout and the plan
+  # A flop kind is used only as a scan flop and an inverter alone gives a
+  # constant one, so the use must fit the kind's master.
+  set used_ok {}
+  dict for {name entry} $used {
+    lassign $entry kind use
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail_listed used "$name of the used list is not in $::env(DEF)"
+      continue
+    }
+    if {![dict exists $spare_kinds $name]} {
+      fail_listed used "$name of the used list is not a spare cell ([[$inst getMaster] getName])"
+      continue
+    }
+    if {![dict exists $plan $kind]} {
+      fail_listed used "$name is listed as $kind, a kind that the plan does not list"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set planned [lindex [dict get $plan $kind] 0]
+    if {$kind ne [dict get $spare_kinds $name] || $master ne $planned} {
+      fail_listed used "$name is listed as $kind ($planned), but it is of kind [dict get $spare_kinds $name] ($master)"
+      continue
+    }
+    if {$kind eq $tie_kind} {
+      fail_listed used "$name is the cluster's tie cell, which a fix never uses"
+      continue
+    }
+    set flop [regexp {^(SDF|DFF)} $master]
+    set fits [switch -- $use {
+      logic        {expr {!$flop}}
+      constant_one {regexp {^INV} $master}
+      scan_flop    {regexp {^SDF} $master}
+      default      {expr 0}
+    }]
+    if {!$fits} {
+      fail_listed used "$name ($master) is listed for use $use, which does not fit its kind $kind"
+      continue
+    }
+    dict set used_ok $name $use
+  }
+  listed_total used "entries of the used list are wrong"
+  if {$used_list ne ""} {
+    set uses {}
+    dict for {name use} $used_ok {
+      dict incr uses $use
+    }
+    puts "info: [dict size $used] spares listed as used in $used_list ([join [lmap {use count} $uses {list $count $use}] {, }])"
+    if {![dict exists $listed used]} {
+      pass "every listed spare is in the layout, of its listed kind and master, in a use that fits it"
+    }
   }
 
   # Cluster content
@@ -232,6 +407,14 @@ if {[catch {
     foreach member [dict get $clusters $index] {
       lassign $member inst kind
       if {$kind eq $tie_kind} continue
+      set name [$inst getName]
+      if {[dict exists $used_ok $name]} {
+        if {$tie_net ne "NULL"} {
+          check_used $inst [dict get $used_ok $name] $tie_net
+        }
+        continue
+      }
+      if {[dict exists $used $name]} continue
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -251,8 +434,12 @@ if {[catch {
     }
   }
   listed_total pin "tie and spare pins break the rules"
+  listed_total used_pin "pins of used spares break the rules"
   if {![dict exists $listed pin]} {
-    pass "every spare input on its cluster's tie net, every spare output open"
+    pass "every ${unused}spare input on its cluster's tie net, every ${unused}spare output open"
+  }
+  if {[dict size $used_ok] > 0 && ![dict exists $listed used_pin]} {
+    pass "[dict size $used_ok] used spares: inputs off the tie (a constant one's on it), outputs driving the fix and off every tie"
   }
 
   # Cluster centres and the spare map
@@ -276,82 +463,102 @@ if {[catch {
   close $map
   puts "info: spare map of $cluster_count clusters in $::env(MAP)"
 
-  # Reach: Manhattan distance from every standard cell to the nearest spare of
-  # each kind. A cell whose nearest cluster holds every kind within reach needs
-  # no search over the other clusters.
+  # Reach: Manhattan distance from every standard cell to the nearest unused
+  # spare of each kind, the largest of every kind and the cells beyond reach
   if {[llength $cells] == 0} {
     error "no standard cell in $::env(DEF)"
   }
   set reach [expr {$reach_um * $dbu}]
-  set by_kind {}
-  set spread {}
+  set reach_clusters {}
+  set unused_counts {}
   foreach entry $centres {
     lassign $entry index cx cy
-    set largest 0
+    set spread 0
+    set members {}
     foreach member [dict get $clusters $index] {
       lassign $member inst kind
+      if {[dict exists $used [$inst getName]]} continue
       lassign [centre $inst] x y
-      dict lappend by_kind $kind [list $x $y]
-      set largest [expr {max($largest, abs($x - $cx) + abs($y - $cy))}]
+      lappend members [list $kind $x $y]
+      dict incr unused_counts $kind
+      set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
     }
-    dict set spread $index $largest
+    lappend reach_clusters [list $cx $cy $spread $members]
   }
-  set worst -1
-  set beyond 0
-  set searched 0
+  set reach_kinds [dict keys $plan]
+  set largest {}
+  set beyond_counts {}
+  foreach kind $reach_kinds {
+    dict set largest $kind {-1 ""}
+    dict set beyond_counts $kind 0
+  }
+  set beyond_cells 0
+  set beyond_lines {}
   foreach inst $cells {
     lassign [centre $inst] x y
-    set nearest ""
-    foreach entry $centres {
-      lassign $entry index cx cy
-      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set nearest_index $index
+    set outside 0
+    dict for {kind distance} [nearest_by_kind $x $y] {
+      if {$distance > [lindex [dict get $largest $kind] 0]} {
+        dict set largest $kind [list $distance [$inst getName] $x $y]
+      }
+      if {$distance > $reach} {
+        dict incr beyond_counts $kind
+        set outside 1
+        if {$distance == Inf} {
+          set shown none
+        } else {
+          set shown [format %.2f [um $distance]]
+        }
+        lappend beyond_lines [format "%s,%.3f,%.3f,%s,%s" [$inst getName] [um $x] [um $y] $kind $shown]
       }
     }
-    set bound [expr {$nearest + [dict get $spread $nearest_index]}]
-    set farthest $bound
-    set farthest_kind "any"
-    if {$bound > $reach} {
-      incr searched
-      set farthest 0
-      dict for {kind places} $by_kind {
-        set best ""
-        foreach place $places {
-          set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-          if {$best eq "" || $distance < $best} {
-            set best $distance
-          }
-        }
-        if {$best > $farthest} {
-          set farthest $best
-          set farthest_kind $kind
-        }
+    incr beyond_cells $outside
+  }
+
+  # Largest reach of every kind
+  puts [format "info: reach to the nearest %sspare of each kind, %d standard cells" $unused [llength $cells]]
+  puts [format "info:   %-8s %6s %12s %8s  %s" kind spares "largest (um)" beyond "farthest cell"]
+  set worst -1
+  foreach kind $reach_kinds {
+    lassign [dict get $largest $kind] distance name x y
+    set spares [expr {[dict exists $unused_counts $kind] ? [dict get $unused_counts $kind] : 0}]
+    if {$distance == Inf} {
+      set shown "none left"
+    } else {
+      set shown [format %.2f [um $distance]]
+    }
+    puts [format "info:   %-8s %6d %12s %8d  %s" $kind $spares $shown [dict get $beyond_counts $kind] $name]
+    if {$distance > $worst} {
+      set worst $distance
+      if {$distance == Inf} {
+        set line "every cell, because no $kind spare is left"
+      } else {
+        set line [format "%s at (%.3f, %.3f) um, %s um from its nearest %s spare" $name [um $x] [um $y] $shown $kind]
       }
     }
-    if {$farthest > $reach} {
-      incr beyond
-    }
-    if {$farthest > $worst} {
-      set worst $farthest
-      set worst_cell [list [$inst getName] $x $y $farthest_kind $nearest_index]
-    }
   }
-  lassign $worst_cell name x y kind index
-  if {$kind eq "any"} {
-    set line [format "%s at (%.3f, %.3f) um, at most %.2f um from every spare of cluster %d" \
-      $name [um $x] [um $y] [um $worst] $index]
-  } else {
-    set line [format "%s at (%.3f, %.3f) um, %.2f um from its nearest %s spare" $name [um $x] [um $y] [um $worst] $kind]
+  if {$reach_report ne ""} {
+    set handle [open $reach_report w]
+    puts $handle "cell,x_um,y_um,kind,reach_um"
+    foreach entry $beyond_lines {
+      puts $handle $entry
+    }
+    close $handle
   }
-  puts [format "info: %d cells searched kind by kind, the others reach every kind in their nearest cluster" $searched]
-  if {$beyond == 0} {
-    pass [format "every one of %d standard cells within %.1f um of a spare of every kind, the farthest is %s" \
-      [llength $cells] $reach_um $line]
+  set where [expr {$reach_report eq "" ? "" : ", listed in $reach_report"}]
+
+  # Without a used list the reach is a bound. A fix uses up the spares near
+  # it, so with a list the cells now beyond reach are counted but pass.
+  set article [expr {$used_list eq "" ? "a" : "an"}]
+  set summary [format "%d of %d standard cells lie beyond %.1f um of %s %sspare of some kind%s, the farthest is %s" \
+    $beyond_cells [llength $cells] $reach_um $article $unused $where $line]
+  if {$beyond_cells == 0} {
+    pass [format "every one of %d standard cells within %.1f um of %s %sspare of every kind, the farthest is %s" \
+      [llength $cells] $reach_um $article $unused $line]
+  } elseif {$used_list eq ""} {
+    fail $summary
   } else {
-    fail [format "%d of %d standard cells lie beyond %.1f um of a spare of some kind, the farthest is %s" \
-      $beyond [llength $cells] $reach_um $line]
+    puts "info: $summary"
   }
 
 } message]} {

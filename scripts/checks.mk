@@ -24,6 +24,8 @@ SIGNOFF_RUN_DIR ?= build/signoff/full
 # Empty picks the parasitics in check-scan-en
 SCAN_EN_SPEF ?=
 SHIFT_PERIOD_NS ?= 5.0
+# Spares that a metal-only fix uses (instance,kind,use). Empty for a release without such a fix.
+USED_SPARES ?=
 
 # Simulation models
 RTL_SIM_MODELS = $(wildcard sim/*.v)
@@ -66,9 +68,10 @@ sim_passed = [ $$status -eq 0 ] && grep -q '^$(2) PASS' $(1) && ! grep -q '$(2) 
 # Floorplan, scan structure, layers and SLVT share of the routed layout
 check-floorplan:
 	@start=$$SECONDS; mkdir -p $(CHECKS_DIR); \
-	$(call need_files,$@,$(FLOORPLAN_DEF) $(FLOORPLAN_NETLIST) $(FLOORPLAN_LEFS)); \
+	$(call need_files,$@,$(FLOORPLAN_DEF) $(FLOORPLAN_NETLIST) $(FLOORPLAN_LEFS) $(USED_SPARES)); \
 	LEFS="$(FLOORPLAN_LEFS)" DEF=$(FLOORPLAN_DEF) NETLIST=$(FLOORPLAN_NETLIST) CONFIG=flow/config.mk \
-	  PIN_ORDER_FILE=flow/dhf.pins timeout 900 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  PIN_ORDER_FILE=flow/dhf.pins USED_SPARES="$(USED_SPARES)" \
+	  timeout 900 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(CHECKS_DIR)/floorplan.log 2>&1; status=$$?; \
 	grep -E '^(ok|FAIL|info|check_floorplan)' $(CHECKS_DIR)/floorplan.log; \
 	if [ $$status -eq 0 ] && grep -q '^check_floorplan: all checks passed' $(CHECKS_DIR)/floorplan.log; then \
@@ -103,13 +106,14 @@ check-xprop: $(CELL_MODELS)
 # Parasitics: sign-off's SS extraction if its record holds this DEF's checksum, else the layout flow's own
 # extraction of it, else a placement estimate, which the report then names.
 SCAN_EN_REPORT_LINES = parasitics:;scan flops in the netlist:;clock gates in the netlist:;spare flops left out:
+SCAN_EN_REPORT_LINES += ;used spare flops timed as scan flops:
 SCAN_EN_REPORT_LINES += ;SE pins reached from scan_en:
 SCAN_EN_REPORT_LINES += ;latest at a scan flop:;latest at a clock gate:;shift cycle:;scan_en_timing: PASS
 
 check-scan-en:
 	@start=$$SECONDS; mkdir -p $(SCAN_EN_DIR); rm -f $(SCAN_EN_DIR)/scan_en.log $(SCAN_EN_DIR)/scan_en.rpt; \
 	[ -n "$(SCAN_EN_LEFS)" ] || { echo "$@: FAIL, no LEF is named"; exit 1; }; \
-	$(call need_files,$@,$(SCAN_EN_DEF) $(SCAN_EN_LEFS)); \
+	$(call need_files,$@,$(SCAN_EN_DEF) $(SCAN_EN_LEFS) $(USED_SPARES)); \
 	libs=$$(MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(SCAN_EN_DIR))/flow print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \
 	[ -n "$$libs" ] || { echo "$@: FAIL, the layout flow names no slow-corner Liberty"; exit 1; }; \
@@ -126,6 +130,7 @@ check-scan-en:
 	  spef=$$flow_spef; source="the layout flow's extraction of this layout"; \
 	else spef=; source=estimate; fi; \
 	LEFS="$(SCAN_EN_LEFS)" LIBS="$$libs" DEF=$(SCAN_EN_DEF) SPEF="$$spef" PARASITICS="$$source" \
+	  USED_SPARES="$(USED_SPARES)" \
 	  RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl SHIFT_PERIOD_NS=$(SHIFT_PERIOD_NS) REPORT=$(SCAN_EN_DIR)/scan_en.rpt \
 	  timeout 900 $(OPENROAD) -threads 4 -no_init -exit scripts/scan_en_timing.tcl > $(SCAN_EN_DIR)/scan_en.log 2>&1; \
 	status=$$?; \

@@ -48,13 +48,63 @@ if {[catch {
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late 1.05 -net_delay
 
+  # Used spare flops of a metal-only fix, which are timed as chain flops
+  # A kind is the master's function in lower case (sdfh for SDFHx1).
+  set used_flops {}
+  set listed 0
+  if {[info exists ::env(USED_SPARES)] && [string trim $::env(USED_SPARES)] ne ""} {
+    set path [string trim $::env(USED_SPARES)]
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set header 0
+    set wrong {}
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {!$header} {
+        if {$line ne "instance,kind,use"} {
+          stop "$path does not begin with the columns instance,kind,use"
+        }
+        set header 1
+        continue
+      }
+      if {![regexp {^([^,\s]+),([^,\s]+),([^,\s]+)$} $line -> name kind use]} {
+        stop "unreadable line in $path: $line"
+      }
+      incr listed
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] != 1} {
+        lappend wrong "$name is not in the layout"
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {![regexp {^spare_c[0-9]+_[a-z]} $name]} {
+        lappend wrong "$name is not a spare cell ($master)"
+      } elseif {![string match -nocase "${kind}x*" $master]} {
+        lappend wrong "$name is listed as $kind, but it is $master"
+      } elseif {($use eq "scan_flop") != [string match "SDF*" $master]} {
+        lappend wrong "$name ($master) is listed for use $use, which does not fit it"
+      } elseif {$use eq "scan_flop"} {
+        dict set used_flops $name 1
+      }
+    }
+    if {$listed == 0} {
+      stop "$path lists no spare"
+    }
+    if {[llength $wrong] > 0} {
+      stop "[llength $wrong] entries of $path are wrong: [join [lrange $wrong 0 4] {; }]"
+    }
+  }
+
   # Scan enables in the netlist
-  # Spare flops are told by their name (spare_*). Their SE must be tied, so
-  # scan_en never reaches them and they are left out of the arrivals.
+  # Spare flops are told by their name (spare_*). An unused one's SE must be
+  # tied, so scan_en never reaches it and it is left out of the arrivals.
   set flops {}
   set spares {}
   foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
-    if {[string match "spare_*" [get_full_name $cell]]} {
+    set name [get_full_name $cell]
+    if {[string match "spare_*" $name] && ![dict exists $used_flops $name]} {
       lappend spares $cell
     } else {
       lappend flops $cell
@@ -64,6 +114,7 @@ if {[catch {
   say "scan flops in the netlist: [llength $flops]"
   say "clock gates in the netlist: [llength $gates]"
   say "spare flops left out: [llength $spares]"
+  say "used spare flops timed as scan flops: [dict size $used_flops][expr {$listed ? " of $listed used spares listed" : ", no used list"}]"
   if {[llength $flops] == 0 || [llength $gates] == 0} {
     stop "no scan flop or no clock gate in [file tail $::env(DEF)]"
   }
@@ -143,6 +194,7 @@ if {[catch {
 
   # Latest and earliest arrival at each kind of pin
   set latest [dict create flop {0 ""} gate {0 ""}]
+  set used_arrivals {}
   set earliest ""
   dict for {name kind} $expected {
     set pin [get_pins $name]
@@ -157,6 +209,9 @@ if {[catch {
       stop "no arrival at $name"
     }
     set late [tcl::mathfunc::max {*}$late]
+    if {[dict exists $used_flops [file dirname $name]]} {
+      lappend used_arrivals [format "%.3f ns at %s" $late $name]
+    }
     if {$late > [lindex [dict get $latest $kind] 0]} {
       dict set latest $kind [list $late $name]
     }
@@ -173,6 +228,9 @@ if {[catch {
   say [format "latest at a scan flop: %.3f ns at %s" $flop_arrival $flop_pin]
   say [format "latest at a clock gate: %.3f ns at %s" $gate_arrival $gate_pin]
   say [format "earliest at any SE pin: %.3f ns at %s" {*}$earliest]
+  foreach arrival $used_arrivals {
+    say "latest at a used spare flop: $arrival"
+  }
 
   # The worst pin's path, which must agree with the arrival above
   set worst_pin [expr {$flop_arrival >= $gate_arrival ? $flop_pin : $gate_pin}]
