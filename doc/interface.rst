@@ -599,18 +599,25 @@ and every clock gate is open, and one tester clock (``scan_clk``) of at most
 functional mode. The chains are stitched along the clock tree, so the chain
 order, like the cell names, is that of the routed netlist.
 
-=======  =======================  =====================================================
-Chains   Flops                    Notes
-=======  =======================  =====================================================
-0        1,624                    starts on the ``cfg_clk`` flops and passes to ``clk``
-                                  flops through one lockup latch
-1 to 15  1,623 each               ``clk`` flops only
-=======  =======================  =====================================================
+=======  ===================  ===================  ==============================================
+Chains   Flops, 1.1 to 1.3    Flops, 1.4           Notes
+=======  ===================  ===================  ==============================================
+0        1,631                1,631                starts on the ``cfg_clk`` flops and passes to
+                                                   ``clk`` flops through one lockup latch
+1, 2     1,631                1,631                ``clk`` flops only
+3        1,630                1,631                ``clk`` flops only; release 1.4 adds the
+                                                   WRAPPED flop after ``u_merge.even_pixels[46]``
+4 to 15  1,630 each           1,630 each           ``clk`` flops only
+=======  ===================  ===================  ==============================================
 
-The lengths are those of the layout of release 1.0 (commit 7281303), 25,969
-scan flops in all. Every scan flop has an inverting output only, so the
-shifted data is inverted at each flop, and a pattern must count the flops of
-its chain. The lockup latch (``scan_lockup_0_0``) is transparent while
+Release 1.0 has 1,624 flops on chain 0 and 1,623 on each other chain (layout
+of commit 7281303). ECO 1 joins its hole counter flops to the chains
+(releases 1.1 to 1.3, 26,083 scan flops), and release 1.4 has one more,
+26,084. Every scan flop has an inverting output only, so the shifted data is
+inverted at each flop, and a pattern must count the flops of its chain. A
+chain of an even number of flops does not invert end to end and one of an
+odd number does, so chain 3 inverts in release 1.4 and not in releases 1.1 to
+1.3. The lockup latch (``scan_lockup_0_0``) is transparent while
 ``cfg_clk`` is low and does not invert. It holds the last ``cfg_clk`` flop's
 data for the first ``clk`` flop, whose clock arrives later in shift.
 

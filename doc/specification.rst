@@ -1560,29 +1560,82 @@ and AOI21 of cluster 10 sit by read data bit 16's register in the west corner,
 and take the decode and WRAPPED over about 95 um from cluster 13, on a path
 with over 50 ps of setup slack.
 
-===================  =======  =======  ============================================================
-Spare                Cluster  Kind     Function
-===================  =======  =======  ============================================================
-``spare_c13_and20``  13       AND2     TILES_OUT decode (bits 3:0 are 2, bits 7:4 are 0)
-``spare_c13_inv1``   13       INV      write, from the write field's QN
-``spare_c13_nand30`` 13       NAND3    no write of TILES_OUT: access, write and the decode
-``spare_c13_inv0``   13       INV      write of TILES_OUT (the clear)
-``spare_c12_and20``  12       AND2     counter kept: no core reset and no clear, on the 16 reset
-                                       pins of bits 1 to 15 and the hold term
-``spare_c13_or20``   13       OR2      bit 0 loads the tile of the clear's cycle
-``spare_c13_ao210``  13       AO21     bit 3's gating: a read or a write of TILES_OUT keeps the value
-``spare_c13_aoi210`` 13       AOI21    bit 0's gating: zero only for a write other than TILES_OUT
-``spare_c12_inv1``   12       INV      counter bit 15
-``spare_c13_ao320``  13       AO32     WRAPPED next: kept and (set by the count into bit 16, or held)
-``spare_c13_sdfh0``  13       SDFHx1   WRAPPED, same polarity as the reference's register
-``spare_c13_inv2``   13       INV      WRAPPED from the flop's QN
-``spare_c13_nand20`` 13       NAND2    TILES_OUT decode and WRAPPED, low active
-``spare_c10_inv0``   10       INV      TILES_OUT decode and WRAPPED
-``spare_c10_aoi210`` 10       AOI21    read data bit 16 term: read of ID, or access to TILES_OUT with
-                                       WRAPPED
-``spare_c12_inv0``   12       INV      constant 1, input on its tie: bit 8 loses the ID term
-``spare_c11_and20``  11       AND2     bit 9 gains the ID term
-===================  =======  =======  ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 56
+
+   * - Spare
+     - Cluster
+     - Kind
+     - Function
+   * - ``spare_c13_and20``
+     - 13
+     - AND2
+     - TILES_OUT decode (bits 3:0 are 2, bits 7:4 are 0)
+   * - ``spare_c13_inv1``
+     - 13
+     - INV
+     - write, from the write field's QN
+   * - ``spare_c13_nand30``
+     - 13
+     - NAND3
+     - no write of TILES_OUT: access, write and the decode
+   * - ``spare_c13_inv0``
+     - 13
+     - INV
+     - write of TILES_OUT (the clear)
+   * - ``spare_c12_and20``
+     - 12
+     - AND2
+     - counter kept (no core reset and no clear), on the 16 reset pins of bits 1 to 15 and the hold term
+   * - ``spare_c13_or20``
+     - 13
+     - OR2
+     - bit 0 loads the tile of the clear's cycle
+   * - ``spare_c13_ao210``
+     - 13
+     - AO21
+     - bit 3's gating: a read or a write of TILES_OUT keeps the value
+   * - ``spare_c13_aoi210``
+     - 13
+     - AOI21
+     - bit 0's gating: zero only for a write other than TILES_OUT
+   * - ``spare_c12_inv1``
+     - 12
+     - INV
+     - counter bit 15
+   * - ``spare_c13_ao320``
+     - 13
+     - AO32
+     - WRAPPED next: kept, and set by the count into bit 16 or held
+   * - ``spare_c13_sdfh0``
+     - 13
+     - SDFHx1
+     - WRAPPED, in the reference register's polarity
+   * - ``spare_c13_inv2``
+     - 13
+     - INV
+     - WRAPPED from the flop's QN
+   * - ``spare_c13_nand20``
+     - 13
+     - NAND2
+     - TILES_OUT decode and WRAPPED, low active
+   * - ``spare_c10_inv0``
+     - 10
+     - INV
+     - TILES_OUT decode and WRAPPED
+   * - ``spare_c10_aoi210``
+     - 10
+     - AOI21
+     - read data bit 16 term: a read of ID, or an access to TILES_OUT with WRAPPED
+   * - ``spare_c12_inv0``
+     - 12
+     - INV
+     - constant 1, input on its tie: bit 8 loses the ID term
+   * - ``spare_c11_and20``
+     - 11
+     - AND2
+     - bit 9 gains the ID term
 
 Clusters 10 to 13 lie at y = 50 um, 32 um apart, beside the register file.
 Where a shared net could be split so that one spare serves many pins, it is:
@@ -1592,6 +1645,14 @@ and joins scan chain 3 between ``u_merge.even_pixels[46]`` and
 ``u_merge.even_pixels[12]``, both on the same leaf, with its SE on their
 ``scan_en`` net. Chain 3 grows from 1,630 to 1,631 flops, and since every flop
 shifts through QN, the chain's end-to-end polarity flips.
+
+With 17 spares used, the reach to the unused spares is a figure and no
+longer a bound. 1,172 of the 112,612 standard cells now lie beyond 38 um of an
+unused spare of some kind, the farthest 46.47 um from its nearest AND2
+(``_148346_`` at 64.8, 48.5 um). Only two kinds lost reach, AND2 for 1,008
+cells and AOI21 for 164, all around clusters 10 to 13, since clusters 10, 11
+and 13 gave up both of their kinds' only cell there (``make eco3-checks``,
+which lists the cells).
 
 The fix cuts 59 connections and makes 76, and one spare input stays on its
 tie (``doc/eco3_connections.rst``, generated from ``eco3/fix.csv`` and the
