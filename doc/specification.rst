@@ -1650,8 +1650,8 @@ With 17 spares used, the reach to the unused spares is a figure and no
 longer a bound. 1,172 of the 112,612 standard cells now lie beyond 38 um of an
 unused spare of some kind, the farthest 46.47 um from its nearest AND2
 (``_148346_`` at 64.8, 48.5 um). Only two kinds lost reach, AND2 for 1,008
-cells and AOI21 for 164, all around clusters 10 to 13, since clusters 10, 11
-and 13 gave up both of their kinds' only cell there (``make eco3-checks``,
+cells and AOI21 for 164, all around clusters 10 to 13, since the fix uses the
+only AND2 of clusters 11, 12 and 13 and the only AOI21 of clusters 10 and 13 (``make eco3-checks``,
 which lists the cells).
 
 The fix cuts 59 connections and makes 76, and one spare input stays on its
