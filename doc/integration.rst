@@ -169,6 +169,7 @@ Release  Grade       Spares  Views
 1.1      1.475 GHz   none    ``make views VIEWS_LAYOUT=build/eco/layout ...``
 1.2      1.55 GHz    none    ``make grade-views`` (``build/grade/views``)
 1.3      1.475 GHz   58      ``make eco2-views`` (``build/eco2/views``)
+1.4      1.475 GHz   58      ``make eco3-views`` (``build/eco3/views``)
 =======  ==========  ======  ==================================================
 
 Release 1.2 carries no spares, and its SS model keeps the 5.46 ps read-back
@@ -179,6 +180,46 @@ block, since its buffer sits 2.5 um from the pin. The figures of the table
 come from the whole ``make signoff`` run of commit a2d208e (run record ECO 2:
 spare cells and port buffers at their pins), the estimates resting on the
 fakeram's typical-only model.
+
+
+Release 1.4 (TILES_OUT read-and-clear)
+======================================
+
+Release 1.4 is release 1.3 with one change of function, made in metal alone
+on 17 of its spares (dalhousie-dhf specification, sections Tile counter and
+Metal-only fix, release 1.4). It is the 1.475 GHz release for masks. Release
+1.2, the 1.55 GHz grade, stays without the change.
+
+For software, a write of TILES_OUT now returns bits 16:0 as they stood and
+clears them, and bit 16, WRAPPED, tells that the 16-bit count passed 0xFFFF
+since the previous such write. One write of TILES_OUT at each frame end gives
+the tiles since the last one, and the values of all writes add up to the
+tiles that left the block. ID reads 0x000DF2 in bits 31:8 (0x000DF207 at 7
+lanes), so a driver can tell release 1.4 from the earlier releases, whose
+writes of TILES_OUT return 0 and clear nothing. A write of TILES_OUT whose
+``reg_ack`` a configuration reset cuts off is issued again, and the value of
+the first, if the core performed it, is lost (interface, Where requests
+meet).
+
+For test, the WRAPPED flop joins scan chain 3, which grows from 1,630 to 1,631
+flops and now inverts end to end (interface, Scan). Patterns for release 1.4
+must use its chain report; those of releases 1.1 to 1.3 do not fit chain 3.
+
+For masks, release 1.4's GDS differs from release 1.3's on M2 to M7 and V1 to
+V6 only (``make eco3-masks``). Every base layer, the placement of every cell
+and M1, M8 and M9 are release 1.3's, so a mask shop can reuse release 1.3's
+base-layer and M1 masks.
+
+Spares left
+-----------
+
+Of the 1,218 spare cells, 17 are used, in clusters 10 to 13 beside the
+register file: 10 of cluster 13's 19 logic cells and its flop, 3 of cluster
+12's, 1 of cluster 11's and 2 of cluster 10's. The other 54 clusters are
+whole. Around clusters 10 to 13 the nearest unused AND2 and AOI21 now lie up
+to 46.5 um away, beyond the 38 um of the plan, for 1,172 cells
+(``make eco3-checks`` lists them). A later fix there takes an AND2 from
+cluster 10, 3 or 20 to 23, and an AOI21 from cluster 11 or 12.
 
 
 Hand-off views
@@ -647,8 +688,8 @@ at the second clock edge after the pin.
        later.
 
 At power-up both resets are asserted with both clocks running, and released in
-any order. Software then reads ID (0x000DF107 at 7 lanes) to see the port
-answer, writes the gains, threshold and background table, and sets CTRL.EN.
+any order. Software then reads ID (0x000DF207 at 7 lanes in release 1.4,
+0x000DF107 in earlier releases) to see the port answer, writes the gains, threshold and background table, and sets CTRL.EN.
 The cameras must start again with beat 0 of a tile after every core reset,
 and the eye sink must drop any tile that it had only partly received. A
 request that was in flight without ``reg_ack`` during a configuration reset
