@@ -64,7 +64,7 @@ fi
 if build release synth layout && build eco eco-sources eco; then
     build grade grade-sources grade || true
     if build eco2 eco2; then
-        build eco3 eco3-sources eco3 || true
+        build eco3 eco3-sources eco3-synth eco3 || true
     else
         touch $out/eco3.failed
     fi

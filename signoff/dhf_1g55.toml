@@ -1,6 +1,9 @@
 # Speed grade of release 1.1 at 1.55 GHz (645 ps), closed on release 1.1's routed database, released as 1.2
 include = "signoff/dhf_1g55.limits.toml"
 design = "build/grade/design.json"
+# The timing audit of the functional mode at SS ran past sign-off's time-out of 60 minutes in the run of
+# runs/010, with two sign-off runs side by side, so every tool's time-out is raised.
+patience = 6
 
 # The layout under judgement. The analysis of the grade times release 1.1's layout at 645 ps with
 # -D layout=build/eco/layout.

@@ -2,6 +2,9 @@
 # as 1.4
 include = "signoff/dhf_eco3.limits.toml"
 design = "build/eco3/design.json"
+# The timing audit of the functional mode at SS ran past sign-off's time-out of 60 minutes in the run of
+# runs/010, with two sign-off runs side by side, so every tool's time-out is raised.
+patience = 6
 
 # The reference netlist is the patched RTL's synthesis
 [files]
