@@ -8,6 +8,8 @@ ECO3_SRC      := $(ECO3_DIR)/src
 ECO3_PATCHES  := $(ECO_PATCHES) eco/eco3_rtl.patch eco/eco3_bench.patch
 ECO3_DESIGN   := $(ECO3_DIR)/design.json
 ECO3_CONFIG   := signoff/dhf_eco3.toml
+ECO3_LAYOUT   := $(abspath $(ECO3_DIR)/layout)
+ECO3_RESULTS  := $(ECO3_LAYOUT)/results
 
 # Runs of the patched top testbench beyond the block's own: ECO 1's hole counters, followed in the same run by
 # ECO 3's read-and-clear, since sign-off allows the bench twelve runs
@@ -87,7 +89,7 @@ eco3-views: eco3 eco3-sources
 .PHONY: eco3-image
 eco3-image: doc/eco3_fix.png
 
-doc/eco3_fix.png: $(ECO3_DIR)/layout/final.def eco3/used_spares.csv scripts/cells_picture.py
+doc/eco3_fix.png: $(ECO3_LAYOUT)/final.def eco3/used_spares.csv scripts/cells_picture.py
 	awk -F, '!/^#/ && $$1 != "instance" { print $$1 }' eco3/used_spares.csv > $(ECO3_DIR)/used_cells.txt
 	$(PYTHON_EXE) scripts/cells_picture.py --def $< $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) \
 	  --highlight $(ECO3_DIR)/used_cells.txt --nets $(ECO3_LAYOUT)/reports/eco3_nets_taken_up.rpt \
