@@ -11,22 +11,36 @@ flat ASAP7 macro, level and top `dhf`, with 16 SRAMs, in two speed grades:
 
 ![dhf layout, routed, cells only](doc/layout.png)
 
-**Release 1.3: commit a2d208e (records in later commits), signed off (SIGNOFF PASS).** Release 1.3 is
-release 1.1 with 58 clusters of 21 spare cells (1,218 cells, 1.07% of the
-placed cells) and with the first cells of 135 long port wires moved to their
-pins, made as ECO 2 on release 1.1's routed database with the same function
-(specification, section Spare cells and port buffers, release 1.3). It is
-the 1.475 GHz release for masks and the base for metal-only fixes. From a
-clean clone of commit a2d208e, one `make signoff RECORD=1` ran whole in its
-own order (247 minutes, two sign-off runs side by side): it rebuilt and
-signed off release 1.0 (SIGNOFF PASS), release 1.1 (SIGNOFF PASS), release
-1.2 (SIGNOFF PASS) and release 1.3 (SIGNOFF PASS), with nothing pending in
-`tb/pending`, and the project's own checks passed on all four layouts
-(`runs/009`). Later commits add the kind-by-kind spare reach and the moved-cells checks (run on the same layout, final DEF sha256 ba729e34...), CI's lane change for the grade's early run, and documents and records.
+**Release 1.4: made, not yet signed off.** Release 1.4 is release 1.3 with
+TILES_OUT made read-and-clear: a write of TILES_OUT returns bits 16:0 and
+clears them, bit 16 (WRAPPED) flags a wrap of the 16-bit count, and ID reads
+0x000DF2 (specification, sections Tile counter and Metal-only fix, release
+1.4). It was made as ECO 3 in metal alone on 17 of release 1.3's spare cells:
+no cell was added, removed, moved or resized, and only M2 to M7 and V1 to V6
+differ from release 1.3's GDS. Its final DEF has sha256 4804cdca...; the
+layout files and figures below are those of commit 3ba9d17, and later
+commits change make rules, sign-off settings and records only. The whole
+`make signoff` of a clean clone of commit 3ba9d17 (227 minutes) rebuilt all
+five layouts exactly and passed 22 of release 1.4's checks, but failed seven:
+`size`, `equiv` and `gatesim` found no reference netlist, which that `make
+signoff` did not build, and `clocks`, `sdc`, `constrained` and `exceptions`
+(and the same four of release 1.2) lost their timing audit to sign-off's
+60-minute time-out with two runs side by side. Both causes are fixed in
+commit dff4e3f; no whole run has been made since (`runs/010`).
+
+**Release 1.3: commit a2d208e**, release 1.1 with 58 clusters of 21 spare
+cells and the first cells of 135 long port wires at their pins (ECO 2), the
+base layers of release 1.4. Its final DEF (ba729e34...) is rebuilt exactly by
+the same `make signoff`, which signed it off in the run of `runs/009` and
+signs it off again with `SIGNOFF_ALL=1`. Release 1.3 remains the last
+1.475 GHz release signed off whole (SIGNOFF PASS in `runs/009`).
 
 **Release 1.2: commit bb6c148**, the 1.55 GHz grade of release 1.1 (Vt swaps
-and sizes on its routed database, no spares), final DEF sha256 5bac38a9...
-(`runs/008`).
+and sizes on its routed database, no spares, ID 0x000DF1, without release
+1.4's change), final DEF sha256 5bac38a9... (`runs/008`). The `make signoff`
+of `runs/010` rebuilt it exactly; its sign-off there failed only the four
+checks of the timing audit's time-out, and its last whole SIGNOFF PASS is
+that of `runs/009`.
 
 **Release 1.1: commit bca5937**, the 1.475 GHz grade with the hole counters
 (HOLES_0, HOLES_1), made by ECO 1 on release 1.0's routed database, and the
@@ -38,12 +52,34 @@ base of releases 1.2 and 1.3. Make rebuilds it exactly (final DEF sha256
 are unchanged, so make still rebuilds its layout exactly (final DEF sha256
 9a28cd8d...), and ECO 1 starts from that database only (`runs/006`).
 
-The figures below come from that `make signoff` run on commit a2d208e,
-unless a row names another run.
+The figures of release 1.4 below come from the `make signoff` run of commit
+3ba9d17 (`runs/010`), which did not pass whole; those of releases 1.3, 1.2 and
+1.1 from the runs of `runs/009` and `runs/008`, unless a row names another
+run.
 
 ## Targets and results
 
-Release 1.3 (`signoff/dhf_eco2.toml`), from that run:
+Release 1.4 (`signoff/dhf_eco3.toml`), from the run of `runs/010` (not signed off):
+
+| Target (the specification's) | Bound | Measured (release 1.4) | Run |
+|---|---|---|---|
+| Core clock 678 ps, setup at SS, TT, FF, both modes | slack >= 0 | met; worst +0.021 ns (functional, SS); TT +0.134, FF +0.193; shift +2.19 ns | `runs/010` |
+| Hold at SS, TT, FF, both modes | slack >= 0 | met; worst +0.009 ns (FF) | `runs/010` |
+| South port registers about their mean clock arrival | within 30 ps | not measured: the `clocks` check lost its timing audit to the time-out | `runs/010` |
+| Base layers, ports, pins, pin order, outline, clock tree | as release 1.3 | kept (`frozen`, 6 of 6) | `runs/010` |
+| Cells added / removed / moved / resized | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | `runs/010` (goals) |
+| Nets rerouted | recorded | 45 by sign-off's count; 40 taken up by the stage | `runs/010` |
+| Masks against release 1.3 | metal and vias only | M2 to M7, V1 to V6 differ; every base layer and cell place the same | `make eco3-masks` |
+| Function | the patched RTL | sign-off's rtl passes, its equiv did not run (no reference netlist in that run); routed netlist EQUIVALENT to the reference netlist; 35 points differ from release 1.3, exactly the change | `runs/010`, CI |
+| Pin wire delay of every signal port (Elmore, SS) | <= 11.9 ps | 9.60 ps largest (`cam_a_data[510]`) on the layout flow's extraction | `make eco3-checks` |
+| Liberty read-back of the views | within 5 ps | SS -1.75 to +2.03 ps, FF -2.44 to +2.36 ps, passes | `make eco3-views` |
+| Scan | full | 16 chains, chain 3 of 1,631 flops with the WRAPPED flop; flush passes | `make eco3-checks` |
+| Static IR drop per rail | <= 3% | VDD 1.67% (estimate) | `runs/010` |
+| Power at the workload | none | 151.1 mW, leakage 4.09 mW at SS (estimates) | `runs/010` |
+| Spares left | figure | 1,201 unused; 1,172 cells beyond 38 um of an unused AND2 or AOI21, farthest 46.47 um | `make eco3-checks` |
+| Global-route overflow | none | the stage adds no congestion marker; release 1.3 and 1.4 hold the same 528 edges over the adjusted capacity, all with free tracks | `make eco3-congestion`, open |
+
+Release 1.3 (`signoff/dhf_eco2.toml`), from the run of `runs/009`:
 
 | Target (the specification's) | Bound | Measured (release 1.3) | Run |
 |---|---|---|---|
@@ -136,14 +172,34 @@ layouts. One whole `make signoff` passed all three releases (`runs/008`),
 with `tb/pending` empty. The CI dry run passed 22 of 22 steps in 24 minutes
 on commit f5d6eb4, whose code is that of the release.
 
+Closed for release 1.4 (ECO 3): the change in the specification and
+interface with its review rows M1 to M9 and N1 to N10; the RTL, bench and
+unit testbench patches (`eco/eco3_*.patch`), whose runs pass in sign-off's
+bench, coverage, mutation draw and gate simulation; the reference netlist and
+its proof; the metal-only stage (`make eco3`) on 17 spares with no cell
+changed; its proofs against the reference netlist and release 1.3; its own
+checks with the used spares and the masks; its views and their read-back.
+
 Open:
 
-* `make signoff` of four releases took 247 minutes at two runs side by side, three jobs each (memory peaked at 46.4 of 47 GB), above the three and a half hours aimed at (`runs/009`).
-* Release 1.3's spare flops are on `clk` only, so a fix in the `cfg_clk` front end has none of its own clock; no metal-only fix has yet been made on release 1.3.
-* Global-route overflow: 1 edge, one track over the router's reserve, with
-  free tracks left, in release 1.0's layout (from 7 on the layout of commit
-  d32fdcc; eleven layouts judged, `runs/006`), kept by ECO 1's and the
-  grade's incremental routes. Best figure 1.
+* Release 1.4 is not signed off: its whole run of `runs/010` failed seven
+  checks (no reference netlist in that `make signoff`, and the timing audit
+  past sign-off's 60-minute time-out), both causes fixed since in commit
+  dff4e3f; the next whole `make signoff` decides it. Reruns of the failed
+  checks alone are in `runs/010`.
+* `make signoff` of five layouts and two sign-off runs took 227 minutes, and
+  the timing audit of each run took over 60 minutes side by side.
+* No top testbench run reaches a wrap of TILES_OUT, so on netlists WRAPPED is
+  checked only by the equivalence proofs; the register unit testbench checks
+  it on the RTL.
+* Around clusters 10 to 13, 1,172 cells now lie beyond 38 um of an unused
+  AND2 or AOI21 (farthest 46.47 um); the other kinds keep release 1.3's reach.
+* Release 1.3's spare flops are on `clk` only, so a fix in the `cfg_clk` front end has none of its own clock.
+* Global-route congestion: releases 1.3 and 1.4 hold the same 528 gcell edges
+  over the router's adjusted capacity, all with free tracks, stored by
+  release 1.3's routed repair; release 1.3's record counted only release
+  1.1's one edge. Release 1.0's own global route ended with 1 edge (best
+  figure 1, `runs/006`).
 * The Liberty read-back of `make views-check` fails at SS on the views of
   releases 1.1 and 1.2 (release 1.3's passes, its port buffers at their pins): the model is 5.46 ps optimistic at the hold of
   `cam_a_data[153]`, against a 5 ps bound; FF lies within 5.3 ps of the
@@ -152,8 +208,8 @@ Open:
   between that pin and its input buffer, whose resistance a Liberty pin
   cannot carry. The grade moved no cell, so it did not change (integration
   notes, read-back).
-* Sign-off's mutation draw on the patched design counts mutants 1, 24, 94,
-  100 and 104 as survivors (28 of 30 in all, 17 of 20 in control logic, both
+* Sign-off's mutation draw on ECO 1's patched design counts mutants 1, 24, 94,
+  100 and 104 as survivors (1, 24, 94, 101 and 105 on ECO 3's, the same lines) (28 of 30 in all, 17 of 20 in control logic, both
   passing): no port shows them. The unit testbenches of the patched copy kill
   all five in `make eco-unit`, as `make unit` kills release 1.0's four.
 * The plan's M8 mesh over the standard-cell rows is not built: M8 runs over
@@ -171,7 +227,7 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, unit testbenches, synthesis, equivalence, the layout to GDS, equivalence of the routed netlist, routed slack, early sign-off, own checks, the same for ECO 1 and the grade's stage, proof, bench at 645 ps, early run and own checks (about 25 minutes, the simulation steps beside the build steps) |
+| `make ci` | the test command: bench, coverage, unit testbenches and proofs of the patched designs, synthesis, equivalence, the five layouts to GDS, equivalence of the routed netlists, routed slack, early sign-off runs and own checks, in four lanes (timed in `runs/010`) |
 | `make synth` | `build/synth/dhf.v` and its counts |
 | `make layout` | floorplan to GDS in `build/layout/` (about 3 minutes) |
 | `make checks` | floorplan and scan rules, scan flush, four-state reset run, `scan_en` timing |
@@ -183,7 +239,8 @@ which also says which tool runs each step.
 | `make grade-analysis`, `make grade-report` | release 1.1 timed at 645 ps in both modes at SS, TT and FF, and its tables |
 | `make grade-views` | the grade's views at 645 ps in `build/grade/views/`, read back |
 | `make eco2`, `make eco2-views`, `make eco2-checks` | ECO 2 (release 1.3) on release 1.1's routed database to GDS in `build/eco2/layout/` (about 90 s), its views, its own checks with the spare and pin wire checks |
-| `make signoff` | all four releases rebuilt and signed off, two runs side by side, then the own checks of each (about four hours; `RECORD=1` renews `runs/signoff.csv`) |
+| `make eco3`, `make eco3-equiv`, `make eco3-checks`, `make eco3-timing`, `make eco3-views` | ECO 3 (release 1.4): the metal-only fix of `eco3/fix.csv` on release 1.3's routed database, to GDS in `build/eco3/layout/` (about 90 s); its proofs against the reference netlist and release 1.3; its own checks with the used spares and the masks; timing of releases 1.3 and 1.4; its views |
+| `make signoff` | all five releases rebuilt, releases 1.4 and 1.2 signed off side by side, then the own checks of all five (227 minutes in `runs/010`; `SIGNOFF_ALL=1` signs off all five; `RECORD=1` renews `runs/signoff.csv`) |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
@@ -197,6 +254,6 @@ CI runs `.ci/run`, which checks the tools and calls `make ci`.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | layout settings and hooks, the ECO's and grade's stage scripts; pin order generator, analysis tables and own checks |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.55 GHz grade and ECO 2, and the locked limits |
-| `eco/`, `grade/`, `eco2/` | ECO 1's RTL and test patches and its make rules; the grade's make rules; ECO 2's spare plan, port list and make rules |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.55 GHz grade, ECO 2 and ECO 3, and the locked limits |
+| `eco/`, `grade/`, `eco2/`, `eco3/` | ECO 1's and ECO 3's RTL and test patches and ECO 1's make rules; the grade's make rules; ECO 2's spare plan, port list and make rules; ECO 3's connection table, used spares, expected points and make rules |
 | `runs/` | run table and records |
