@@ -75,18 +75,18 @@ Timing on the layout flow's extraction
 Worst slack of the groups of registers whose paths the fix changes, release
 1.3 against 1.4 (``make eco3-timing``, one laypnr session a mode and corner):
 
-=============  ====  =================  =================
-Group          Mode  Setup SS (ps)      Hold FF (ps)
-=============  ====  =================  =================
-counter        func  120.4 / 51.9       39.5 / 39.9
-read data      func  82.9 / 56.6        25.5 / 25.6
-hole reads     func  68.2 / 36.8        38.8 / 38.9
-WRAPPED        func  - / 98.7           - / 41.0
-WRAPPED        shift - / 4,320.7        - / 41.0
-neighbours     shift 4,373.5 / 4,373.6  41.2 / 41.1
-block          func  17.3 / 17.3        9.7 / 9.7
-block          shift 2,185.6 / 2,185.7  9.7 / 9.7
-=============  ====  =================  =================
+=============  =====  =================  =================
+Group          Mode   Setup SS (ps)      Hold FF (ps)
+=============  =====  =================  =================
+counter        func   120.4 / 51.9       39.5 / 39.9
+read data      func   82.9 / 56.6        25.5 / 25.6
+hole reads     func   68.2 / 36.8        38.8 / 38.9
+WRAPPED        func   - / 98.7           - / 41.0
+WRAPPED        shift  - / 4,320.7        - / 41.0
+neighbours     shift  4,373.5 / 4,373.6  41.2 / 41.1
+block          func   17.3 / 17.3        9.7 / 9.7
+block          shift  2,185.6 / 2,185.7  9.7 / 9.7
+=============  =====  =================  =================
 
 No path needed mending, so no spare was used for repair.
 
