@@ -40,6 +40,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 039,2026-12-23,a2d208e,sign-off (release 1.1),0.0207,0.000,0.0050,1,0,,97669
 040,2026-12-23,a2d208e,grade sign-off (release 1.2),0.0063,0.000,0.0050,1,0,,97669
 041,2026-12-23,a2d208e,ECO 2 sign-off (release 1.3),0.0206,0.000,0.0094,1,0,,97669
-042,2026-12-24,3ba9d17,ECO 3 route (router's timing),0.0173,0.000,0.0097,528,0,,113830
+042,2026-12-24,3ba9d17,ECO 3 route (router's timing),0.0173,0.000,,528,0,,113830
 043,2026-12-24,3ba9d17,ECO 3 sign-off (release 1.4) FAIL: no reference netlist and timing audit time-out,0.0206,0.000,0.0094,528,0,,113830
 044,2026-12-24,3ba9d17,grade sign-off (release 1.2) FAIL: timing audit time-out,0.0063,0.000,0.0050,,0,,112542
