@@ -832,14 +832,14 @@ specification and the requirements by a reader who had no part in the plan.
      - All three checks read one list, ``eco3/used_spares.csv``, generated
        from the connection table.
      - Own checks on release 1.4's layout.
-     - See the run record of release 1.4.
+     - Pass. The floorplan, spare and ``scan_en`` checks passed on release 1.4 in the clean clone's ``make signoff`` with the list of 17 used spares, and each failed on bad lists.
    * - M7
      - "Each used input off its tie" fails the inverter that gives a
        constant 1.
      - low
      - Constant-1 inverters are a use of their own in the list.
      - Spare check on release 1.4.
-     - See the run record of release 1.4.
+     - Pass. ``spare_c12_inv0`` is listed as ``constant_one`` and passes with its input on the tie.
    * - M8
      - Using a spare of cluster 0 leaves cells by the south-west corner about
        65 um from the next spare of that kind, so release 1.3's 38 um reach
@@ -848,7 +848,7 @@ specification and the requirements by a reader who had no part in the plan.
      - Reach over the unused spares is reported as a figure, with the cells
        that lost a kind listed, and is no longer a bound.
      - Spare check on release 1.4.
-     - See the run record of release 1.4.
+     - Reported: 1,172 cells beyond 38 um of an unused AND2 or AOI21, farthest 46.47 um; the check passes.
    * - M9
      - The used SDFHx1 lengthens its chain and flips its polarity while the
        documents keep the old length.
@@ -857,7 +857,7 @@ specification and the requirements by a reader who had no part in the plan.
        flush, the interface's scan table and the integration notes give the
        new length and polarity.
      - Scan flush through all 16 chains on release 1.4.
-     - Chain 3 now has 1,631 flops; flush: see the run record.
+     - Pass. Chain 3 has 1,631 flops and inverts end to end; the flush passed through all 16 chains.
    * - N1
      - The build lane, not the simulation lane, sets CI's time, and ECO 3
        adds to it.
@@ -905,7 +905,7 @@ specification and the requirements by a reader who had no part in the plan.
      - No clock net loses or gains a pin, so none is taken up. Slack and port
        skew are judged in the whole run.
      - Sign-off's ``slack`` and ``clocks`` of release 1.4.
-     - See the run record of release 1.4.
+     - Setup and hold passed in release 1.4's run (``slack``: +20.6 ps, +9.4 ps); ``clocks`` lost its timing audit to the time-out, so port skew is not yet measured.
    * - N6
      - A cover point on the write's core cycle cannot see that cycle on a
        netlist.
@@ -928,7 +928,7 @@ specification and the requirements by a reader who had no part in the plan.
      - low
      - The pin wire check runs on release 1.4.
      - ``make eco3-checks``.
-     - See the run record of release 1.4.
+     - Pass. 9.60 ps largest, on the layout flow's extraction.
    * - N9
      - The link after the spare flop may cross to another leaf and lose
        shift hold at FF.
