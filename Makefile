@@ -192,14 +192,14 @@ ci-dropped-inputs:
 
 .PHONY: ci
 ci:
-	@mkdir -p build; rm -f build/ci-*.log build/ci-made-* build/ci-failed-*; start=$$SECONDS; \
+	@mkdir -p build; rm -f build/ci-*.log build/ci-made-* build/ci-failed-*; ci_start=$$SECONDS; \
 	$(MAKE) --no-print-directory eco-sources grade-sources eco3-sources eco-synth eco3-synth > build/ci-sources.log 2>&1 \
 	  || { cat build/ci-sources.log; echo "the patched sources could not be made"; exit 1; }; \
-	echo "patched sources and synthesis of ECO 1 and ECO 3 in $$((SECONDS - start)) s"; \
-	( $(call ci_lane,$(CI_SIM_STEPS)); echo "=== lane ends at $$((SECONDS - start)) s" ) > build/ci-sim.log 2>&1 & sim=$$!; \
-	( $(call ci_lane,$(CI_PROOF_STEPS)); echo "=== lane ends at $$((SECONDS - start)) s" ) > build/ci-proof.log 2>&1 & proof=$$!; \
-	( $(call ci_lane,$(CI_CHECK_STEPS)); echo "=== lane ends at $$((SECONDS - start)) s" ) > build/ci-check.log 2>&1 & check=$$!; \
-	( $(call ci_lane,$(CI_BUILD_STEPS)); echo "=== lane ends at $$((SECONDS - start)) s" ) > build/ci-build.log 2>&1; \
+	echo "patched sources and synthesis of ECO 1 and ECO 3 in $$((SECONDS - ci_start)) s"; \
+	( $(call ci_lane,$(CI_SIM_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-sim.log 2>&1 & sim=$$!; \
+	( $(call ci_lane,$(CI_PROOF_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-proof.log 2>&1 & proof=$$!; \
+	( $(call ci_lane,$(CI_CHECK_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-check.log 2>&1 & check=$$!; \
+	( $(call ci_lane,$(CI_BUILD_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-build.log 2>&1; \
 	wait $$sim $$proof $$check; \
 	logs="$(foreach lane,$(CI_LANES),build/ci-$(lane).log)"; \
 	cat $$logs; \
@@ -208,5 +208,5 @@ ci:
 	failed=$$(echo $$failures | wc -w); \
 	if [ $$((passed + failed)) -ne $(words $(CI_STEPS)) ]; then echo "only $$((passed + failed)) of $(words $(CI_STEPS)) steps reported"; exit 1; fi; \
 	if [ $$failed -ne 0 ]; then echo "failed: $$failures"; fi; \
-	echo "$$passed passed, $$failed failed in $$((SECONDS - start)) s"; \
+	echo "$$passed passed, $$failed failed in $$((SECONDS - ci_start)) s"; \
 	[ $$failed -eq 0 ]
