@@ -216,8 +216,29 @@ CI dry run
 ----------
 
 A CI dry run of commit dff4e3f from a clean clone with an empty environment
-ran after the sign-off runs. Its steps and times are below as they stood when
-this record was written.
+(``env -i``, ``.ci/run``) ran on an idle machine but for two ``signoff run
+--only`` reruns of one job each, and ended in 1,920 s (32 minutes) with 30 of
+32 steps passed::
+
+    patched sources and synthesis of ECO 1 and ECO 3 in 125 s
+    build lane:  synth 64, layout 373, eco 325, eco2 150, eco3 96, grade 133 s, slacks 0 to 2 s
+    proof lane:  equiv 137, equiv-routed 378, early-placed 510, eco-equiv 280, eco2-equiv 5,
+                 eco3-equiv-routed 174, grade-equiv 5 s
+    sim lane:    ci-dropped-inputs 0, unit 296, eco-unit 339, grade-bench 103, grade-early-made 217,
+                 eco3-unit 370, eco3-bench 241, eco3-equiv-synth 93, eco3-points 9 s
+    check lane:  checks 663, eco-checks 304, eco3-checks 617, grade-checks 211 s
+    === eco3-slack failed in 0 s
+    === eco3-early failed in 0 s
+    30 passed, 2 failed in 1920 s
+
+Each step's time counts from the end of the step before it in its lane, the
+waits for a layout included. ``eco3-slack`` and ``eco3-early`` failed because
+``eco3/signoff.mk`` named their prerequisite, release 1.4's final DEF, before
+the variable that holds its folder was set (``No rule to make target
+'/final.def'``). Commit d7bb2fe sets it in ``eco3/eco3.mk``; in the same
+clone at that commit both steps then passed (``eco3-slack`` in 3 s,
+``eco3-early`` as below). The lanes' own end times were printed wrongly and
+are fixed in commit 894b999.
 
 What failed or went unchecked
 -----------------------------
