@@ -187,6 +187,10 @@ Open:
   past sign-off's 60-minute time-out), both causes fixed since in commit
   dff4e3f; the next whole `make signoff` decides it. Reruns of the failed
   checks alone are in `runs/010`.
+* The CI dry run of commit dff4e3f (clean clone, empty environment) passed
+  30 of 32 steps in 32 minutes; `eco3-slack` and `eco3-early` failed on a
+  make variable set too late, fixed in commit d7bb2fe and rerun in the same
+  clone. No whole dry run of the fixed commit has been made.
 * `make signoff` of five layouts and two sign-off runs took 227 minutes, and
   the timing audit of each run took over 60 minutes side by side.
 * No top testbench run reaches a wrap of TILES_OUT, so on netlists WRAPPED is
@@ -227,7 +231,7 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, unit testbenches and proofs of the patched designs, synthesis, equivalence, the five layouts to GDS, equivalence of the routed netlists, routed slack, early sign-off runs and own checks, in four lanes (timed in `runs/010`) |
+| `make ci` | the test command: bench, coverage, unit testbenches and proofs of the patched designs, synthesis, equivalence, the five layouts to GDS, equivalence of the routed netlists, routed slack, early sign-off runs and own checks, in four lanes (32 minutes in the dry run of `runs/010`) |
 | `make synth` | `build/synth/dhf.v` and its counts |
 | `make layout` | floorplan to GDS in `build/layout/` (about 3 minutes) |
 | `make checks` | floorplan and scan rules, scan flush, four-state reset run, `scan_en` timing |
