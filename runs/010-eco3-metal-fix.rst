@@ -207,10 +207,19 @@ Reruns
 ------
 
 The failed checks were run again on the clean clone's layouts after commit
-dff4e3f, each release's alone (``signoff run --only``, own output folders):
-size, equiv, clocks, sdc, constrained and exceptions of release 1.4, and
-clocks, sdc, constrained and exceptions of release 1.2. Their outcome is
-below as it stood when this record was written.
+dff4e3f, with the reference netlist built there (``make eco3-synth``), each
+release's in a run of its own (``signoff run --only``, own output folders,
+``-j 2`` and ``-j 1``, beside the CI dry run)::
+
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  equiv        6 of 6 items passed, 708 s
+
+The timing audits of both releases (``clocks``, ``sdc``, ``constrained``,
+``exceptions``) had not ended after 29 minutes, when the session stopped, so
+their outcome is unknown, and ``gatesim`` of release 1.4 was not run again.
+These are not a whole run: release 1.4 is signed off only by a whole
+``make signoff``. In the CI clone, ``--early`` on release 1.4 passed its
+``sdc`` audit of the placed layout in 692 s.
 
 CI dry run
 ----------
