@@ -807,7 +807,7 @@ specification and the requirements by a reader who had no part in the plan.
      - The top bench runs of releases 1.0 and 1.1 leave CI, with a check on
        their unlocked inputs (row N10), and CI runs in four lanes.
      - CI dry run on an idle machine, each step timed.
-     - See the run record of release 1.4.
+     - CI dry run of commit dff4e3f: 32 minutes, 30 of 32 steps; the two failed steps' make variable fixed since and both passed then.
    * - M4
      - A test that writes only in the cycle of a tile's last beat passes an
        RTL in which the clear simply wins.
@@ -867,7 +867,7 @@ specification and the requirements by a reader who had no part in the plan.
        is built before the grade so that its proofs overlap the grade's
        build.
      - CI dry run, each lane's end time.
-     - See the run record of release 1.4.
+     - The build lane ended at about 21 minutes and the whole CI at 32 minutes (``runs/010``).
    * - N2
      - Only the equivalence proofs can see WRAPPED on a netlist, since no top
        run reaches a wrap, and the plan left the flop's match and polarity

@@ -215,7 +215,7 @@ release's in a run of its own (``signoff run --only``, own output folders,
     PASS  equiv        6 of 6 items passed, 708 s
 
 The timing audits of both releases (``clocks``, ``sdc``, ``constrained``,
-``exceptions``) had not ended after 29 minutes, when the session stopped, so
+``exceptions``) had not ended after about 30 minutes, when the session stopped, so
 their outcome is unknown, and ``gatesim`` of release 1.4 was not run again.
 These are not a whole run: release 1.4 is signed off only by a whole
 ``make signoff``. In the CI clone, ``--early`` on release 1.4 passed its
