@@ -108,10 +108,12 @@ early-placed: $(PLACED_DEF)
 # already the block's flat timing, and there is no separate flat-timing step.
 # make signoff rebuilds all five layouts, release 1.0, ECO 1 on it (release 1.1), the speed grade (release 1.2) and
 # ECO 2 (release 1.3) on release 1.1, and ECO 3 (release 1.4) on release 1.3, and signs off the two releases in
-# production, 1.4 and 1.2, side by side at three jobs each, which is what the machine's memory carries. SIGNOFF_ALL=1
-# signs off all five in two lanes. The project's own checks run on all five layouts either way. RECORD=1 renews
-# runs/signoff.csv from the runs.
-SIGNOFF_LANE_JOBS ?= 3
+# production, 1.4 and 1.2, side by side at two jobs each: at three jobs each the memory in use peaked at 46.4 GB of
+# the machine's 47 (run record 009, no swap space), and release 1.4's timing audit at SS then ran past its time-out
+# (run record 010). SIGNOFF_ALL=1 signs off all five in two lanes. The project's own checks run on all five layouts
+# either way. RECORD=1 renews runs/signoff.csv from the runs. build/signoff/machine.log holds free memory and load
+# once a minute.
+SIGNOFF_LANE_JOBS ?= 2
 SIGNOFF_ALL ?=
 
 signoff:

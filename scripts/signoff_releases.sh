@@ -9,12 +9,26 @@
 set -u
 make=${MAKE:-make}
 signoff=${SIGNOFF:-signoff}
-jobs=${SIGNOFF_LANE_JOBS:-3}
+jobs=${SIGNOFF_LANE_JOBS:-2}
 record=${SIGNOFF_RECORD:-}
 all=${SIGNOFF_ALL:-}
 out=build/signoff
 mkdir -p $out
 rm -f $out/*.built $out/*.failed $out/*.status
+
+# Free memory and load once a minute, so that a slow check can be explained from the record
+machine_log() {
+    echo "time_utc,mem_total_mb,mem_used_mb,mem_available_mb,load_1min,load_5min,running_tasks"
+    while true; do
+        read -r load1 load5 _ tasks _ < /proc/loadavg
+        free -m | awk -v t="$(date -u +%FT%TZ)" -v l1=$load1 -v l5=$load5 -v r=$tasks \
+          '/^Mem:/ { print t "," $2 "," $3 "," $7 "," l1 "," l5 "," r }'
+        sleep 60
+    done
+}
+machine_log > $out/machine.log &
+logger=$!
+trap 'kill $logger 2>/dev/null' EXIT
 
 run() {
     local config=$1 folder=$2
