@@ -245,7 +245,7 @@ proc read_lines {path} {
 if {[catch {
 
   # Inputs
-  foreach name {LEFS DEF NETLIST CONFIG PIN_ORDER_FILE} {
+  foreach name {LEFS DEF NETLIST CONFIG PIN_ORDER_FILE CHAIN_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "$name is not set"
     }
@@ -637,6 +637,7 @@ if {[catch {
   set on_chain {}
   set lockups 0
   set passages 0
+  set layout_chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -650,6 +651,8 @@ if {[catch {
     set previous ""
     set latch ""
     set ended 0
+    set first ""
+    set chain_lockups 0
     while {1} {
       if {[llength $sinks] != 1} {
         set names [lmap entry [lrange $sinks 0 3] {terminal_name [lindex $entry 0]}]
@@ -682,6 +685,7 @@ if {[catch {
         }
         set latch $inst
         incr lockups
+        incr chain_lockups
         set sinks [scan_sinks [[$inst findITerm Q] getNet]]
         continue
       }
@@ -708,6 +712,9 @@ if {[catch {
       }
       incr length
       incr inversions
+      if {$first eq ""} {
+        set first [$inst getName]
+      }
       set previous $inst
       set sinks [scan_sinks [[$inst findITerm QN] getNet]]
     }
@@ -727,21 +734,83 @@ if {[catch {
     puts [format "info: chain %2d: %d flops%s, %s" $chain $length $added [expr {$inversions % 2 ? "inverting" : "not inverting"}]]
     lappend lengths $own
     incr joined_total [llength $joined]
+    set last [expr {$previous eq "" ? "" : [$previous getName]}]
+    dict set layout_chains $chain [list $length $chain_lockups $first $last]
   }
   if {[llength $lengths] == 16 && $chain_count == 16} {
     pass "16 scan chains, $lockups lockup latches on $passages passages between clocks"
   } else {
     fail "[llength $lengths] whole scan chains, the plan has 16"
   }
+  # Chain lengths, used spare flops included, against the balanced split
+  # of all chain flops and against the stage's chain report. A used spare
+  # flop may only fill a chain that was one short.
   if {[llength $lengths] > 0} {
-    set longest [tcl::mathfunc::max {*}$lengths]
-    set shortest_chain [tcl::mathfunc::min {*}$lengths]
-    set without [expr {$joined_total ? " not counting $joined_total used spare [expr {$joined_total == 1 ? "flop" : "flops"}]" : ""}]
-    if {$longest - $shortest_chain <= 1} {
-      pass "chains of $shortest_chain to $longest flops$without"
-    } else {
-      fail "chains of $shortest_chain to $longest flops$without differ by more than one"
+    set total [llength $chain_flops]
+    set shortest_allowed [expr {$total / $chain_count}]
+    set longest_allowed [expr {($total + $chain_count - 1) / $chain_count}]
+    set outside {}
+    dict for {chain entry} $layout_chains {
+      set length [lindex $entry 0]
+      if {$length < $shortest_allowed || $length > $longest_allowed} {
+        lappend outside "chain $chain has $length"
+      }
     }
+    set without [expr {$joined_total ? ", $joined_total used spare [expr {$joined_total == 1 ? "flop" : "flops"}] included" : ""}]
+    if {[llength $outside] == 0} {
+      pass "chains of $shortest_allowed to $longest_allowed flops, $total chain flops in all$without"
+    } else {
+      fail "chains must hold $shortest_allowed to $longest_allowed flops ($total chain flops in all$without): [join $outside {, }]"
+    }
+  }
+
+  # The chain report that the scan flush and the test program read
+  set report_chains {}
+  set report_header 0
+  foreach line [read_lines $::env(CHAIN_REPORT)] {
+    if {[string trim $line] eq ""} continue
+    if {!$report_header} {
+      if {![regexp {^chain\s+flops\s+lockups\s+first / last flop$} [string trim $line]]} {
+        error "$::env(CHAIN_REPORT) does not begin with the columns chain, flops, lockups, first / last flop"
+      }
+      set report_header 1
+      continue
+    }
+    if {![regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(\S+) / (\S+)$} [string trim $line] -> chain length chain_lockups first last]} {
+      error "unreadable line in $::env(CHAIN_REPORT): $line"
+    }
+    if {[dict exists $report_chains $chain]} {
+      error "chain $chain appears twice in $::env(CHAIN_REPORT)"
+    }
+    dict set report_chains $chain [list $length $chain_lockups $first $last]
+  }
+  set disagree 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {![dict exists $report_chains $chain]} {
+      fail "chain $chain is missing from $::env(CHAIN_REPORT)"
+      incr disagree
+      continue
+    }
+    if {![dict exists $layout_chains $chain]} {
+      incr disagree
+      continue
+    }
+    lassign [dict get $report_chains $chain] length chain_lockups first last
+    lassign [dict get $layout_chains $chain] layout_length layout_lockups layout_first layout_last
+    if {$length != $layout_length || $chain_lockups != $layout_lockups} {
+      fail "chain $chain: the report has $length flops and $chain_lockups lockups, the layout $layout_length and $layout_lockups"
+      incr disagree
+    } elseif {$first ne $layout_first || $last ne $layout_last} {
+      fail "chain $chain: the report runs from $first to $last, the layout from $layout_first to $layout_last"
+      incr disagree
+    }
+  }
+  if {[dict size $report_chains] != $chain_count} {
+    fail "$::env(CHAIN_REPORT) lists [dict size $report_chains] chains, the plan has $chain_count"
+    incr disagree
+  }
+  if {$disagree == 0} {
+    pass "the chain report agrees with the layout on every chain's flops, lockups and ends"
   }
   set off_chain [lmap inst $chain_flops {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
   if {[llength $off_chain] > 0} {

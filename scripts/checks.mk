@@ -68,9 +68,9 @@ sim_passed = [ $$status -eq 0 ] && grep -q '^$(2) PASS' $(1) && ! grep -q '$(2) 
 # Floorplan, scan structure, layers and SLVT share of the routed layout
 check-floorplan:
 	@start=$$SECONDS; mkdir -p $(CHECKS_DIR); \
-	$(call need_files,$@,$(FLOORPLAN_DEF) $(FLOORPLAN_NETLIST) $(FLOORPLAN_LEFS) $(USED_SPARES)); \
+	$(call need_files,$@,$(FLOORPLAN_DEF) $(FLOORPLAN_NETLIST) $(FLOORPLAN_LEFS) $(USED_SPARES) $(SCAN_CHAINS_REPORT)); \
 	LEFS="$(FLOORPLAN_LEFS)" DEF=$(FLOORPLAN_DEF) NETLIST=$(FLOORPLAN_NETLIST) CONFIG=flow/config.mk \
-	  PIN_ORDER_FILE=flow/dhf.pins USED_SPARES="$(USED_SPARES)" \
+	  PIN_ORDER_FILE=flow/dhf.pins USED_SPARES="$(USED_SPARES)" CHAIN_REPORT=$(SCAN_CHAINS_REPORT) \
 	  timeout 900 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(CHECKS_DIR)/floorplan.log 2>&1; status=$$?; \
 	grep -E '^(ok|FAIL|info|check_floorplan)' $(CHECKS_DIR)/floorplan.log; \
