@@ -151,28 +151,33 @@ check: check-files
 	$(SIGNOFF) validate signoff/dhf_eco3.limits.toml
 	$(SIGNOFF) lock
 
-# Continuous integration: every step runs, and any failure fails the whole. Four lanes run side by side after the
-# patched sources and the synthesis of ECO 1 and ECO 3 are made once: the layouts in their order of descent (eight
-# threads), the simulations, the proofs and early runs, and the own checks. A step written STEP@LAYOUT waits until
-# the build lane has made that layout, and fails if it could not. The content stamps are written under a name of
-# each make's own, so that lanes that look at the same stamp at once never clash. A lane's log is shown when it
-# ends.
+# Continuous integration: every step runs, and any failure fails the whole. The build lane makes the layouts in
+# their order of descent (eight threads) and starts at once with release 1.0's synthesis and layout, beside the
+# patching of the sources and the synthesis of ECO 1 and ECO 3. Four lanes follow once those are made, balanced on
+# the step times of the last dry run: simulations with release 1.4's early run at the end, proofs, the own checks of
+# releases 1.0 and 1.4, and the ECOs' unit benches, proofs and checks. A step written STEP@LAYOUT waits until that
+# layout is made (or the sources, for @sources), and fails if it could not be. The content stamps are written under
+# a name of each make's own, so that lanes that look at the same stamp at once never clash. A lane's log is shown
+# when it ends.
 # Steps that make signoff still runs and CI leaves out:
 # - bench and eco-bench, the top testbench on release 1.0's RTL and on ECO 1's patch: RTL, patches, model and
 #   testbench are all held by the lock check, and release 1.2's sign-off runs the same patched bench at 645 ps.
+# - eco3-bench, the top testbench with ECO 3's patches: the lock check holds them too, and release 1.4's sign-off
+#   runs the same bench.
 # - eco2-early and eco2-checks, release 1.3's early run and own checks: eco3-early and eco3-checks run the same
 #   checks on release 1.4's layout, which is release 1.3's with the fix in metal, and every build up to release 1.4
 #   stays in CI.
 # The lock check holds the RTL, patches, model and testbenches of the runs that leave, but not the design's
-# description, the sign-off configurations, the SRAM and clock gate models or ECO 1's make file, so
+# description, the sign-off configurations, the SRAM and clock gate models or the ECOs' make files, so
 # ci-dropped-inputs fails if any of those differs from scripts/ci_dropped_inputs.sha256, the content with which the
 # dropped runs last passed in make signoff. Renew the list only after such a run.
-CI_BUILD_STEPS ?= synth layout layout-slack eco eco-slack eco2 eco2-slack eco3 eco3-slack grade grade-slack
-CI_SIM_STEPS ?= ci-dropped-inputs unit eco-unit grade-bench grade-early-made eco3-unit eco3-bench eco3-equiv-synth eco3-points@eco3
-CI_PROOF_STEPS ?= equiv@synth equiv-routed@layout early-placed@layout eco-equiv@eco eco2-equiv@eco2 \
-                  eco3-equiv-routed@eco3 grade-equiv@grade
-CI_CHECK_STEPS ?= checks@layout eco-checks@eco eco3-checks@eco3 eco3-early@eco3 grade-checks@grade
-CI_STEPS = $(CI_BUILD_STEPS) $(CI_SIM_STEPS) $(CI_PROOF_STEPS) $(CI_CHECK_STEPS)
+CI_BUILD_STEPS ?= synth layout layout-slack eco@sources eco-slack eco2 eco2-slack eco3 eco3-slack grade grade-slack
+CI_SIM_STEPS ?= ci-dropped-inputs unit eco-unit grade-bench grade-early-made eco3-early@eco3
+CI_PROOF_STEPS ?= equiv@synth equiv-routed@layout early-placed@layout eco2-equiv@eco2 eco3-equiv-routed@eco3 \
+                  eco3-points@eco3 grade-equiv@grade
+CI_CHECK_STEPS ?= checks@layout eco3-checks@eco3
+CI_ECO_STEPS ?= eco3-unit eco3-equiv-synth eco-checks@eco eco-equiv@eco grade-checks@grade
+CI_STEPS = $(CI_BUILD_STEPS) $(CI_SIM_STEPS) $(CI_PROOF_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS)
 
 ci_lane = for entry in $(1); do \
 	    step=$${entry%@*}; layout=$${entry\#*@}; start=$$SECONDS; echo "=== $$step"; \
@@ -185,7 +190,7 @@ ci_lane = for entry in $(1); do \
 	    else echo "=== $$step failed in $$((SECONDS - start)) s"; touch build/ci-failed-$$step; fi; \
 	  done
 
-CI_LANES = build sim proof check
+CI_LANES = build sim proof check eco
 
 .PHONY: ci-dropped-inputs
 ci-dropped-inputs:
@@ -195,14 +200,18 @@ ci-dropped-inputs:
 .PHONY: ci
 ci:
 	@mkdir -p build; rm -f build/ci-*.log build/ci-made-* build/ci-failed-*; ci_start=$$SECONDS; \
-	$(MAKE) --no-print-directory eco-sources grade-sources eco3-sources eco-synth eco3-synth > build/ci-sources.log 2>&1 \
-	  || { cat build/ci-sources.log; echo "the patched sources could not be made"; exit 1; }; \
+	( if $(MAKE) --no-print-directory eco-sources grade-sources eco3-sources eco-synth eco3-synth > build/ci-sources.log 2>&1; \
+	  then touch build/ci-made-sources; else touch build/ci-failed-sources; fi ) & sources=$$!; \
+	( $(call ci_lane,$(CI_BUILD_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-build.log 2>&1 & build=$$!; \
+	wait $$sources; \
+	if [ -e build/ci-failed-sources ]; then cat build/ci-sources.log; echo "the patched sources could not be made"; \
+	  wait $$build; cat build/ci-build.log; exit 1; fi; \
 	echo "patched sources and synthesis of ECO 1 and ECO 3 in $$((SECONDS - ci_start)) s"; \
 	( $(call ci_lane,$(CI_SIM_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-sim.log 2>&1 & sim=$$!; \
 	( $(call ci_lane,$(CI_PROOF_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-proof.log 2>&1 & proof=$$!; \
 	( $(call ci_lane,$(CI_CHECK_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-check.log 2>&1 & check=$$!; \
-	( $(call ci_lane,$(CI_BUILD_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-build.log 2>&1; \
-	wait $$sim $$proof $$check; \
+	( $(call ci_lane,$(CI_ECO_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-eco.log 2>&1 & eco=$$!; \
+	wait $$build $$sim $$proof $$check $$eco; \
 	logs="$(foreach lane,$(CI_LANES),build/ci-$(lane).log)"; \
 	cat $$logs; \
 	passed=$$(cat $$logs | grep -c '^=== .* passed in '); \
