@@ -40,6 +40,9 @@ include eco/signoff.mk
 include grade/grade.mk
 include grade/signoff.mk
 -include tools/grade.mk
+include grade2/grade2.mk
+include grade2/masks.mk
+-include tools/grade2.mk
 include eco2/eco2.mk
 include eco2/signoff.mk
 -include tools/eco2.mk
