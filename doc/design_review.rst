@@ -944,3 +944,277 @@ specification and the requirements by a reader who had no part in the plan.
        change.
      - CI.
      - Seen to fail on a changed ``design.json``.
+
+
+Speed grade review (release 1.5)
+================================
+
+Release 1.5 is the 1.55 GHz grade of release 1.4, made by swaps between Vt
+twins alone on release 1.4's routed database (dalhousie-dhf specification,
+section Speed grade, release 1.5). Rows V1 to V9 were found in the plan before
+the work began, and rows W1 to W8 by a reading of the plan, the specification
+and the requirements by a reader who had no part in the plan. The stage has
+not run yet, so a row whose run needs release 1.5's layout stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - V1
+     - The hole counters' 25-gate path (``u_hole_count.sum_eye`` to
+       ``holes_0[18]``) is SLVT already, as ECO 1 built it. At 645 ps the
+       layout flow's extraction puts it at -9.8 ps (``holes_0[24]`` at
+       -4.9 ps, ``holes_0[23]`` at -3.0 ps), and sign-off's at +8.8 ps.
+       Release 1.2 closed it only by sizing six gates, which a grade of swaps
+       alone may not do. CI's slack gate reads the flow's extraction, so CI
+       could not pass with nothing pending.
+     - high
+     - The swaps are chosen on sign-off's parasitics of release 1.4, which
+       hold exactly for release 1.5 because no wire changes, and are written
+       to a committed, generated list that the stage applies. CI's gate keeps
+       the flow's extraction. An endpoint negative there and not on
+       sign-off's parasitics stands in ``signoff/pending`` under a project
+       key with both figures. Release 1.5 is done only with no sign-off check
+       pending.
+     - Release 1.5's sign-off ``slack``, and the stage's timing on both
+       extractions in its run record.
+     - Swaps chosen on sign-off's parasitics with a 12 ps setup margin. Three
+       hole-counter endpoints negative only on the flow's extraction are to
+       stand as project rows with both figures. Open until the stage and
+       sign-off run.
+   * - V2
+     - CI already takes more than 30 minutes before release 1.5 adds a step.
+       The dry run of ``runs/010`` ended at 32 minutes with ``eco3-early``
+       failing in 0 s, and that step's audit alone took 692 s once fixed, so
+       the longest lane comes to about 43 minutes. Dropping release 1.2's
+       steps saves about 211 s, and the grade stage's sizing branch runs only
+       in release 1.2's steps.
+     - high
+     - CI is timed on an idle machine and trimmed before release 1.5's steps
+       join it. ECO 3's bench patch is locked now, so duplicate early runs
+       may leave, and long steps move lanes. Release 1.5's steps must keep CI
+       near 30 minutes. A step of release 1.2 leaves CI only where release
+       1.5's steps run the same scripts and branches.
+     - CI dry runs before and after release 1.5's steps join, each step
+       timed.
+     - CI restructured (the build lane starts at once, five lanes,
+       ``eco3-bench`` leaves). Release 1.5's steps are not yet in CI. Open.
+   * - V3
+     - ECO 3's mask comparison pairs cells by master and place, so a correct
+       swap (``FAx1_ASAP7_75t_L`` to ``_SL``) is reported as a moved cell,
+       and the implant layers 97/0 and 98/0 as changed base layers. The check
+       fails on exactly the result that release 1.5 wants.
+     - medium
+     - Cells are paired by instance name, origin and orientation, a master
+       may change only to its Vt twin, implant differences are accepted only
+       inside swapped cells, and every other layer must be identical. The
+       comparison must be seen to fail on one resized cell and on one moved
+       wire, and must still pass releases 1.3 against 1.4.
+     - Mask comparison of releases 1.4 and 1.5 (``make grade2-masks``).
+     - The comparison's Vt-swap mode pairs by instance name and checks the
+       swap list. Its self-test passes 14 of 14 cases on a cut of release 1.4
+       (``make grade2-masks-selftest``). The full comparison of 1.4 and 1.5
+       waits for the stage.
+   * - V4
+     - Adding RVT to the Vt list of the shared flow configuration appends
+       RVT Liberty, LEF, GDS, fill and decap to every release's flow.
+       Release 1.0's repair and fill then get new choices, its final DEF may
+       change, and every stage after it stops on its start checksum.
+     - medium
+     - RVT, if a hold fix needs it, joins only release 1.5's stage and views,
+       on their own command lines. Every earlier release's final DEF checksum
+       is still checked.
+     - Final DEF checksums of all releases in ``make signoff`` and CI.
+     - No RVT cell needed (hold took no swap back), so no library joins any
+       command line.
+   * - V5
+     - ECO 3's used spares are do-not-touch in release 1.4's database, and
+       the spare check fails any spare whose master differs from the spare
+       plan, so a grade that swaps them fails its own check.
+     - low
+     - Every spare, used or not, keeps its master.
+     - Spare check on release 1.5's layout.
+     - The stage and the chooser refuse every spare. The spare check on
+       release 1.5 waits for the stage.
+   * - V6
+     - Without ``patience = 6`` the timing audit of release 1.5's sign-off
+       configuration would meet the same 60-minute time-out as release 1.4's
+       run of ``runs/010``.
+     - low
+     - The configuration sets ``patience = 6``.
+     - Release 1.5's whole sign-off run.
+     - ``patience = 6`` is set in ``signoff/dhf_1g55_eco3.toml``.
+   * - V7
+     - Reusing release 1.2's grade script changes release 1.2's stage inputs,
+       and only its start checksum is checked, so its final DEF (5bac38a9)
+       could drift unseen.
+     - low
+     - Release 1.2's stage stays as it is. A script shared with it must
+       leave its final DEF at 5bac38a9, checked.
+     - Final DEF checksums in ``make signoff``.
+     - Release 1.2's stage files are untouched, and release 1.5 has its own
+       scripts.
+   * - V8
+     - The stage's stop on any change other than a twin swap is never shown
+       to fire.
+     - low
+     - The stop is seen to fire once, on a swap list that resizes one cell.
+     - Stage test in the run record.
+     - The stage's stop was seen to fire on a list that resizes one cell, in
+       a timing-session trial with the stage's own procedures ("3 differences
+       from release 1.4 beside the 637 listed swaps, so the stage stops"),
+       and the stage script refused that row before any swap.
+   * - V9
+     - Release 1.2 sized the port buffer of ``cam_b_valid`` (``HB1xp67``,
+       whose SLVT twin the flow's don't-use list refuses) to reach +3.15 ps,
+       which a grade of swaps alone cannot do.
+     - low
+     - The analysis gives that port path as it stands in release 1.4. A path
+       that swaps cannot close is listed with its figure and cause.
+     - dalhousie-dhf specification, section Speed grade, release 1.5 (Camera
+       B's valid input), and the run record.
+     - ``cam_b_valid`` meets by +7.08 ps on sign-off's parasitics by estimate
+       after five swaps. Its port buffer ``HB1xp67`` stays LVT (twin refused
+       by the don't-use list).
+   * - W1
+     - The slack gates of the earlier stages (``grade-slack``,
+       ``eco3-slack``, ``layout-slack``) read only the worst setup slack and
+       TNS of the layout flow's final report. That report holds the
+       functional mode only, reads one SPEF for every corner (its FF hold is
+       about 6 ps off) and lists no endpoint, and the gates pass whenever
+       ``tb/pending`` holds one blanket slack row. A gate of that kind passes
+       a swap that takes hold at FF negative in either mode, cannot check the
+       project rows of V1, and could let the hole counters through only by
+       the blanket row, which hides every other negative endpoint and puts
+       sign-off's ``slack`` in pending.
+     - medium
+     - Release 1.5 has a gate of its own. It reads the stage's endpoint
+       reports of setup and hold in both modes at SS, TT and FF, with one
+       SPEF read for each corner. It fails on a negative endpoint that
+       ``signoff/pending`` does not name with its figure, and on a named one
+       whose figure is off. No blanket row is used.
+     - ``make grade2-slack`` on the stage's timing, and CI.
+     - The slack gate reads every endpoint of setup and hold in both modes at
+       SS, TT and FF, and fails on an unlisted one or on a row whose figure
+       is off by over 1 ps (``scripts/grade2_slack.py``, seen to fail on a
+       missing row, on a negative sign-off figure and on a missing pending
+       file).
+   * - W2
+     - The analysis needs sign-off's parasitics of release 1.4, which take a
+       sign-off run, while release 1.4's whole sign-off run goes on with room
+       beside it for short timing runs of four threads only. In ``runs/009``
+       two sign-off lanes of three jobs each peaked at 46.4 GB of the
+       machine's 47 GB. One timing session of this block with SPEF peaks at
+       about 0.9 to 2.3 GB, and a parasitics run needs more. Started during
+       the lanes' heaviest checks, either can push a sign-off tool into the
+       out-of-memory killer, and four more threads can push the functional
+       timing audit at SS past its time-out again (over 60 minutes in
+       ``runs/010``). Either way the run that decides release 1.4 is lost.
+     - medium
+     - No sign-off run starts while release 1.4's whole run goes on. The SS,
+       TT and FF SPEF files are read from that run's own parasitics folder,
+       and the timing sessions run one at a time, only while the machine log
+       shows several GB free.
+     - Memory log of release 1.4's whole sign-off run (run record 011).
+     - No sign-off run was started during the whole run. The parasitics were
+       read from that run's own folder, and timing ran one four-thread
+       session at a time. Memory logged.
+   * - W3
+     - No setup margin is set for choosing swaps on sign-off's parasitics.
+       The flow's extraction reads 1 to 10 ps lower on most groups (4.6 ps at
+       the pull dividers' median), so every endpoint that the swaps leave
+       between 0 and about +5 ps on sign-off's parasitics is negative in CI.
+       In release 1.1 at 645 ps, 116 endpoints already lay at 0 to 5 ps
+       beside the 103 that failed. That means one to several hundred project
+       rows, each with both figures, and a later metal-only fix shared by
+       both grades could worsen any listed endpoint and still pass CI.
+     - medium
+     - The margin on sign-off's parasitics covers the offset between the two
+       extractions wherever a gate is left to swap. Rows are kept only for
+       paths that swaps cannot close (V1's three), each with a figure that
+       the gate enforces (W1).
+     - The analysis's comparison of margins (run A6), ``make grade2-slack``.
+     - Margin 12 ps (8, 10 and 12 ps compared in the analysis).
+   * - W4
+     - A swap changes no logic, so release 1.5 reads ID 0x000DF207 as
+       release 1.4 does, and a later metal-only fix shared by both grades
+       cannot separate them either. The integration notes are to say how
+       software and test tell the grades apart, but the block offers no way.
+       The interface (dalhousie-dhf interface, opening and ID row) still
+       names release 1.2 as the 1.55 GHz grade and 0x000DF2 as release 1.4.
+       Software that sets the core clock or frame timing from ID would run a
+       1.55 GHz part as a 1.475 GHz one, and a verifier working from the
+       interface would find release 1.5 wrong.
+     - medium
+     - The specification states that ID reads 0x000DF207 in both releases
+       and that the grade is told apart outside the block (for example the
+       SoC's part identification, or the mask set at test). The interface's
+       grades paragraph and ID row, and the integration notes, say the same.
+     - dalhousie-dhf specification, section Speed grade, release 1.5
+       (Identification). Interface and integration notes of release 1.5.
+     - Documented in the specification section. Interface and integration
+       notes follow when release 1.5 is made.
+   * - W5
+     - The RVT fallback for hold fails where the plan does not look. The own
+       checks simulate netlists with cell models built for LVT and SLVT
+       only, so a netlist with RVT cells does not elaborate and the scan
+       flush and four-state run fail, and adding RVT there changes a file
+       that every release's checks share. The routed proof's Liberty list has
+       no RVT. The RVT cells of 18 kinds (AO21x1, AO21x2, OAI21x1, AOI21x1,
+       OA222x2, AO222x2 and BUFx10 among them) carry M1 pin texts that differ
+       from their LVT twins', so the rule that every other layer stays
+       identical fails on an RVT swap of any of them. The specification's
+       Cells section names only LVT and SLVT.
+     - medium
+     - RVT stays out, and hold is mended only by taking swaps back to LVT.
+       Should RVT ever be needed, the check models, the proof and sign-off
+       libraries, the mask rule and the Cells section take it first.
+     - The swap list (no RVT row), ``make grade2-swaps``.
+     - RVT not used.
+   * - W6
+     - A mask comparison that only bounds where differences may lie passes a
+       release 1.5 GDS identical to release 1.4's, or one with half the
+       swaps, as a stale GDS or a wrong input would give. Nothing else in CI
+       holds the GDS to the database, because sign-off's decks run only in
+       ``make signoff``.
+     - low
+     - The comparison takes the committed swap list. The instances whose
+       master changed must be exactly that list with the listed twins, and
+       the implant differences must match those cells.
+     - ``make grade2-masks-selftest``, ``make grade2-masks`` on release 1.5.
+     - The mask check's swap list must match exactly (self-test cases with a
+       short list and with no swaps fail).
+   * - W7
+     - The stage's stop and the mask rule both accept a twin swap of a
+       register, latch, clock gate, clock-tree buffer, tie, tap, fill or
+       decap. Sign-off's ``logic`` allows sizes and the grade's
+       ``placement`` leaves fill and decap out, so only spares are caught
+       (V5). A row taking ``SDFHx1_ASAP7_75t_L`` to ``_SL``, for example,
+       shortens clock-to-Q on the shift paths from Q to SI, which have the
+       least hold at FF (+9.4 ps worst), and no check fails.
+     - low
+     - The stage refuses a listed instance that is sequential, a clock gate,
+       on a clock net, physical-only or a tie.
+     - The stage's row check, with trials in the run record.
+     - The stage refuses registers, latches, clock gates, clock-tree cells,
+       taps, ties, fill, decap and spares (trial with rows of each refused).
+   * - W8
+     - No hold margin is set for taking swaps back or for the analysis. The
+       timers disagree on hold by several ps (worst -3.7 ps in the layout
+       flow against sign-off's -1.3 ps on one layout, and a camera input
+       repaired with a 5 ps margin still missed hold at FF by 0.7 ps in
+       sign-off), and the layout flow's final report reads FF hold about
+       6 ps off. A swap set judged at 0 ps can
+       miss sign-off's hold at FF.
+     - low
+     - Hold at FF of at least 5 ps in both modes on sign-off's parasitics,
+       release 1.2's margin, for the choice and the analysis.
+     - ``make grade2-swaps`` (hold at FF in both modes).
+     - Hold margin 5 ps at FF on sign-off's parasitics in the chooser, both
+       modes.

@@ -1699,3 +1699,706 @@ resized at 0. Nets rerouted is recorded without a bound, because the router
 also moves neighbours of the nets that it takes up. Sign-off's ``equiv``
 matches the spare flop to the reference's WRAPPED register by behaviour, with
 no rename and no entry in the configuration.
+
+
+Speed grade, release 1.5
+========================
+
+Release 1.5 is release 1.4 at the 1.55 GHz grade's core clock of 645 ps, and
+it takes over from release 1.2 as the 1.55 GHz product. It keeps release
+1.4's function, spares, views and every mask but the Vt implants. In this kit
+the LVT, SLVT and RVT twins of a cell share footprint, pins and drawn layers
+and differ only in the implant layer (LVT drawing on layer 98, SLVT on 97, RVT
+none). The grade is therefore made by swaps between twins on release 1.4's
+routed database. No cell is added, removed, moved or sized to another drive,
+and no wire changes, so a later metal-only fix can use one set of metal and
+via masks for both grades. The constraints are release 1.2's at 645 ps (see
+Speed grade 1.55 GHz, Targets), and every other limit is the block's. Release
+1.2 stays buildable and signed off as released, but it is superseded.
+
+The stage has not run yet. The analysis, the swap list (``grade2/swaps.csv``,
+636 swaps from LVT to SLVT) and the stage's scripts exist, and every figure
+in this section that follows the swaps is an estimate: release 1.4's database
+with the listed swaps applied in the timer alone. The stage's own extraction
+and timing, its slack gate and release 1.5's whole sign-off run decide.
+
+Identification
+--------------
+
+Swaps change no logic, so release 1.5 reads the same ID as release 1.4,
+0x000DF207 at the default 7 lanes. The block itself cannot tell the two grades
+apart. Software and test tell them apart outside the block, for example by the
+SoC's part identification or by the mask set at test.
+
+How the figures were taken
+--------------------------
+
+Each timing run loads release 1.4's routed database
+(``build/eco3/layout/results/6_final.odb``, final DEF sha256 4804cdca...) in a
+session of four threads for one mode and one corner. It reads the grade's
+constraints with ``::dhf_clk_period`` at 645 and times with propagated clocks
+and the project's timer setting (``tools/views_timer.tcl``). Two extractions of
+the same wires are used.
+
+==========  =======================================================  ==========================
+Name        Extraction                                               Use
+==========  =======================================================  ==========================
+flow        the layout flow's own                                    CI's slack gate of the
+            (``build/eco3/layout/results/6_final.spef``)             stage
+sign-off    sign-off's parasitics of release 1.4 from its whole      the choice of swaps
+            sign-off run (run record 011), SS, TT and FF
+==========  =======================================================  ==========================
+
+ASAP7 has one set of RC rules, and sign-off's SS, TT and FF SPEF files are the
+same file byte for byte (checked with ``cmp``). The run that wrote them read a
+final DEF whose sha256 is 4804cdca..., release 1.4's. That run had not yet
+written its ``report.json`` when these figures were taken (see Open problems).
+
+The router's timer and sign-off's agree on these parasitics. At 678 ps, on
+sign-off's SS parasitics, the router's timer read release 1.4's worst setup
+slack as +20.46 ps against sign-off's +20.55 ps (run T1). On the 1,493
+endpoints with less than 60 ps of slack the two differ by -0.26 to +1.12 ps
+(median -0.02 ps). The router's timer is 37.5 ps more pessimistic on the 292
+output ports (eye data and ready outputs), which all keep more than 80 ps, and
+it differs on the 32 ``reg_rdata`` crossings of ``cfg_clk``, which keep over
+500 ps. On input ports it is slightly optimistic, by 1.0 ps on camera B's valid
+input at SS and by 3.45 ps on the hold of ``reg_wdata[13]`` in the shift mode
+at SS (+22.50 ps against sign-off's +19.05 ps). Hold does not depend on the
+core period, and it agrees at FF (+9.42 ps in both) and at TT (+14.22 ps
+against +14.215 ps), in run A2 against sign-off's own timing reports of the
+same sign-off run.
+
+Release 1.4 at 645 ps
+---------------------
+
+Release 1.4 misses setup at SS only, as release 1.1 did. On sign-off's
+parasitics it misses by 12.5 ps at 102 endpoints (TNS -334 ps), against
+release 1.1's 12.4 ps at 103 endpoints (-330 ps, ``runs/008``). The port cells
+that ECO 2 moved to their pins and ECO 3's spare logic changed almost nothing
+at this period. Hold is +9.4 ps at FF. Setup in ps, runs A1 (flow) and A2
+(sign-off):
+
+=====  ======  =========  ========  ========  =========  ========  ========
+Mode   Corner  WNS,       TNS,      Failing,  WNS,       TNS,      Failing,
+               flow       flow      flow      sign-off   sign-off  sign-off
+=====  ======  =========  ========  ========  =========  ========  ========
+func   SS      -15.68     -1,009.2  214       -12.54     -334.1    102
+func   TT      +100.68    0         0         +100.00    0         0
+func   FF      +157.45    0         0         +160.26    0         0
+shift  SS      +2,185.68  0         0         +2,190.64  0         0
+shift  TT      +2,268.90  0         0         +2,272.98  0         0
+shift  FF      +2,309.10  0         0         +2,312.92  0         0
+=====  ======  =========  ========  ========  =========  ========  ========
+
+Hold WNS in ps, from the same runs:
+
+=====  ======  ========  ==========
+Mode   Corner  Flow      Sign-off
+=====  ======  ========  ==========
+func   SS      +24.79    +24.58
+func   TT      +14.38    +14.22
+func   FF      +9.68     +9.42
+shift  SS      +15.43    +22.50
+shift  TT      +14.36    +14.22
+shift  FF      +9.68     +9.42
+=====  ======  ========  ==========
+
+The failing endpoints of the functional mode at SS fall into the groups of
+release 1.2's analysis, by start and end (slack and TNS in ps):
+
+================================  ========  ======  ======  ========  ========  ========
+Group                             Failing,  Worst,  TNS,    Failing,  Worst,    TNS,
+                                  flow      flow    flow    sign-off  sign-off  sign-off
+================================  ========  ======  ======  ========  ========  ========
+pull divider                      180       -15.68  -853.8  85        -12.54    -279.7
+push blend                        18        -10.89  -95.0   13        -6.54     -40.4
+camera inputs (``cam_b_valid``)   1         -4.83   -4.8    1         -8.78     -8.8
+merge                             7         -6.27   -22.6   3         -1.81     -5.1
+warps                             5         -4.67   -15.3   0         +0.10     0
+hole counters                     3         -10.94  -17.7   0         +8.05     0
+eye port                          0         +10.07  0       0         +7.82     0
+================================  ========  ======  ======  ========  ========  ========
+
+The other groups keep more than 20 ps. The SRAM paths keep their margins,
+with writes at +57.3 ps of setup at SS and +24.8 ps of hold at FF on the flow's
+extraction. These are estimates on the fakeram's typical-only model.
+
+Where the two extractions disagree
+----------------------------------
+
+The flow's extraction reads more capacitance on small nets than sign-off's, so
+its slack is lower on most failing paths, by a median of 4.4 ps (90% within
+6.9 ps) on the 625 endpoints under 12 ps on either. 112 endpoints are negative
+on the flow's extraction and not on sign-off's, and none is negative on
+sign-off's alone. The largest differences are on the hole counters, all of
+whose gates ECO 1 built in SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - Endpoint
+     - Start
+     - Flow (ps)
+     - Sign-off (ps)
+     - Difference (ps)
+   * - ``u_hole_count.holes_0[24]``
+     - ``u_hole_count.sum_eye``
+     - -6.19
+     - +15.22
+     - 21.4
+   * - ``u_hole_count.holes_0[18]``
+     - ``u_hole_count.sum_eye``
+     - -10.94
+     - +8.05
+     - 19.0
+   * - ``u_hole_count.holes_0[23]``
+     - ``u_hole_count.holes_0[0]``
+     - -0.54
+     - +16.62
+     - 17.2
+   * - ``u_merge.g_packer.mp_pixel[200]``
+     - ``u_merge.near_a[193]``
+     - -0.54
+     - +11.69
+     - 12.2
+   * - ``u_pull_stream.u_engine.g_term[3].factor_q[2][19]``
+     - ``...s1_value[2][31]``
+     - -7.91
+     - +0.39
+     - 8.3
+   * - ``u_merge.g_packer.mp_pixel[94]``
+     - ``u_merge.near_b[87]``
+     - -6.27
+     - +0.40
+     - 6.7
+
+``build/grade2/analysis/report.md`` lists all 112 endpoints path by path (run
+A5). Camera B's valid input runs the other way, since sign-off's extraction
+reads it 4.0 ps slower than the flow's.
+
+What swaps can reach
+--------------------
+
+On every failing path the LVT gates that a swap may take were listed, and the
+endpoint was timed again with all of them swapped to SLVT, one path at a time
+(run A3). A swap may not take a register, latch, clock gate, clock-tree cell,
+tap, tie, fill, decap or spare (used or not), nor a twin that the don't-use
+list refuses. The fractional sizes (``*xp*``, ``*x1p*``) are refused, so
+``HB1xp67``, ``INVxp67``, ``NAND2xp67`` and the like stay LVT. The failing
+paths on sign-off's parasitics, by group, with gates summed over the paths and
+slack in ps:
+
+==============  =====  ==========  ======  =======  =============
+Group           Paths  Swappable   SLVT    Worst    Worst with
+                       LVT gates   gates   now      the path's
+                                                    gates swapped
+==============  =====  ==========  ======  =======  =============
+pull divider    85     813         549     -12.54   +9.58
+push blend      13     173         20      -6.54    +18.84
+camera inputs   1      3           7       -8.78    -0.25
+merge           3      34          8       -1.81    +22.82
+==============  =====  ==========  ======  =======  =============
+
+The 102 failing paths on sign-off's parasitics hold 592 distinct LVT gates
+that may be swapped and 15 that may not (fractional sizes). Each path holds at
+least three swappable gates (median 10), and swapping them gains 8.5 to
+64.8 ps (median 33.1 ps). Wire is a small part of these paths, with 2.5 ps at
+the median and 15.1 ps at most (``u_merge.g_packer.mp_pixel[233]``). On the
+flow's extraction the 214 failing paths hold 1,091 swappable LVT gates. The 15
+worst paths on sign-off's parasitics follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - Endpoint
+     - Slack (ps)
+     - Swappable LVT
+     - Their delay (ps)
+     - Wire (ps)
+     - Swapped (ps)
+     - Gain (ps)
+   * - ``u_pull_stream.u_engine.s1_excess[0][11]``
+     - -12.54
+     - 13
+     - 497.7
+     - 1.7
+     - +11.89
+     - 24.4
+   * - ``u_pull_east...g_channel[3].work[4][13]``
+     - -10.11
+     - 11
+     - 328.9
+     - 2.3
+     - +50.89
+     - 61.0
+   * - ``u_pull_east...g_channel[3].work[4][14]``
+     - -9.99
+     - 11
+     - 328.9
+     - 2.3
+     - +50.96
+     - 61.0
+   * - ``u_pull_stream.u_engine.g_channel[3].work[4][12]``
+     - -9.24
+     - 8
+     - 244.7
+     - 3.3
+     - +10.70
+     - 19.9
+   * - ``u_cam_in_b.ready_q`` (from ``cam_b_valid``)
+     - -8.78
+     - 3
+     - 97.1
+     - 3.1
+     - -0.25
+     - 8.5
+   * - ``u_pull_stream.u_engine.g_channel[2].work[3][13]``
+     - -8.05
+     - 7
+     - 250.4
+     - 4.6
+     - +14.45
+     - 22.5
+   * - ``u_pull_stream.u_engine.g_channel[2].work[3][17]``
+     - -7.59
+     - 7
+     - 250.1
+     - 4.6
+     - +15.06
+     - 22.7
+   * - ``u_pull_east...g_channel[3].work[4][17]``
+     - -7.03
+     - 11
+     - 326.3
+     - 2.2
+     - +53.70
+     - 60.7
+   * - ``u_pull_east...g_channel[3].work[4][16]``
+     - -6.69
+     - 11
+     - 326.1
+     - 2.1
+     - +54.01
+     - 60.7
+   * - ``u_pull_stream.u_engine.g_channel[3].work[3][25]``
+     - -6.64
+     - 11
+     - 355.7
+     - 3.9
+     - +34.47
+     - 41.1
+   * - ``u_pull_east...g_channel[3].work[4][15]``
+     - -6.59
+     - 11
+     - 325.9
+     - 2.3
+     - +54.06
+     - 60.7
+   * - ``u_push.u_upper_blend.pushed[9]``
+     - -6.54
+     - 11
+     - 411.2
+     - 2.2
+     - +38.25
+     - 44.8
+   * - ``u_push.u_upper_blend.pushed[6]``
+     - -6.08
+     - 11
+     - 396.9
+     - 2.1
+     - +36.74
+     - 42.8
+   * - ``u_pull_stream.u_engine.g_term[1].factor_q[0][17]``
+     - -5.87
+     - 12
+     - 498.4
+     - 4.5
+     - +24.72
+     - 30.6
+   * - ``u_pull_east...g_channel[3].work[4][12]``
+     - -5.75
+     - 11
+     - 329.0
+     - 2.3
+     - +55.12
+     - 60.9
+
+"Swapped" is the endpoint's slack once every swappable gate of its worst path
+is SLVT. Another path to the same endpoint may then be the worst, as on camera
+B's valid input, so the figure is a bound for that one path's gates, and it is
+pessimistic for the endpoint where another path then limits. The choice below
+goes further. ``build/grade2/analysis/{flow,signoff}/func_SS.paths.tsv`` lists
+every failing path on the two extractions, with its cells in
+``func_SS.path_cells.tsv``.
+
+Paths that swaps alone cannot close
+-----------------------------------
+
+On sign-off's parasitics every failing path can be closed by swaps. On the
+flow's extraction three cannot, since every gate on them is SLVT already. They
+are the hole counters' paths from ``sum_eye`` and ``holes_0[0]``, which ECO 1
+built in SLVT.
+
+============================  =====  ====  ==========  =====  ======  ========
+Endpoint                      Gates  SLVT  Gate delay  Wire   Flow    Sign-off
+                                           (ps)        (ps)   (ps)    (ps)
+============================  =====  ====  ==========  =====  ======  ========
+``u_hole_count.holes_0[18]``  13     13    518.9       12.1   -10.94  +8.05
+``u_hole_count.holes_0[24]``  13     13    510.4       14.2   -6.19   +15.22
+``u_hole_count.holes_0[23]``  13     13    485.8       12.8   -0.54   +16.62
+============================  =====  ====  ==========  =====  ======  ========
+
+Release 1.2 closed them on the flow's extraction by sizing six gates, which
+this release may not do. They meet on sign-off's parasitics by 8 ps or more,
+so they stand in ``signoff/pending`` as project rows (see Release 1.5 by
+estimate) and are not mended by any other kind of change.
+
+Camera B's valid input
+----------------------
+
+Release 1.2 mended ``cam_b_valid`` into ``u_cam_in_b.ready_q`` by sizing its
+port buffer ``input2428`` from ``HB1xp67`` to ``BUFx2``. Release 1.4 keeps
+that buffer where release 1.0 placed it (the port is not among ECO 2's 135),
+and the don't-use list refuses its SLVT twin. The path misses by 4.83 ps on
+the flow's extraction and by 8.78 ps on sign-off's. Its other LVT gates
+(``AND5x1``, ``AO32x1``, ``AND3x1``, and on a second path ``AO32x1`` and
+``XOR2x2``) can be swapped, and the choice below takes five of them. The path
+then meets by +7.08 ps on sign-off's parasitics and +9.31 ps on the flow's,
+and its worst path keeps only the port buffer in LVT. Sign-off's timer reads
+this path about 1 ps worse than the router's (run T1), so about +6 ps is
+expected at sign-off.
+
+Paths that ECO 2 and ECO 3 changed
+----------------------------------
+
+Worst setup at SS and hold at FF in the functional mode, before and after the
+swaps, in ps (run A5):
+
+=====================  ================  ================  ================  ================
+Group                  Flow, before      Flow, after       Sign-off, before  Sign-off, after
+=====================  ================  ================  ================  ================
+ECO 2's 135 ports      +32.52 / +12.66   +32.52 / +12.66   +19.62 / +11.93   +19.62 / +11.93
+``cam_b_valid``        -4.83 / +32.13    +9.31 / +32.13    -8.78 / +32.46    +7.08 / +32.46
+TILES_OUT count        +18.87 / +39.85   unchanged         +36.76 / +39.42   unchanged
+read data              +23.62 / +25.55   unchanged         +37.55 / +25.41   unchanged
+hole reads             +3.80 / +38.85    unchanged         +24.44 / +37.86   unchanged
+read held              +208.19 / +19.12  unchanged         +227.06 / +19.08  unchanged
+WRAPPED                +65.68 / +41.02   unchanged         +76.79 / +39.27   unchanged
+scan neighbours        +118.60 / +41.14  unchanged         +130.81 / +42.04  unchanged
+=====================  ================  ================  ================  ================
+
+No failing path runs through a port cell that ECO 2 moved or through a spare,
+used or unused. The registers that ECO 3's fix reaches
+(``eco3/timing_groups.txt``) meet at 645 ps. The closest, the hole reads, keep
++3.80 ps on the flow's extraction and +24.4 ps on sign-off's, and the swaps do
+not touch their paths. The worst of ECO 2's ports is ``eye_data[28]`` at
++19.62 ps on sign-off's parasitics by the router's timer, which reads output
+ports 37.5 ps pessimistically (sign-off's timer will read more), and the least
+hold is ``cam_a_data[153]`` at +11.93 ps at FF.
+
+The swaps
+---------
+
+The swaps are chosen on sign-off's parasitics at SS in the functional mode
+(``make grade2-swaps``). Each round takes the endpoints under a setup margin,
+worst first, and on each path swaps the swappable LVT gate of largest delay
+that no earlier path of the round took. The choice is greedy, so it is not the
+smallest set. Hold at FF is then timed in both modes, each in a session of its
+own. A hold path under 5 ps would take its swapped gates back, slowest first,
+and the next pass would choose without them. Here hold took none back, so one
+pass was enough (run A4)::
+
+    Release 1.4 at 645 ps: setup WNS -12.54 ps, TNS -334.07 ps, 102 failing endpoints
+    Round 1: 436 endpoints under the margin, 434 swaps, 2 paths with no LVT gate to take
+    Round 2: 110 endpoints under the margin, 108 swaps, 2 paths with no LVT gate to take
+    Round 3: 50 endpoints under the margin, 48 swaps, 2 paths with no LVT gate to take
+    Round 4: 27 endpoints under the margin, 25 swaps, 2 paths with no LVT gate to take
+    Round 5: 18 endpoints under the margin, 15 swaps, 3 paths with no LVT gate to take
+    Round 6: 7 endpoints under the margin, 4 swaps, 3 paths with no LVT gate to take
+    Round 7: 4 endpoints under the margin, 1 swaps, 3 paths with no LVT gate to take
+    Round 8: 4 endpoints under the margin, 1 swaps, 3 paths with no LVT gate to take
+    Round 9: 3 endpoints under the margin, 0 swaps, 3 paths with no LVT gate to take
+    636 gates swapped from LVT to SLVT
+    After the swaps: setup WNS 7.08 ps, TNS 0.00 ps, 0 failing endpoints
+    func: Before the swaps: hold WNS 9.42 ps, 0 endpoints under the 5 ps margin
+    func: After the swaps: hold WNS 9.42 ps, 0 endpoints under the 5 ps margin
+    shift: After the swaps: hold WNS 9.42 ps, 0 endpoints under the 5 ps margin
+
+Setup margin
+------------
+
+The margin is 12 ps on sign-off's parasitics. CI's slack gate reads the flow's
+extraction, which reads the failing paths up to 12.2 ps slower where they keep
+a gate to swap (``mp_pixel[200]``). With 12 ps every such path meets on both
+extractions, and only the three hole counter paths, which no swap reaches,
+stay negative on the flow's. Release 1.2's 5 ps was tried too, as were 8 and
+10 ps (run A6). Each margin is on sign-off's parasitics.
+
+==========  =====  ========  ==============================================  ===========
+Margin      Swaps  Sign-off  Negative on the flow's extraction               Leakage
+                   WNS                                                       added at SS
+==========  =====  ========  ==============================================  ===========
+5 ps        296    +5.00 ps  12 (3 hole counters, 9 others from -1.09 to     26.0 uW
+                             -0.01 ps)
+8 ps        426    +7.08 ps  4 (3 hole counters, ``mp_pixel[200]``           37.5 uW
+                             -0.54 ps)
+10 ps       513    +7.08 ps  4 (the same)                                    44.8 uW
+12 ps       636    +7.08 ps  3 (the hole counters)                           55.1 uW
+==========  =====  ========  ==============================================  ===========
+
+From 8 ps on, the worst endpoint on sign-off's parasitics is camera B's valid
+input at +7.08 ps, behind its LVT port buffer. The 340 swaps beyond release
+1.2's margin cost 29 uW of leakage at SS (0.7% of release 1.4's 4.09 mW) and
+keep CI's gate to the three rows that swaps cannot close.
+
+What was swapped
+----------------
+
+636 gates are swapped, all LVT to SLVT, and ``grade2/swaps.csv`` lists them
+(generated by ``make grade2-swaps``).
+
+=============  =====
+Group          Swaps
+=============  =====
+pull divider   523
+push blend     49
+merge          34
+warps          16
+eye port       9
+camera inputs  5
+=============  =====
+
+By cell they are FAx1 179, AO32x1 72, AO22x1 52, AO332x1 40, AO221x1 38,
+XOR2x2 32, OA21x2 30, AO222x2 29, XNOR2x2 28, AO21x1 23, AO331x1 20, MAJx2
+17, OA332x1 16, OA22x2 12, OA222x2 12 and 33 of other kinds. The nine eye port
+swaps sit on ``eye_data`` outputs that the router's timer reads 37.5 ps more
+pessimistically than sign-off's, so sign-off would not need them and the eye
+port figures above are low. No RVT cell and no swap from SLVT to LVT is
+needed, so the stage adds no library to any command line.
+
+Three endpoints stay under the margin on sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 9 7 7 23
+
+   * - Endpoint
+     - Start
+     - Slack (ps)
+     - Gates
+     - SLVT
+     - LVT left, and why
+   * - ``u_cam_in_b.ready_q``
+     - ``cam_b_valid``
+     - +7.08
+     - 12
+     - 11
+     - ``input2428`` (``HB1xp67``, twin refused)
+   * - ``u_hole_count.holes_0[18]``
+     - ``u_hole_count.sum_eye``
+     - +8.05
+     - 13
+     - 13
+     - none
+   * - ``u_cam_in_b.g_entry[1].u_gate.u_icg/ENA``
+     - ``cam_b_valid``
+     - +10.40
+     - 6
+     - 5
+     - ``input2428`` (``HB1xp67``, twin refused)
+
+Hold
+----
+
+A swap speeds up every short path through the gate as well. At FF, the
+capture pins of the paths that fail setup at SS keep at least 28.5 ps of hold
+on sign-off's parasitics (25.8 ps on the flow's), and the swappable LVT gates
+on them at least as much (run A2, ``func_FF.hold_ends.tsv`` and
+``func_FF.hold_margin.tsv``). Hold at FF through the 636 swapped gates on
+sign-off's parasitics, in ps (run A4):
+
+=====  =======  ===========  ===========  ==============  ==========
+Mode   Swapped  Least hold   Least hold   Largest loss    Taken back
+       gates    before       after        at one gate
+=====  =======  ===========  ===========  ==============  ==========
+func   636      +32.00       +29.98       9.96            0
+shift  636      +32.00       +29.98       9.96            0
+=====  =======  ===========  ===========  ==============  ==========
+
+The block's hold is unchanged at every corner (+9.42 ps at FF on sign-off's
+parasitics, +9.68 ps on the flow's), since no swapped gate lies on the block's
+hold-critical paths. The hold margin of 5 ps at FF is the release's, and the
+chooser holds it in both modes on sign-off's parasitics.
+
+Release 1.5 by estimate
+-----------------------
+
+Release 1.4's layout with the 636 swaps applied in the timer, in ps (run A5):
+
+=====  ======  =========  ========  =========  ========  ========  ========
+Mode   Corner  Setup,     Failing,  Setup,     Failing,  Hold,     Hold,
+               flow       flow      sign-off   sign-off  flow      sign-off
+=====  ======  =========  ========  =========  ========  ========  ========
+func   SS      -10.94     3         +7.08      0         +24.79    +24.58
+func   TT      +105.35    0         +108.60    0         +14.38    +14.22
+func   FF      +157.45    0         +160.26    0         +9.68     +9.42
+shift  SS      +2,185.68  0         +2,190.64  0         +15.43    +22.50
+shift  TT      +2,268.90  0         +2,272.98  0         +14.36    +14.22
+shift  FF      +2,309.10  0         +2,312.92  0         +9.68     +9.42
+=====  ======  =========  ========  =========  ========  ========  ========
+
+The three endpoints negative on the flow's extraction are the hole counters'
+paths above. The stage changes no wire, so its own extraction should read them
+as these estimates do. CI's gate (``make grade2-slack``) then needs these rows
+in ``signoff/pending``::
+
+    grade2-slack  func_SS  setup  u_hole_count.holes_0[18]$_DFF_P_/D  flow -10.94 ps  sign-off +8.05 ps  every gate on the path is SLVT already, and the layout flow's extraction reads it 19.0 ps slower than sign-off's
+    grade2-slack  func_SS  setup  u_hole_count.holes_0[24]$_DFF_P_/D  flow -6.19 ps  sign-off +15.22 ps  every gate on the path is SLVT already, and the layout flow's extraction reads it 21.4 ps slower than sign-off's
+    grade2-slack  func_SS  setup  u_hole_count.holes_0[23]$_DFF_P_/D  flow -0.54 ps  sign-off +16.62 ps  every gate on the path is SLVT already, and the layout flow's extraction reads it 17.2 ps slower than sign-off's
+
+The gate reads every endpoint of setup and hold in both modes at SS, TT and
+FF. It fails on a negative endpoint that the file does not list, and on a
+listed one whose flow figure is more than 1 ps off the stage's timing.
+
+SLVT share and leakage
+----------------------
+
+==============  ================  ========================  ============
+Figure          Release 1.4       Release 1.5 (estimate)    Bound
+==============  ================  ========================  ============
+SLVT cells      7,490             8,126
+SLVT share      6.58%             7.14%                     at most 28%
+leakage at SS   4.09 mW           4.15 mW (4.09 plus
+                (sign-off's       55.1 uW from the
+                estimate,         libraries)
+                ``runs/010``)
+==============  ================  ========================  ============
+
+The share is of 113,830 cells, with taps, fill and decap left out, as the
+project's floorplan check counts it (run A5, ``groups/*_SS.tsv``). The added
+leakage is the SS libraries' leakage of each swapped cell's SLVT twin less
+that of its LVT cell (the table of ``scripts/grade_report.py``). Release 1.2
+added 38 uW at sign-off with 561 swaps and 8 sizes.
+
+The stage
+---------
+
+The stage (``make grade2``) starts from
+``build/eco3/layout/results/6_final.odb`` and stops unless
+``build/eco3/layout/final.def`` has sha256 4804cdca.... It refuses any row of
+the list that a swap may not take and swaps masters in the database. It then
+compares every instance's place, orientation, status, master and footprint
+and every net's pins, wires, vias and special wires with the start, and stops
+on any difference but the listed swaps between twins. After the flow's final
+report and GDS step it compares the final DEF with release 1.4's line by line.
+
+The stage has not run. These trials ran without writing a database:
+
+* The comparison, in the router with release 1.4's database in memory
+  (``build/grade2/trials/trial_stage.tcl``, with the stage's own procedures).
+  ``grade2/swaps.csv`` gave "636 swaps between Vt twins and no other
+  difference from release 1.4". The same list with one more row resizing
+  ``_113228_`` from ``INVx1`` to ``INVx2`` stopped::
+
+      [WARNING FLW-2060] moved: _113228_ from 146286 51030 R180 to 146232 51030 R180
+      [WARNING FLW-2060] footprint: _113228_ from INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L
+      [WARNING FLW-2060] master not a twin: _113228_ from INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L
+      [ERROR FLW-2062] 3 differences from release 1.4 beside the 637 listed swaps, so the stage stops
+
+  A trial that destroyed one net's wires after the swaps stopped with ``net
+  wires: _000001_``.
+* The stage script itself, through the flow's ``run`` target in a scratch
+  folder whose start database was a link to release 1.4's, on the list with
+  the resize, stopped with ``[ERROR FLW-2082] 1 rows of ... are refused``
+  before any swap. Rows naming a used spare, an unused spare, a register, a
+  clock-tree buffer, a tap and the ``HB1xp67`` port buffer were all refused
+  (``trial_refused.tcl``), and none of the 636 rows of ``grade2/swaps.csv``
+  was (``trial_list.tcl``).
+* The final DEF comparison (``scripts/grade2_compare.py``) passed on a copy of
+  release 1.4's DEF with the listed masters changed. It failed on one with an
+  unlisted resize and on one with a wire moved by 54 nm.
+* The slack gate (``scripts/grade2_slack.py``) passed on the estimate's timing
+  with the three rows above. It failed with a row missing, with a row whose
+  sign-off figure is negative, and with no pending file.
+* The parasitics check (``scripts/grade2_inputs.py``) failed on a folder
+  without SPEF files and on a run report that gives release 1.3's DEF
+  checksum.
+* The hold take-back ran once with a 33 ps hold margin on the flow's
+  extraction, where it took one swap back. At 5 ps it had nothing to do.
+
+Runs
+----
+
+The make targets below were run with ``-o $PWD/build/eco3/layout/final.def``,
+so that make took release 1.4's layout as built and did not look at the chain
+of layouts behind it while release 1.4's whole sign-off run was going. In runs
+A2 to A5, ``GRADE2_PARASITICS`` named sign-off's parasitics of release 1.4
+from its whole sign-off run (run record 011). Each session's log is beside its
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Run
+     - Command
+     - Output
+   * - A1
+     - ``make -o $PWD/build/eco3/layout/final.def grade2-analysis-flow``
+     - ``build/grade2/analysis/flow/*.summary``, ``*.log``
+   * - A2, A3, A4
+     - ``make -s -o $PWD/build/eco3/layout/final.def GRADE2_PARASITICS=...
+       grade2-analysis-signoff build/grade2/analysis/signoff/func_SS.paths.tsv
+       grade2-swaps``
+     - A2: ``build/grade2/analysis/signoff/``. A3:
+       ``build/grade2/analysis/signoff/func_SS.paths.tsv``,
+       ``func_SS.path_cells.tsv``. A4: ``grade2/swaps.csv``,
+       ``build/grade2/choice/setup_1.log``, ``hold_func_1.log``,
+       ``hold_shift_1.log``, ``choice.tsv``, ``stuck.tsv``, ``hold_*.tsv``
+   * - A3 (flow)
+     - ``make -o $PWD/build/eco3/layout/final.def
+       build/grade2/analysis/flow/func_SS.paths.tsv``
+     - ``build/grade2/analysis/flow/func_SS.paths.tsv``,
+       ``func_SS.path_cells.tsv``
+   * - A5
+     - ``make -s -o $PWD/build/eco3/layout/final.def GRADE2_PARASITICS=...
+       grade2-report`` (which runs ``grade2-analysis``, ``grade2-estimate``
+       and ``grade2-groups``)
+     - ``build/grade2/analysis/swapped-{flow,signoff}/``, ``groups/``,
+       ``report.md``, ``pending.txt``
+   * - A6
+     - ``flow/grade2_swaps.tcl`` and ``flow/grade2_timing.tcl`` in the router
+       with ``SETUP_MARGIN_PS`` at 8, 10 and 12 on sign-off's SS parasitics,
+       each list then timed on the flow's extraction. The 5 ps row is the make
+       run before the margin was raised.
+     - ``build/grade2/trials/swaps_m*.log``, ``est_m*/``, ``choice_m5/``
+   * - T1
+     - ``flow/grade2_timing.tcl`` at ``PERIOD_PS=678`` on sign-off's SS
+       parasitics, compared endpoint by endpoint with sign-off's own timing
+       report of the functional mode at SS from the same sign-off run
+     - ``build/grade2/trials/t678/``
+
+Open problems
+-------------
+
+* Release 1.5 has not been built. Every figure after the swaps is an estimate,
+  and the stage, its extraction and timing, the slack gate and sign-off's
+  whole run decide. Release 1.5's steps are not yet in CI.
+* Release 1.4's whole sign-off run had not written its ``report.json`` when the
+  swaps were chosen, so the parasitics were matched to release 1.4 through the
+  DEF that the run's layout export read (sha256 4804cdca...). Once the report
+  is written, ``make grade2-swaps`` with the same ``GRADE2_PARASITICS`` checks
+  it by the report and should write the same list.
+* ``signoff/pending`` is not written, and the three rows above are proposed.
+  They must be checked against the stage's timing.
+* The hold take-back of the choice ran only in a trial. There is no branch
+  from LVT to RVT, since hold never needed one. Should it ever, RVT's Liberty,
+  LEF and GDS must join the stage's and views' command lines alone.
+* The frozen layers of ``signoff/dhf_1g55_eco3.toml`` are named as the
+  technology LEF names them (M1 to M9, V1 to V8). The trial of sign-off's
+  ``frozen`` check that settles the names has not run.
+* The interface and the integration notes do not yet cover release 1.5.
+* No SRAM path has a view beyond the fakeram's typical-only model, so its
+  figures are estimates, as in every release.
