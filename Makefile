@@ -50,6 +50,7 @@ include eco3/eco3.mk
 include eco3/signoff.mk
 include eco3/masks.mk
 -include tools/eco3.mk
+include grade2/signoff.mk
 
 # The placed DEF that CI judges early
 PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def
