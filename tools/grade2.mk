@@ -231,3 +231,57 @@ $(GRADE2_ANALYSIS)/groups/%.tsv: flow/grade2_groups.tcl flow/grade2_cells.tcl ec
 	  TIMER_TCL=tools/views_timer.tcl THREADS=$(GRADE2_THREADS) PERIOD_PS=$(GRADE2_PERIOD_PS) \
 	  DONT_USE='$(GRADE2_DONT_USE)' USED_SPARES=eco3/used_spares.csv \
 	  $(call grade2_session,flow/grade2_groups.tcl,$(@D)/$*.log)
+
+# Release 1.5's routed netlist against release 1.4's, register by register with scan in both. A swap changes no
+# function, so no point may differ.
+GRADE2_EQUIV := $(GRADE2_DIR)/equiv-release
+GRADE2_EQUIV_LIBS = $(ECO3_EQUIV_ROUTED_LIBS)
+
+.PHONY: grade2-equiv-release grade2-equiv-reference
+grade2-equiv-release: $(GRADE2_EQUIV)/verdict.txt
+
+$(GRADE2_EQUIV)/verdict.txt: $(ECO3_LAYOUT)/final.v $(GRADE2_LAYOUT)/final.v
+	rm -rf $(GRADE2_EQUIV)
+	mkdir -p $(GRADE2_EQUIV)/in
+	cp $(ECO3_LAYOUT)/final.v $(GRADE2_EQUIV)/in/release14.v
+	cp $(GRADE2_LAYOUT)/final.v $(GRADE2_EQUIV)/in/release15.v
+	{ echo "input_paths: [in/release14.v, in/release15.v]"; \
+	  echo "verilog_design1_top: dhf"; \
+	  echo "verilog_design2_top: dhf"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(GRADE2_EQUIV_LIBS)))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; } > $(GRADE2_EQUIV)/job.yaml
+	cd "$$(cd $(GRADE2_EQUIV) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log | sed 's/.*Verdict/Verdict/' | tee verdict.txt; exit $$status
+
+# Release 1.5's routed netlist against ECO 3's reference netlist, the unused spares taken out by release 1.4's list
+GRADE2_EQUIV_REFERENCE := $(GRADE2_DIR)/equiv-reference
+
+grade2-equiv-reference: $(GRADE2_EQUIV_REFERENCE)/verdict.txt
+
+$(GRADE2_EQUIV_REFERENCE)/verdict.txt: $(GRADE2_LAYOUT)/final.v $(ECO3_SYNTH)/dhf.v eco3/used_spares.csv \
+                                       scripts/proof_netlist.py
+	rm -rf $(GRADE2_EQUIV_REFERENCE)
+	mkdir -p $(GRADE2_EQUIV_REFERENCE)/in
+	python3 scripts/proof_netlist.py $(ECO3_SYNTH)/dhf.v --no-scan-out -o $(GRADE2_EQUIV_REFERENCE)/in/ref.v
+	python3 scripts/proof_netlist.py $(GRADE2_LAYOUT)/final.v --used eco3/used_spares.csv --no-scan-out \
+	  -o $(GRADE2_EQUIV_REFERENCE)/in/dhf.v
+	cp -r $(ECO3_SYNTH)/run/stages $(GRADE2_EQUIV_REFERENCE)/in/stages
+	{ echo "input_paths: [in/ref.v, in/dhf.v]"; \
+	  echo "verilog_design1_top: dhf"; \
+	  echo "verilog_design2_top: dhf"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(GRADE2_EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: [in/stages]"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; } > $(GRADE2_EQUIV_REFERENCE)/job.yaml
+	cd "$$(cd $(GRADE2_EQUIV_REFERENCE) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log | sed 's/.*Verdict/Verdict/' | tee verdict.txt; exit $$status
