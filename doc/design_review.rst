@@ -790,8 +790,9 @@ specification and the requirements by a reader who had no part in the plan.
        write's acknowledge.
      - Top testbench run ``tiles_clear``: values returned plus the last
        count equal the tiles that left, on RTL and netlists.
-     - Pass. 30 writes, 3 met a count in their own cycle; sign-off's bench
-       and gate simulation pass; four bad RTL copies fail the run.
+     - Pass. 30 writes, 3 met a count in their own cycle; four bad RTL
+       copies fail the run. In the whole run of ``runs/011`` sign-off's
+       bench (12 runs) and gate simulation (24 of 24) pass.
    * - M2
      - A bound on nets rerouted fails, because sign-off counts the
        neighbours that the router moves.
@@ -800,14 +801,15 @@ specification and the requirements by a reader who had no part in the plan.
        nets taken up; cells added, removed, moved and resized stay at 0.
      - ``goals`` and ``frozen`` in release 1.4's sign-off.
      - Pass. 40 nets taken up, 45 rerouted by sign-off's count, 0 cells
-       changed (trial of ``frozen`` and ``equiv``).
+       changed; ``goals`` (9 of 9) and ``frozen`` (6 of 6) pass in the whole
+       run of ``runs/011``.
    * - M3
      - CI cannot stay near 30 minutes with ECO 3's bench added.
      - high
      - The top bench runs of releases 1.0 and 1.1 leave CI, with a check on
        their unlocked inputs (row N10), and CI runs in four lanes.
      - CI dry run on an idle machine, each step timed.
-     - CI dry run of commit dff4e3f: 32 minutes, 30 of 32 steps; the two failed steps' make variable fixed since and both passed then.
+     - CI dry run of commit dff4e3f: 32 minutes, 30 of 32 steps; the two failed steps' make variable fixed since. The dry run of commit 78c80fa (five lanes, ECO 3's bench out under the same guard) passed 31 of 31 steps in 25 minutes (``runs/011``).
    * - M4
      - A test that writes only in the cycle of a tile's last beat passes an
        RTL in which the clear simply wins.
@@ -832,7 +834,7 @@ specification and the requirements by a reader who had no part in the plan.
      - All three checks read one list, ``eco3/used_spares.csv``, generated
        from the connection table.
      - Own checks on release 1.4's layout.
-     - Pass. The floorplan, spare and ``scan_en`` checks passed on release 1.4 in the clean clone's ``make signoff`` with the list of 17 used spares, and each failed on bad lists.
+     - Pass. The floorplan, spare and ``scan_en`` checks passed on release 1.4 in the clean clones' ``make signoff`` of ``runs/010`` and ``runs/011`` with the list of 17 used spares, and each failed on bad lists.
    * - M7
      - "Each used input off its tie" fails the inverter that gives a
        constant 1.
@@ -867,7 +869,7 @@ specification and the requirements by a reader who had no part in the plan.
        is built before the grade so that its proofs overlap the grade's
        build.
      - CI dry run, each lane's end time.
-     - The build lane ended at about 21 minutes and the whole CI at 32 minutes (``runs/010``).
+     - The build lane ended at about 21 minutes and the whole CI at 32 minutes (``runs/010``); with the build lane started at once and five lanes, 17 and 25 minutes (``runs/011``).
    * - N2
      - Only the equivalence proofs can see WRAPPED on a netlist, since no top
        run reaches a wrap, and the plan left the flop's match and polarity
@@ -878,7 +880,8 @@ specification and the requirements by a reader who had no part in the plan.
        whose WRAPPED is set from bit 15's output in place of the count into
        it.
      - ``equiv`` in release 1.4's run, ``make eco3-equiv``.
-     - Pass in the trial; the faulty netlist gave no proof (exit 2).
+     - Pass in the trial and in the whole run of ``runs/011`` (``equiv`` 6
+       of 6); the faulty netlist gave no proof (exit 2).
    * - N3
      - A proof that strips every ``spare_*`` cell would strip the fix.
      - medium
@@ -896,8 +899,9 @@ specification and the requirements by a reader who had no part in the plan.
        the changed bits need it. A first trial that gated all read data through
        the new decode missed by 160 ps and was replaced.
      - ``make eco3-timing``, sign-off's ``slack``.
-     - Pass on the layout flow's extraction: the changed groups keep 36.8 ps
-       or more at SS.
+     - Pass. The changed groups keep 36.8 ps or more at SS on the layout
+       flow's extraction, and sign-off's ``slack`` passes with +20.6 ps at SS
+       in the whole run of ``runs/011``.
    * - N5
      - The incremental router may move clock wiring, and no cell is allowed
        to mend a skew shift.
@@ -905,7 +909,7 @@ specification and the requirements by a reader who had no part in the plan.
      - No clock net loses or gains a pin, so none is taken up. Slack and port
        skew are judged in the whole run.
      - Sign-off's ``slack`` and ``clocks`` of release 1.4.
-     - Setup and hold passed in release 1.4's run (``slack``: +20.6 ps, +9.4 ps); ``clocks`` lost its timing audit to the time-out, so port skew is not yet measured.
+     - Pass. In the whole run of ``runs/011``, ``slack`` (+20.6 ps setup, +9.4 ps hold) and ``clocks`` (13 of 13) pass; the port registers of ``clk`` lie within 10.5 ps of their mean arrival at SS, as release 1.3's.
    * - N6
      - A cover point on the write's core cycle cannot see that cycle on a
        netlist.
@@ -943,7 +947,9 @@ specification and the requirements by a reader who had no part in the plan.
        configurations, the SRAM and clock gate models or ECO 1's make file
        change.
      - CI.
-     - Seen to fail on a changed ``design.json``.
+     - Seen to fail on a changed ``design.json``. Since ECO 3's bench left
+       CI too, the list also holds ECO 3's configuration and make file, as
+       they passed in the whole run of ``runs/011``.
 
 
 Speed grade review (release 1.5)

@@ -43,3 +43,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 042,2026-12-24,3ba9d17,ECO 3 route (router's timing),0.0173,0.000,,,0,,113830
 043,2026-12-24,3ba9d17,ECO 3 sign-off (release 1.4) FAIL: no reference netlist and timing audit time-out,0.0206,0.000,0.0094,,0,,113830
 044,2026-12-24,3ba9d17,grade sign-off (release 1.2) FAIL: timing audit time-out,0.0063,0.000,0.0050,,0,,112542
+045,2026-12-24,93a2b3a,ECO 3 sign-off (release 1.4),0.0206,0.000,0.0094,,0,,113830
+046,2026-12-24,93a2b3a,grade sign-off (release 1.2),0.0063,0.000,0.0050,,0,,112542
+047,2026-12-24,7a5a02c,release 1.4 at 645 ps on sign-off's parasitics (analysis),-0.0125,-0.334,0.0094,,,,113830

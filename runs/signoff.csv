@@ -67,3 +67,20 @@ dhf_eco2,synth_cells,97669
 dhf_eco2,tile_lane_cycles,1337
 dhf_eco2,timed_endpoints,110150
 dhf_eco2,wire_length_um,1.0882e+06
+dhf_eco3,bench_gap_tile_cycles,191
+dhf_eco3,bench_lanes,7
+dhf_eco3,bench_tile_cycles,191
+dhf_eco3,cell_area_um2,19210.2
+dhf_eco3,core_area_um2,68219.2
+dhf_eco3,die_area_um2,70818.3
+dhf_eco3,excepted_endpoints,156
+dhf_eco3,exceptions,14
+dhf_eco3,hold_slack_ns,0.009422
+dhf_eco3,max_delays_ns,0.678
+dhf_eco3,period_ns,0.678
+dhf_eco3,power_mw,151.112
+dhf_eco3,setup_slack_ns,0.020552
+dhf_eco3,synth_cells,97443
+dhf_eco3,tile_lane_cycles,1337
+dhf_eco3,timed_endpoints,110154
+dhf_eco3,wire_length_um,1.08873e+06

@@ -11,36 +11,37 @@ flat ASAP7 macro, level and top `dhf`, with 16 SRAMs, in two speed grades:
 
 ![dhf layout, routed, cells only](doc/layout.png)
 
-**Release 1.4: made, not yet signed off.** Release 1.4 is release 1.3 with
+**Release 1.4: signed off (SIGNOFF PASS), commit 93a2b3a.** Release 1.4 is release 1.3 with
 TILES_OUT made read-and-clear: a write of TILES_OUT returns bits 16:0 and
 clears them, bit 16 (WRAPPED) flags a wrap of the 16-bit count, and ID reads
 0x000DF2 (specification, sections Tile counter and Metal-only fix, release
 1.4). It was made as ECO 3 in metal alone on 17 of release 1.3's spare cells:
 no cell was added, removed, moved or resized, and only M2 to M7 and V1 to V6
 differ from release 1.3's GDS. Its final DEF has sha256 4804cdca...; the
-layout files and figures below are those of commit 3ba9d17, and later
-commits change make rules, sign-off settings and records only. The whole
-`make signoff` of a clean clone of commit 3ba9d17 (227 minutes) rebuilt all
-five layouts exactly and passed 22 of release 1.4's checks, but failed seven:
-`size`, `equiv` and `gatesim` found no reference netlist, which that `make
-signoff` did not build, and `clocks`, `sdc`, `constrained` and `exceptions`
-(and the same four of release 1.2) lost their timing audit to sign-off's
-60-minute time-out with two runs side by side. Both causes are fixed in
-commit dff4e3f; no whole run has been made since (`runs/010`).
+layout files are those of commit 3ba9d17. The whole `make signoff RECORD=1`
+of a clean clone of commit 93a2b3a (293 minutes) rebuilt all five layouts
+exactly and gave SIGNOFF PASS for releases 1.4 and 1.2 with nothing pending,
+and the own checks passed on all five layouts (`runs/011`). Later commits
+add release 1.5's scripts and records and change the floorplan check, CI
+and make rules; none changes a file that makes release 1.4's layout.
+
+**Release 1.5: in work.** The 1.55 GHz grade of release 1.4 in Vt implant
+swaps alone: the analysis, the 636 swaps chosen on sign-off's parasitics
+(`grade2/swaps.csv`), the stage and its configuration are written
+(specification, section Speed grade, release 1.5), but the stage has not yet
+run, so every figure of it is an estimate.
 
 **Release 1.3: commit a2d208e**, release 1.1 with 58 clusters of 21 spare
 cells and the first cells of 135 long port wires at their pins (ECO 2), the
 base layers of release 1.4. Its final DEF (ba729e34...) is rebuilt exactly by
 the same `make signoff`, which signed it off in the run of `runs/009` and
-signs it off again with `SIGNOFF_ALL=1`. Release 1.3 remains the last
-1.475 GHz release signed off whole (SIGNOFF PASS in `runs/009`).
+signs it off again with `SIGNOFF_ALL=1`. Release 1.3 was last signed off
+whole in `runs/009`; release 1.4 supersedes it.
 
 **Release 1.2: commit bb6c148**, the 1.55 GHz grade of release 1.1 (Vt swaps
 and sizes on its routed database, no spares, ID 0x000DF1, without release
-1.4's change), final DEF sha256 5bac38a9... (`runs/008`). The `make signoff`
-of `runs/010` rebuilt it exactly; its sign-off there failed only the four
-checks of the timing audit's time-out, and its last whole SIGNOFF PASS is
-that of `runs/009`.
+1.4's change), final DEF sha256 5bac38a9... (`runs/008`). The same whole
+run of `runs/011` rebuilt it exactly and signed it off again (SIGNOFF PASS).
 
 **Release 1.1: commit bca5937**, the 1.475 GHz grade with the hole counters
 (HOLES_0, HOLES_1), made by ECO 1 on release 1.0's routed database, and the
@@ -52,32 +53,31 @@ base of releases 1.2 and 1.3. Make rebuilds it exactly (final DEF sha256
 are unchanged, so make still rebuilds its layout exactly (final DEF sha256
 9a28cd8d...), and ECO 1 starts from that database only (`runs/006`).
 
-The figures of release 1.4 below come from the `make signoff` run of commit
-3ba9d17 (`runs/010`), which did not pass whole; those of releases 1.3, 1.2 and
-1.1 from the runs of `runs/009` and `runs/008`, unless a row names another
-run.
+The figures of release 1.4 below come from the whole run of commit 93a2b3a
+(`runs/011`); those of releases 1.3, 1.2 and 1.1 from the runs of
+`runs/009` and `runs/008`, unless a row names another run.
 
 ## Targets and results
 
-Release 1.4 (`signoff/dhf_eco3.toml`), from the run of `runs/010` (not signed off):
+Release 1.4 (`signoff/dhf_eco3.toml`), from the whole run of `runs/011` (SIGNOFF PASS):
 
 | Target (the specification's) | Bound | Measured (release 1.4) | Run |
 |---|---|---|---|
-| Core clock 678 ps, setup at SS, TT, FF, both modes | slack >= 0 | met; worst +0.021 ns (functional, SS); TT +0.134, FF +0.193; shift +2.19 ns | `runs/010` |
-| Hold at SS, TT, FF, both modes | slack >= 0 | met; worst +0.009 ns (FF) | `runs/010` |
-| South port registers about their mean clock arrival | within 30 ps | not measured: the `clocks` check lost its timing audit to the time-out | `runs/010` |
-| Base layers, ports, pins, pin order, outline, clock tree | as release 1.3 | kept (`frozen`, 6 of 6) | `runs/010` |
-| Cells added / removed / moved / resized | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | `runs/010` (goals) |
-| Nets rerouted | recorded | 45 by sign-off's count; 40 taken up by the stage | `runs/010` |
+| Core clock 678 ps, setup at SS, TT, FF, both modes | slack >= 0 | met; worst +0.021 ns (functional, SS); TT +0.134, FF +0.193; shift +2.19 ns | `runs/011` |
+| Hold at SS, TT, FF, both modes | slack >= 0 | met; worst +0.009 ns (FF) | `runs/011` |
+| South port registers about their mean clock arrival | within 30 ps | 10.5 ps at SS for the 3,374 port registers of `clk` (sign-off's port-skew figure 12.2 ps) | `runs/011` |
+| Base layers, ports, pins, pin order, outline, clock tree | as release 1.3 | kept (`frozen`, 6 of 6) | `runs/011` |
+| Cells added / removed / moved / resized | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | `runs/011` (goals) |
+| Nets rerouted | recorded | 45 by sign-off's count; 40 taken up by the stage | `runs/011` |
 | Masks against release 1.3 | metal and vias only | M2 to M7, V1 to V6 differ; every base layer and cell place the same | `make eco3-masks` |
-| Function | the patched RTL | sign-off's rtl passes, its equiv did not run (no reference netlist in that run); routed netlist EQUIVALENT to the reference netlist; 35 points differ from release 1.3, exactly the change | `runs/010`, CI |
-| Pin wire delay of every signal port (Elmore, SS) | <= 11.9 ps | 9.60 ps largest (`cam_a_data[510]`) on the layout flow's extraction | `make eco3-checks` |
+| Function | the patched RTL | sign-off's bench (12 runs), gatesim (24 of 24), equiv and rtl pass; routed netlist EQUIVALENT to the reference netlist; 35 points differ from release 1.3, exactly the change | `runs/011`, CI |
+| Pin wire delay of every signal port (Elmore, SS) | <= 11.9 ps | 9.33 ps largest (`cam_a_data[510]`) on sign-off's extraction (9.60 ps on the layout flow's) | `make eco3-checks` in `runs/011` |
 | Liberty read-back of the views | within 5 ps | SS -1.75 to +2.03 ps, FF -2.44 to +2.36 ps, passes | `make eco3-views` |
-| Scan | full | 16 chains, chain 3 of 1,631 flops with the WRAPPED flop; flush passes | `make eco3-checks` |
-| Static IR drop per rail | <= 3% | VDD 1.67% (estimate) | `runs/010` |
-| Power at the workload | none | 151.1 mW, leakage 4.09 mW at SS (estimates) | `runs/010` |
+| Scan | full | 16 chains of 1,630 to 1,631 flops, chain 3 with the WRAPPED flop; flush passes; the chain report agrees with the layout | `make eco3-checks` |
+| Static IR drop per rail | <= 3% | VDD 1.67% (estimate) | `runs/011` |
+| Power at the workload | none | 151.1 mW, leakage 4.09 mW at SS (estimates) | `runs/011` |
 | Spares left | figure | 1,201 unused; 1,172 cells beyond 38 um of an unused AND2 or AOI21, farthest 46.47 um | `make eco3-checks` |
-| Global-route overflow | none | the stage adds no congestion marker; release 1.3 and 1.4 hold the same 528 edges over the adjusted capacity, all with free tracks | `make eco3-congestion`, open |
+| Global-route overflow | none | the stage's incremental route reported none of its own; ECO 2's repair route, whose wires release 1.4 keeps, reported 531 edges over the adjusted capacity, all with free tracks | `runs/011`, open |
 
 Release 1.3 (`signoff/dhf_eco2.toml`), from the run of `runs/009`:
 
@@ -132,7 +132,7 @@ The 1.475 GHz grade, release 1.1 (`signoff/dhf_eco1.toml`), from the same run:
 | South pins in the router's order | exact | 1,278 pins, exact; 112 west | `make eco-checks`, `make grade-checks` |
 | Static IR drop per rail | <= 3% | VDD 1.67%, VSS 1.33% (estimate) | `runs/008` |
 | Signal layers | M1 to M7 | M1 to M7 | own checks, sign-off routing |
-| DRC | clean | passes in all three runs (the deck on 148 of 736 windows; GDS against the database in full) | `runs/008` |
+| DRC | clean | passes in every whole run (the deck on 148 of 736 windows; GDS against the database in full) | `runs/008`, `runs/011` |
 | Placed cells (plan's estimate) | about 80,000 | 112,542 cells on the rows, taps, tree and hold cells included; 97,669 in the ECO's synthesis | `runs/008` |
 | Power at the workload | none | 151.3 mW (estimate) | `runs/008` |
 | scan_en settled within one shift cycle | <= 5 ns | 1.671 ns latest at a scan flop, 0.941 ns at a clock gate (SS, grade) | `make grade-checks` |
@@ -174,36 +174,41 @@ on commit f5d6eb4, whose code is that of the release.
 
 Closed for release 1.4 (ECO 3): the change in the specification and
 interface with its review rows M1 to M9 and N1 to N10; the RTL, bench and
-unit testbench patches (`eco/eco3_*.patch`), whose runs pass in sign-off's
-bench, coverage, mutation draw and gate simulation; the reference netlist and
-its proof; the metal-only stage (`make eco3`) on 17 spares with no cell
-changed; its proofs against the reference netlist and release 1.3; its own
-checks with the used spares and the masks; its views and their read-back.
+unit testbench patches (`eco/eco3_*.patch`); the reference netlist and its
+proof; the metal-only stage (`make eco3`) on 17 spares with no cell changed;
+its proofs against the reference netlist and release 1.3; its own checks
+with the used spares and the masks; its views and their read-back; and one
+whole `make signoff RECORD=1` of a clean clone of commit 93a2b3a that
+rebuilt all five layouts exactly, gave SIGNOFF PASS for releases 1.4 and 1.2
+with nothing pending, and passed the own checks on all five layouts
+(`runs/011`, 293 minutes). The floorplan check now also holds each chain to
+the balanced split, used spare flops included, and to the stage's chain
+report (commit dd1358c, after that run, and run in CI). The CI dry run of commit 78c80fa (clean clone, empty environment, idle
+machine) passed 31 of 31 steps in 25 minutes (`runs/011`).
 
 Open:
 
-* Release 1.4 is not signed off: its whole run of `runs/010` failed seven
-  checks (no reference netlist in that `make signoff`, and the timing audit
-  past sign-off's 60-minute time-out), both causes fixed since in commit
-  dff4e3f; the next whole `make signoff` decides it. Reruns of the failed
-  checks alone are in `runs/010`.
-* The CI dry run of commit dff4e3f (clean clone, empty environment) passed
-  30 of 32 steps in 32 minutes; `eco3-slack` and `eco3-early` failed on a
-  make variable set too late, fixed in commit d7bb2fe and rerun in the same
-  clone. No whole dry run of the fixed commit has been made.
-* `make signoff` of five layouts and two sign-off runs took 227 minutes, and
-  the timing audit of each run took over 60 minutes side by side.
+* Release 1.5, the 1.55 GHz grade of release 1.4 in Vt swaps alone, is in
+  work: analysis, swap list (636 LVT to SLVT swaps, +7.08 ps at SS by
+  estimate on sign-off's parasitics), stage, proofs, checks and its
+  configuration are written (specification, section Speed grade, release
+  1.5), but the stage has not run, and its steps are not in CI or `make
+  signoff` yet. Release 1.2 stays the 1.55 GHz release until then.
+* `make signoff` takes 293 minutes (two sign-off runs of about 250 minutes
+  side by side, at two jobs each); the timing audit of the functional mode at
+  SS alone took 98 minutes, and the memory in use peaked at 45.3 GB of 47.
 * No top testbench run reaches a wrap of TILES_OUT, so on netlists WRAPPED is
   checked only by the equivalence proofs; the register unit testbench checks
   it on the RTL.
 * Around clusters 10 to 13, 1,172 cells now lie beyond 38 um of an unused
   AND2 or AOI21 (farthest 46.47 um); the other kinds keep release 1.3's reach.
 * Release 1.3's spare flops are on `clk` only, so a fix in the `cfg_clk` front end has none of its own clock.
-* Global-route congestion: releases 1.3 and 1.4 hold the same 528 gcell edges
-  over the router's adjusted capacity, all with free tracks, stored by
-  release 1.3's routed repair; release 1.3's record counted only release
-  1.1's one edge. Release 1.0's own global route ended with 1 edge (best
-  figure 1, `runs/006`).
+* Global-route congestion: the router's own count is 1 edge for release
+  1.0's route (best figure, `runs/006`) and ECO 1's, and 531 edges over the
+  adjusted capacity for ECO 2's routed repair, whose wires releases 1.3 and
+  1.4 keep (528 congestion markers stored); every such edge has free tracks
+  and detailed routing ended with no violation (`runs/011`, section
+  Global-route overflow).
 * The Liberty read-back of `make views-check` fails at SS on the views of
   releases 1.1 and 1.2 (release 1.3's passes, its port buffers at their pins): the model is 5.46 ps optimistic at the hold of
   `cam_a_data[153]`, against a 5 ps bound; FF lies within 5.3 ps of the
@@ -231,7 +236,7 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, unit testbenches and proofs of the patched designs, synthesis, equivalence, the five layouts to GDS, equivalence of the routed netlists, routed slack, early sign-off runs and own checks, in four lanes (32 minutes in the dry run of `runs/010`) |
+| `make ci` | the test command: bench, coverage, unit testbenches and proofs of the patched designs, synthesis, equivalence, the five layouts to GDS, equivalence of the routed netlists, routed slack, early sign-off runs and own checks, in five lanes (25 minutes in the dry run of `runs/011`) |
 | `make synth` | `build/synth/dhf.v` and its counts |
 | `make layout` | floorplan to GDS in `build/layout/` (about 3 minutes) |
 | `make checks` | floorplan and scan rules, scan flush, four-state reset run, `scan_en` timing |
@@ -243,8 +248,9 @@ which also says which tool runs each step.
 | `make grade-analysis`, `make grade-report` | release 1.1 timed at 645 ps in both modes at SS, TT and FF, and its tables |
 | `make grade-views` | the grade's views at 645 ps in `build/grade/views/`, read back |
 | `make eco2`, `make eco2-views`, `make eco2-checks` | ECO 2 (release 1.3) on release 1.1's routed database to GDS in `build/eco2/layout/` (about 90 s), its views, its own checks with the spare and pin wire checks |
+| `make grade2-analysis`, `make grade2-swaps`, `make grade2-report` | release 1.4 timed at 645 ps on both extractions, the swap choice on sign-off's parasitics (`grade2/swaps.csv`) and its tables; `make grade2` applies the list to release 1.4's routed database (not yet run) |
 | `make eco3`, `make eco3-equiv`, `make eco3-checks`, `make eco3-timing`, `make eco3-views` | ECO 3 (release 1.4): the metal-only fix of `eco3/fix.csv` on release 1.3's routed database, to GDS in `build/eco3/layout/` (about 90 s); its proofs against the reference netlist and release 1.3; its own checks with the used spares and the masks; timing of releases 1.3 and 1.4; its views |
-| `make signoff` | all five releases rebuilt, releases 1.4 and 1.2 signed off side by side, then the own checks of all five (227 minutes in `runs/010`; `SIGNOFF_ALL=1` signs off all five; `RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | all five releases rebuilt, releases 1.4 and 1.2 signed off side by side at two jobs each, then the own checks of all five (293 minutes in `runs/011`; `SIGNOFF_ALL=1` signs off all five; `RECORD=1` renews `runs/signoff.csv`) |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
