@@ -152,7 +152,8 @@ There are no framing wires, so tiles are framed by count.
   never changes the framing.
 * The eye port sends every tile as 128 beats, in the order in which the tiles
   entered. The first tile started after CTRL.EN is set has eye 0 and the eyes
-  then alternate. No port carries the eye, so the sink counts tiles.
+  then alternate (for a tile begun around the write, see the EN rows of Where
+  requests meet). No port carries the eye, so the sink counts tiles.
 * After a core reset the sources and the eye sink must restart at a tile
   boundary. Beats accepted before the reset are lost, and a tile whose eye
   output had begun is not completed.
@@ -370,7 +371,8 @@ Where requests meet
    * - A write that sets EN from 0 to 1 against the eye of a tile
      - The same window as a snapshot. Inside it, either the tile gets eye 0
        and the eyes alternate from it, or the tile keeps the eye it had and
-       the tile after it gets eye 0.
+       the tile after it gets eye 0. A tile that neither camera had begun when
+       the write was raised gets eye 0.
    * - A read of STATUS or TILES_OUT while a tile finishes
      - The value from before or after the tile's last eye beat. The order is
        free.
@@ -422,8 +424,9 @@ Where requests meet
      - New tiles start at once. The first has eye 0, the draining tiles keep
        their eyes and settings, and the output order equals the input order.
    * - EN cleared and set again before the input has stopped
-     - The tile in progress continues as if EN had stayed 1. The next tile to
-       start has eye 0.
+     - The tile in progress is completed on both cameras. Its eye follows the
+       row on EN against the eye of a tile. A sink that counts eyes sets EN
+       only once the input has stopped, for example after STATUS.IDLE reads 1.
    * - ``eye_ready`` held low
      - Push waits, the tile slots lengthen, and the camera ``ready`` outputs
        fall once the pipeline is full. No beat is lost.
@@ -503,11 +506,11 @@ Where requests meet
        comes no later than the last eye beat of that frame's first tile. A
        frame-end write thus gives the frame's tiles exactly if it is taken in
        the gap between the two tiles, which is one slot while tiles stream
-       (190 core cycles or 129 ns at 7 lanes) and never under 128 core
+       (191 core cycles or 129.5 ns at 7 lanes) and never under 128 core
        cycles (86.8 ns), since a tile is 128 eye beats. A write outside the
        gap moves tiles between the values of two frames and keeps the sum.
        For example, at 7 lanes let the frame's last tile finish at 0 ns and
-       the next frame's first tile at 129 ns. A write raised at 40 ns with
+       the next frame's first tile at 129.5 ns. A write raised at 40 ns with
        the port idle is taken by 44 ns, has ``C1`` by 48 ns and returns
        0x00005848, the 22,600 tiles of a stereo frame. Raised at 130 ns, it
        would return 22,601 tiles and the next frame's write 22,599.

@@ -17,8 +17,8 @@ and the merge resolve per cycle. The top sets it to 7, and the RTL also accepts
 tile per ``floor(1400/LANES)`` cycles, which is 200 cycles at 7 lanes. Both
 eyes of a 3,600x3,200 frame are 22,600 tiles, so that bound alone gives
 3.07 ms a frame, and only 8 lanes (2.68 ms) keep it under the 3 ms frame time.
-The sustained workload of the testbench measures 190 cycles a tile at 7 lanes,
-which is 1,330 lane-cycles against the 1,400 allowed and 2.91 ms a frame.
+The sustained workload of the testbench measures 191 cycles a tile at 7 lanes,
+which is 1,337 lane-cycles against the 1,400 allowed and 2.93 ms a frame.
 
 We chose 7 lanes on the figures of the first synthesis record (First synthesis
 and the choice of LANES, section After the pull parent was pipelined). At 8
@@ -243,11 +243,11 @@ order in which they entered.
 
 A tile may enter the empty scatter stage of a slot that is already running.
 This matters when the cameras leave a gap between tiles. At 7 lanes the
-scatter stage takes 168 cycles and the slot 190, so a tile that arrives up to
-about 20 cycles into a slot still ends its scatter stage before the slot would
+scatter stage takes 168 cycles and the slot 191, so a tile that arrives up to
+about 23 cycles into a slot still ends its scatter stage before the slot would
 have ended. Without this rule the slot would end with an empty scatter stage,
 and the late tile would wait for a whole extra slot. The ``gaps`` run of the
-testbench, with 30-cycle gaps between tiles, measures 190 cycles a tile.
+testbench, with 30-cycle gaps between tiles, measures 191 cycles a tile.
 
 Drain
 -----
@@ -544,14 +544,17 @@ Two modes are signed off. In ``func`` ``scan_en`` is held at 0, and in
 is checked at the SS corner (0.63 V, 100 C) with 5% OCV on cells and nets, and
 hold also at FF.
 
-The register port is the only crossing between ``clk`` and ``cfg_clk``. Its
+The register port is the only functional crossing between ``clk`` and
+``cfg_clk``. Its
 request level and acknowledge level each cross through a two-flop synchronizer
 (``dhf_sync``). The 41 request bits (``reg_we``, ``reg_addr``, ``reg_wdata``)
 are held in the front end and captured by the core on the synchronized request,
 and the 32 read-data bits are held in the core and captured by the front end on
 the synchronized acknowledge. Every crossing and asynchronous input has a
-``set_max_delay`` of one core period (0.678 ns) with hold cut. There are no
-other timing exceptions, and none inside the scatter networks.
+``set_max_delay`` of one core period (0.678 ns) with hold cut, and so has the
+scan path from the lockup latch on ``cfg_clk`` into the next ``clk`` flop's
+scan input (see Scan). The signed-off modes have no other timing exceptions,
+and none inside the scatter networks.
 
 In the core, an access takes these cycles, counted from the edge at which the
 synchronized request rises.
@@ -734,21 +737,21 @@ in turn, which gives a tail of 58 to 59 cycles. Push sends its first eye
 beat 19 cycles after its start and is done 150 cycles after it with
 ``eye_ready`` held high. The pull and push figures below are measured in their
 unit testbenches, and the 7-lane slot in the testbench's ``workload`` run. The
-scatter figures follow from the pacing, and the other slots add two cycles to
-the longest stage.
+scatter figures follow from the pacing. The other slots are estimates that add
+two cycles to the longest stage.
 
 =====  =================  =====  =====  ============  =======
 LANES  Scatter and merge  Pull   Push   Slot          Target
 =====  =================  =====  =====  ============  =======
 8      128 + 8 fill       138    150    152           175
-7      160 + 8            187    150    190           200
+7      160 + 8            187    150    191           200
 6      192 + 8            187    150    202           233
 5      224 + 8            187    150    234           280
 =====  =================  =====  =====  ============  =======
 
 At 8 lanes push sets the slot, at 7 lanes pull, and at 5 and 6 lanes the
 scatter stage. Where the scatter stage is shorter than the slot, the cameras
-see ``ready`` fall between tiles for the difference, about 22 cycles at 7
+see ``ready`` fall between tiles for the difference, about 23 cycles at 7
 lanes.
 
 Unit interfaces
@@ -1088,10 +1091,15 @@ as its second stage, and the crossing check would fail. Where the cut falls on
 such a flop, the last flop of the chain that feeds no register is moved to the
 end. ``scan_en`` reaches every scan flop and clock gate through a buffer tree.
 
-The layout flow keeps ``scan_en`` timed, so that the shift paths get hold
-repair, and it cuts the scan-input paths between ``clk`` and ``cfg_clk``,
-which only the ``shift`` mode times with its single tester clock. The signed-off
-modes hold ``scan_en`` by case analysis and do not see these lines.
+The functional constraints bound the path from the lockup latch into the next
+``clk`` flop's scan input by a ``set_max_delay`` of one core period with hold
+cut, as for any crossing between the clocks, in the ``func`` mode and in the
+layout flow alike. The ``shift`` mode times that path at its single tester
+clock without an exception. The layout flow keeps ``scan_en`` timed, so that
+the shift paths get hold repair, and it cuts every path from ``scan_en`` into
+``cfg_clk`` and all setup from ``scan_en``, which changes only between shift
+and capture. The signed-off modes hold ``scan_en`` by case analysis and do not
+see these two cuts.
 
 
 Cells

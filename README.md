@@ -157,7 +157,8 @@ Closed: the specification, interface and review table, with the hole
 counters of release 1.1 (rows E1 to E5) and the 1.55 GHz grade's plan and
 its review (rows G1 to G5, R1 to R10); the reference model and the
 self-checking testbench (12 runs on the patched design, at 678 ps and at 645
-ps, all pass; line and branch coverage 100%); unit testbenches, which also
+ps, all pass; coverage of release 1.4's design 99.8% of lines and 99.7% of
+branches in the whole sign-off run of `runs/011`); unit testbenches, which also
 kill the mutants that the top testbench cannot see; the full-size RTL at 7
 lanes, frozen as released, and ECO 1 as a patch (`eco/`); constraints for
 both modes, with the core period as the one setting of a speed grade;
