@@ -33,3 +33,20 @@ eco3-unit-benches: eco3-sources
 	done; \
 	[ $$ran -gt 0 ] || { echo "no unit testbench in $(ECO3_SRC)/tb/unit"; exit 1; }; \
 	[ -z "$$failed" ] || { echo "unit testbenches failed:$$failed (logs in $(ECO3_UNIT))"; exit 1; }
+
+# ECO 4: the same for release 1.4.1's copy (included after eco4/eco4.mk)
+.PHONY: eco4-unit-benches
+eco4-unit-benches: eco4-sources
+	@mkdir -p $(ECO4_UNIT); failed=; ran=0; \
+	makefiles=$$(ls $(ECO4_SRC)/tb/unit/*.mk | grep -v '/mutants\.mk$$'); \
+	for bench in $(ECO4_SRC)/tb/unit/*_tb.sv; do \
+	  name=$$(basename $$bench .sv); \
+	  if [ -n "$$makefiles" ] && grep -qs "$$name\.sv" $$makefiles; then continue; fi; \
+	  $(POPPY) sim $(ECO4_SRC)/model/*.sv $$bench $(ECO4_SRC)/rtl/*.sv $(ECO4_SRC)/sim/*.v --top $$name --threads 4 --seed 1 \
+	    > $(ECO4_UNIT)/$$name.log 2>&1; status=$$?; ran=$$((ran + 1)); \
+	  echo "$$name: $$(tail -n 1 $(ECO4_UNIT)/$$name.log)"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^UNIT PASS' $(ECO4_UNIT)/$$name.log || grep -q '^UNIT FAIL' $(ECO4_UNIT)/$$name.log; then \
+	    failed="$$failed $$name"; fi; \
+	done; \
+	[ $$ran -gt 0 ] || { echo "no unit testbench in $(ECO4_SRC)/tb/unit"; exit 1; }; \
+	[ -z "$$failed" ] || { echo "unit testbenches failed:$$failed (logs in $(ECO4_UNIT))"; exit 1; }
