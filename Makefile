@@ -51,6 +51,9 @@ include eco3/signoff.mk
 include eco3/masks.mk
 -include tools/eco3.mk
 include grade2/signoff.mk
+include eco4/eco4.mk
+-include tools/eco4.mk
+include eco4/signoff.mk
 
 # The placed DEF that CI judges early
 PLACED_DEF ?= $(or $(LAYOUT_RESULTS),build/layout/results)/3_place.def
@@ -110,13 +113,13 @@ early-placed: $(PLACED_DEF)
 
 # The whole sign-off runs. The design is one flat level with no hardened partition, so the timing of each run is
 # already the block's flat timing, and there is no separate flat-timing step.
-# make signoff rebuilds all five layouts, release 1.0, ECO 1 on it (release 1.1), the speed grade (release 1.2) and
-# ECO 2 (release 1.3) on release 1.1, and ECO 3 (release 1.4) on release 1.3, and signs off the two releases in
-# production, 1.4 and 1.2, side by side at two jobs each: at three jobs each the memory in use peaked at 46.4 GB of
-# the machine's 47 (run record 009, no swap space), and release 1.4's timing audit at SS then ran past its time-out
-# (run record 010). SIGNOFF_ALL=1 signs off all five in two lanes. The project's own checks run on all five layouts
-# either way. RECORD=1 renews runs/signoff.csv from the runs. build/signoff/machine.log holds free memory and load
-# once a minute.
+# make signoff rebuilds all seven layouts, release 1.0, ECO 1 on it (release 1.1), the speed grade (release 1.2) and
+# ECO 2 (release 1.3) on release 1.1, ECO 3 (release 1.4) on release 1.3, and ECO 4 on releases 1.4 and 1.2
+# (releases 1.4.1 and 1.2.1), and signs off the two releases in production, 1.4.1 and 1.2.1, side by side at two
+# jobs each: at three jobs each the memory in use peaked at 46.4 GB of the machine's 47 (run record 009, no swap
+# space), and the timing audit at SS then ran past its time-out (run record 010). SIGNOFF_ALL=1 signs off all seven
+# in two lanes. The project's own checks run on all seven layouts either way. RECORD=1 renews runs/signoff.csv from
+# the runs. build/signoff/machine.log holds free memory and load once a minute.
 SIGNOFF_LANE_JOBS ?= 2
 SIGNOFF_ALL ?=
 
@@ -153,35 +156,41 @@ check: check-files
 	$(SIGNOFF) validate signoff/dhf_eco2.limits.toml
 	$(SIGNOFF) validate $(ECO3_CONFIG)
 	$(SIGNOFF) validate signoff/dhf_eco3.limits.toml
+	$(SIGNOFF) validate $(ECO4_CONFIG)
+	$(SIGNOFF) validate signoff/dhf_eco4.limits.toml
+	$(SIGNOFF) validate $(GRADE4_CONFIG)
+	$(SIGNOFF) validate signoff/dhf_1g55_eco4.limits.toml
 	$(SIGNOFF) lock
 
 # Continuous integration: every step runs, and any failure fails the whole. The build lane makes the layouts in
 # their order of descent (eight threads) and starts at once with release 1.0's synthesis and layout, beside the
-# patching of the sources and the synthesis of ECO 1 and ECO 3. Four lanes follow once those are made, balanced on
-# the step times of the last dry run: simulations with release 1.4's early run at the end, proofs, the own checks of
-# releases 1.0 and 1.4, and the ECOs' unit benches, proofs and checks. A step written STEP@LAYOUT waits until that
-# layout is made (or the sources, for @sources), and fails if it could not be. The content stamps are written under
-# a name of each make's own, so that lanes that look at the same stamp at once never clash. A lane's log is shown
-# when it ends.
-# Steps that make signoff still runs and CI leaves out:
-# - bench and eco-bench, the top testbench on release 1.0's RTL and on ECO 1's patch: RTL, patches, model and
-#   testbench are all held by the lock check, and release 1.2's sign-off runs the same patched bench at 645 ps.
-# - eco3-bench, the top testbench with ECO 3's patches: the lock check holds them too, and release 1.4's sign-off
-#   runs the same bench.
-# - eco2-early and eco2-checks, release 1.3's early run and own checks: eco3-early and eco3-checks run the same
-#   checks on release 1.4's layout, which is release 1.3's with the fix in metal, and every build up to release 1.4
-#   stays in CI.
-# The lock check holds the RTL, patches, model and testbenches of the runs that leave, but not the design's
+# patching of the sources and the synthesis of ECO 1, ECO 3 and both ECO 4 variants. Five lanes follow once those
+# are made: simulations, the top testbench of release 1.4.1 with coverage and the mutation draw and then its early
+# run, proofs, the own checks of releases 1.0 and 1.4.1, and the ECOs' unit benches, proofs and checks. A step
+# written STEP@LAYOUT waits until that layout is made (or the sources, for @sources), and fails if it could not be.
+# The content stamps are written under a name of each make's own, so that lanes that look at the same stamp at once
+# never clash. A lane's log is shown when it ends.
+# Steps that make signoff still runs (SIGNOFF_ALL=1 for the bench runs) and CI leaves out:
+# - bench, eco-bench, grade-bench and eco3-bench, the top testbench of releases 1.0, 1.1, 1.2 and 1.4: RTL, patches,
+#   model and testbench are all held by the lock check, and the benches of releases 1.4.1 and 1.2.1, which CI runs,
+#   apply the same patches beneath ECO 4's.
+# - the early runs and own checks of releases 1.2, 1.3 and 1.4, and ECO 3's unit benches: CI runs the same checks on
+#   releases 1.2.1 and 1.4.1, whose layouts are those of releases 1.2 and 1.4 with the fix in metal, and every
+#   build up to them stays in CI.
+# The lock check holds the RTL, patches, model and testbenches of the bench runs that leave, but not the design's
 # description, the sign-off configurations, the SRAM and clock gate models or the ECOs' make files, so
 # ci-dropped-inputs fails if any of those differs from scripts/ci_dropped_inputs.sha256, the content with which the
 # dropped runs last passed in make signoff. Renew the list only after such a run.
-CI_BUILD_STEPS ?= synth layout layout-slack eco@sources eco-slack eco2 eco2-slack eco3 eco3-slack grade grade-slack
-CI_SIM_STEPS ?= ci-dropped-inputs unit eco-unit grade-bench grade-early-made eco3-early@eco3
+CI_BUILD_STEPS ?= synth layout layout-slack eco@sources eco-slack eco2 eco2-slack eco3 eco3-slack eco4 eco4-slack \
+                  grade grade-slack grade-eco4 grade-eco4-slack
+CI_SIM_STEPS ?= ci-dropped-inputs unit eco-unit grade-eco4-bench grade-eco4-early-made
+CI_BENCH_STEPS ?= eco4-bench eco4-early@eco4
 CI_PROOF_STEPS ?= equiv@synth equiv-routed@layout early-placed@layout eco2-equiv@eco2 eco3-equiv-routed@eco3 \
-                  eco3-points@eco3 grade-equiv@grade
-CI_CHECK_STEPS ?= checks@layout eco3-checks@eco3
-CI_ECO_STEPS ?= eco3-unit eco3-equiv-synth eco-checks@eco eco-equiv@eco grade-checks@grade
-CI_STEPS = $(CI_BUILD_STEPS) $(CI_SIM_STEPS) $(CI_PROOF_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS)
+                  eco3-points@eco3 eco4-equiv-routed@eco4 grade-equiv@grade grade-eco4-equiv-routed@grade-eco4
+CI_CHECK_STEPS ?= checks@layout eco4-checks@eco4
+CI_ECO_STEPS ?= eco4-unit eco3-equiv-synth eco4-equiv-synth grade-eco4-equiv-synth eco-checks@eco eco-equiv@eco \
+                grade-eco4-checks@grade-eco4
+CI_STEPS = $(CI_BUILD_STEPS) $(CI_SIM_STEPS) $(CI_BENCH_STEPS) $(CI_PROOF_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS)
 
 ci_lane = for entry in $(1); do \
 	    step=$${entry%@*}; layout=$${entry\#*@}; start=$$SECONDS; echo "=== $$step"; \
@@ -194,7 +203,7 @@ ci_lane = for entry in $(1); do \
 	    else echo "=== $$step failed in $$((SECONDS - start)) s"; touch build/ci-failed-$$step; fi; \
 	  done
 
-CI_LANES = build sim proof check eco
+CI_LANES = build sim bench proof check eco
 
 .PHONY: ci-dropped-inputs
 ci-dropped-inputs:
@@ -204,18 +213,20 @@ ci-dropped-inputs:
 .PHONY: ci
 ci:
 	@mkdir -p build; rm -f build/ci-*.log build/ci-made-* build/ci-failed-*; ci_start=$$SECONDS; \
-	( if $(MAKE) --no-print-directory eco-sources grade-sources eco3-sources eco-synth eco3-synth > build/ci-sources.log 2>&1; \
+	( if $(MAKE) --no-print-directory eco-sources grade-sources eco3-sources eco4-sources grade-eco4-sources \
+	     eco-synth eco3-synth eco4-synth grade-eco4-synth > build/ci-sources.log 2>&1; \
 	  then touch build/ci-made-sources; else touch build/ci-failed-sources; fi ) & sources=$$!; \
 	( $(call ci_lane,$(CI_BUILD_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-build.log 2>&1 & build=$$!; \
 	wait $$sources; \
 	if [ -e build/ci-failed-sources ]; then cat build/ci-sources.log; echo "the patched sources could not be made"; \
 	  wait $$build; cat build/ci-build.log; exit 1; fi; \
-	echo "patched sources and synthesis of ECO 1 and ECO 3 in $$((SECONDS - ci_start)) s"; \
+	echo "patched sources and synthesis of ECO 1, ECO 3 and ECO 4 in $$((SECONDS - ci_start)) s"; \
 	( $(call ci_lane,$(CI_SIM_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-sim.log 2>&1 & sim=$$!; \
+	( $(call ci_lane,$(CI_BENCH_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-bench.log 2>&1 & bench=$$!; \
 	( $(call ci_lane,$(CI_PROOF_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-proof.log 2>&1 & proof=$$!; \
 	( $(call ci_lane,$(CI_CHECK_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-check.log 2>&1 & check=$$!; \
 	( $(call ci_lane,$(CI_ECO_STEPS)); echo "=== lane ends at $$((SECONDS - ci_start)) s" ) > build/ci-eco.log 2>&1 & eco=$$!; \
-	wait $$build $$sim $$proof $$check $$eco; \
+	wait $$build $$sim $$bench $$proof $$check $$eco; \
 	logs="$(foreach lane,$(CI_LANES),build/ci-$(lane).log)"; \
 	cat $$logs; \
 	passed=$$(cat $$logs | grep -c '^=== .* passed in '); \

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Rebuild all five layouts and sign off the releases in production, 1.4 and 1.2, side by side
+# Rebuild all seven layouts and sign off the releases in production, 1.4.1 and 1.2.1, side by side
 #
-# The layouts build in their order of descent: release 1.0, then 1.1 on it, then 1.2 and 1.3 on 1.1, then 1.4 on
-# 1.3. A sign-off run starts as soon as its layout exists, beside the builds that follow: release 1.2 in one lane,
-# release 1.4 in the other. With SIGNOFF_ALL=1 the lanes sign off all five releases, 1.0 then 1.2 in one and 1.1,
-# 1.3 and 1.4 in the other. The project's own checks follow once both lanes end, one release after another, so that
-# no two makes share the build folder's stamps.
+# The layouts build in their order of descent: release 1.0, then 1.1 on it, then 1.2 and 1.3 on 1.1, then 1.2.1 on
+# 1.2 and 1.4 on 1.3, then 1.4.1 on 1.4. A sign-off run starts as soon as its layout exists, beside the builds that
+# follow: release 1.2.1 in one lane, release 1.4.1 in the other. With SIGNOFF_ALL=1 the lanes sign off all seven
+# releases, 1.0, 1.2, 1.3 and 1.2.1 in one and 1.1, 1.4 and 1.4.1 in the other. The project's own checks follow
+# once both lanes end, one release after another, so that no two makes share the build folder's stamps.
 set -u
 make=${MAKE:-make}
 signoff=${SIGNOFF:-signoff}
@@ -60,30 +60,40 @@ build() {
 }
 
 if [ -n "$all" ]; then
-    folders="full eco1 grade eco2 eco3"
-    ( lane_run release signoff/dhf.toml full; lane_run grade signoff/dhf_1g55.toml grade ) &
+    folders="full eco1 grade eco2 eco3 grade-eco4 eco4"
+    ( lane_run release signoff/dhf.toml full; lane_run grade signoff/dhf_1g55.toml grade
+      lane_run eco2 signoff/dhf_eco2.toml eco2; lane_run grade-eco4 signoff/dhf_1g55_eco4.toml grade-eco4 ) &
     lane_a=$!
-    ( lane_run eco signoff/dhf_eco1.toml eco1; lane_run eco2 signoff/dhf_eco2.toml eco2
-      lane_run eco3 signoff/dhf_eco3.toml eco3 ) &
+    ( lane_run eco signoff/dhf_eco1.toml eco1; lane_run eco3 signoff/dhf_eco3.toml eco3
+      lane_run eco4 signoff/dhf_eco4.toml eco4 ) &
     lane_b=$!
 else
-    folders="grade eco3"
-    ( lane_run grade signoff/dhf_1g55.toml grade ) &
+    folders="grade-eco4 eco4"
+    ( lane_run grade-eco4 signoff/dhf_1g55_eco4.toml grade-eco4 ) &
     lane_a=$!
-    ( lane_run eco3 signoff/dhf_eco3.toml eco3 ) &
+    ( lane_run eco4 signoff/dhf_eco4.toml eco4 ) &
     lane_b=$!
 fi
 
 # A failed build fails every layout built on it
 if build release synth layout && build eco eco-sources eco; then
-    build grade grade-sources grade || true
-    if build eco2 eco2; then
-        build eco3 eco3-sources eco3-synth eco3 || true
+    if build grade grade-sources grade; then
+        build grade-eco4 grade-eco4-sources grade-eco4-synth grade-eco4 || true
     else
-        touch $out/eco3.failed
+        touch $out/grade-eco4.failed
+    fi
+    if build eco2 eco2; then
+        if build eco3 eco3-sources eco3-synth eco3; then
+            build eco4 eco4-sources eco4-synth eco4 || true
+        else
+            touch $out/eco4.failed
+        fi
+    else
+        touch $out/eco3.failed $out/eco4.failed
     fi
 else
-    touch $out/release.failed $out/eco.failed $out/grade.failed $out/eco2.failed $out/eco3.failed
+    touch $out/release.failed $out/eco.failed $out/grade.failed $out/eco2.failed $out/eco3.failed \
+      $out/grade-eco4.failed $out/eco4.failed
 fi
 wait $lane_a $lane_b
 
@@ -91,7 +101,7 @@ status=0
 for folder in $folders; do
     [ "$(cat $out/$folder.status 2>/dev/null)" = 0 ] || { echo "sign-off run $folder did not pass"; status=1; }
 done
-for checks in checks eco-checks grade-checks eco2-checks eco3-checks; do
+for checks in checks eco-checks grade-checks eco2-checks eco3-checks grade-eco4-checks eco4-checks; do
     $make --no-print-directory $checks || { echo "$checks failed"; status=1; }
 done
 exit $status
