@@ -183,7 +183,7 @@ check: check-files
 # dropped runs last passed in make signoff. Renew the list only after such a run.
 CI_BUILD_STEPS ?= synth layout layout-slack eco@sources eco-slack eco2 eco2-slack eco3 eco3-slack eco4 eco4-slack \
                   grade grade-slack grade-eco4 grade-eco4-slack
-CI_SIM_STEPS ?= ci-dropped-inputs unit eco-unit grade-eco4-bench grade-eco4-early-made
+CI_SIM_STEPS ?= ci-dropped-inputs unit eco-unit eco4-bench-unfixed grade-eco4-bench grade-eco4-early-made
 CI_BENCH_STEPS ?= eco4-bench eco4-early@eco4
 CI_PROOF_STEPS ?= equiv@synth equiv-routed@layout early-placed@layout eco2-equiv@eco2 eco3-equiv-routed@eco3 \
                   eco3-points@eco3 eco4-equiv-routed@eco4 grade-equiv@grade grade-eco4-equiv-routed@grade-eco4
