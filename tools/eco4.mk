@@ -3,7 +3,6 @@
 # the routed netlist's proof against the reference, and the new bench run on the unfixed sources (poppy). Included
 # by the top Makefile after eco4/eco4.mk.
 
-ECO4_FIX := eco4/fix.csv
 
 # Release 1.4.1 starts from release 1.4, release 1.2.1 from release 1.2
 ECO4_BASE_LAYOUT   := $(ECO3_LAYOUT)
