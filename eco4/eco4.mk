@@ -4,6 +4,7 @@
 # it mends, on a copy under the variant's build folder.
 
 ECO4_PATCHES := eco/eco4_rtl.patch eco/eco4_bench.patch
+ECO4_FIX     := eco4/fix.csv
 
 # Release 1.4.1
 ECO4_DIR          := build/eco4

@@ -88,3 +88,15 @@ $(eval $(call eco4_signoff,grade-eco4,GRADE4))
 grade-eco4-early-made:
 	@[ -s $(GRADE4_SYNTH)/dhf.v ] && [ -s $(GRADE4_DESIGN) ] || { echo "$@: the reference netlist or the description is missing"; exit 1; }
 	$(SIGNOFF_RUN) $(GRADE4_CONFIG) --early $(GRADE4_SYNTH)/dhf.v --out build/signoff-grade-eco4-early
+
+# Picture of release 1.4.1 where the fix lies: the cells of the connection table and the field register of bit 6 in
+# red, the wires of the net that the stage rerouted in blue
+.PHONY: eco4-image
+eco4-image: doc/eco4_fix.png
+
+doc/eco4_fix.png: $(ECO4_LAYOUT)/final.def $(ECO4_FIX) scripts/cells_picture.py
+	{ awk -F, '!/^#/ && $$1 != "pin" { sub("/[^/]*$$", "", $$1); print $$1 }' $(ECO4_FIX); \
+	  echo 'u_reg_port.core_fields[6]$$_DFFE_PP_'; } | sort -u > $(ECO4_DIR)/fix_cells.txt
+	$(PYTHON_EXE) scripts/cells_picture.py --def $< $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) \
+	  --highlight $(ECO4_DIR)/fix_cells.txt --nets $(ECO4_LAYOUT)/reports/eco4_nets_taken_up.rpt --zoom 4 28 20 40 \
+	  --image $@
