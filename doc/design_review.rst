@@ -1224,3 +1224,92 @@ not run yet, so a row whose run needs release 1.5's layout stays open.
      - ``make grade2-swaps`` (hold at FF in both modes).
      - Hold margin 5 ps at FF on sign-off's parasitics in the chooser, both
        modes.
+
+
+ECO 4 review (releases 1.4.1 and 1.2.1)
+=======================================
+
+ECO 4 makes a BG_TABLE write saturate on the field alone, in metal on both
+releases in production (dalhousie-dhf specification, section BG_TABLE fix,
+releases 1.4.1 and 1.2.1). Rows X1 to X8 were found before the stages ran and
+while the bench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - X1
+     - Release 1.2, the 1.55 GHz product, has no spares, so a fix that needs
+       a gate could not be made in metal there, and the grade would keep the
+       fault.
+     - high
+     - The fix needs no gate: the saturation term is moved to an existing
+       net (the field register of bit 6), so one connection table serves
+       both releases.
+     - ``make grade-eco4``, the stage's cell count, sign-off's ``frozen``
+       and ``goals``.
+     - Both stages change no cell. Frozen passes on both.
+   * - X2
+     - The AND of bits 31:6 might also feed logic other than the table
+       entry, which the move would then change.
+     - high
+     - The buffer that is moved drives only the eleven gates of the entry
+       bits, and the routed netlists are proved against the patched RTL's
+       synthesis.
+     - ``make eco4-equiv``, ``make grade-eco4-equiv``, sign-off's
+       ``equiv`` and ``gatesim``.
+     - Both routed netlists EQUIVALENT to their reference netlists.
+   * - X3
+     - The new bench run could pass on the faulty RTL, since the first tile
+       after the writes differs in only 7 pixels on release 1.4's stack.
+     - medium
+     - Every write is read back against ``min(field, 64)`` before the tiles,
+       and the run must fail on both unfixed stacks.
+     - ``make eco4-bench-unfixed`` in CI.
+     - Both unfixed stacks fail: 30 of 33 writes read 64.
+   * - X4
+     - The ID does not change, so software cannot tell a release with the
+       fix from one without it.
+     - medium
+     - The integration notes give a check by a write of 0x80 and a read
+       back, and the interface tells drivers for older releases to write
+       bits 31:7 as 0.
+     - Interface, Registers; integration notes.
+     - Documented.
+   * - X5
+     - The AND tree left in place (seven gates, one with its output open)
+       could fail an electrical or structure check.
+     - low
+     - A gate with an open output is legal; the dead gates keep their inputs
+       on the field registers.
+     - Sign-off's ``structure``, ``electrical`` and ``lvs``.
+     - Structure passes on both; the whole run decides the rest.
+   * - X6
+     - The field register of bit 6 gains a load, and its output also feeds
+       the next scan flop's scan input, so shift hold could drop.
+     - low
+     - None needed: the load is one buffer input.
+     - ``make eco4-timing``.
+     - Shift hold of the neighbour at FF unchanged (24.36 and 24.42 ps).
+   * - X7
+     - The chained run of release 1.4.1 uses 62 of the bench's 64 tile-plan
+       slots, so another chained test that plans tiles stops.
+     - low
+     - None now; a later test needs a run of its own or a larger plan.
+     - The bench's own check ("no room in the tile plan").
+     - Open, listed.
+   * - X8
+     - The table is written only with the block idle, BG_SHIFT only at 0 and
+       with one seed, so a fault that shows only in the settings window or
+       at other shifts is not seen by the new run.
+     - low
+     - None in this fix; the block's own runs cover mid-traffic writes with
+       fields below 80 and upper bits 0.
+     - Top testbench runs ``reg_writes`` and ``bg_fields``.
+     - Open, listed.

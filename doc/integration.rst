@@ -170,6 +170,8 @@ Release  Grade       Spares  Views
 1.2      1.55 GHz    none    ``make grade-views`` (``build/grade/views``)
 1.3      1.475 GHz   58      ``make eco2-views`` (``build/eco2/views``)
 1.4      1.475 GHz   58      ``make eco3-views`` (``build/eco3/views``)
+1.2.1    1.55 GHz    none    ``make grade-eco4-views`` (``build/grade-eco4/views``)
+1.4.1    1.475 GHz   58      ``make eco4-views`` (``build/eco4/views``)
 =======  ==========  ======  ==================================================
 
 Release 1.2 carries no spares, and its SS model keeps the 5.46 ps read-back
@@ -209,6 +211,28 @@ For masks, release 1.4's GDS differs from release 1.3's on M2 to M7 and V1 to
 V6 only (``make eco3-masks``). Every base layer, the placement of every cell
 and M1, M8 and M9 are release 1.3's, so a mask shop can reuse release 1.3's
 base-layer and M1 masks.
+
+Releases 1.4.1 and 1.2.1 (BG_TABLE fix)
+=======================================
+
+Releases 1.4.1 and 1.2.1 are the two releases in production: release 1.4 and
+the 1.55 GHz release 1.2, each with the BG_TABLE fix made by moving one
+buffer input in metal (dalhousie-dhf specification, section BG_TABLE fix,
+releases 1.4.1 and 1.2.1). A BG_TABLE write now stores ``min(wdata[6:0],
+64)`` whatever bits 31:7 hold. Earlier releases store 64 whenever any of bits
+31:7 is set, so drivers that may meet them write those bits as 0.
+
+The ports, pins, timing views, scan chains and test patterns are those of
+release 1.4 or 1.2, since no cell and no port wire changed. The netlist, the
+SPEF and the GDS are new. Each GDS differs from its release's on M2, M3, V1
+and V2 alone (``make eco4-masks``, ``make grade-eco4-masks``), so a mask shop
+reuses the base-layer and M1 masks, and the masks above M3, of release 1.4 or
+1.2.
+
+The ID is unchanged (0x000DF207 and 0x000DF107 at 7 lanes), so the block
+cannot tell a release with the fix from one without it. A driver that must
+know writes 0x80 to a BG_TABLE entry and reads it back before it loads the
+table: 0 means the fix is present, 64 that it is not.
 
 Spares left
 -----------

@@ -10,9 +10,12 @@ that decides the eye pixels is given in the specification (dalhousie-dhf
 specification, section Pixel arithmetic), and the reference model follows it
 exactly.
 
-The block comes in two speed grades with the same ports and function: 1.475
-GHz (678 ps, releases 1.0 and 1.1) and 1.55 GHz (645 ps, release 1.2). Cycle
-counts are the same in both, and every port budget is the same in ps.
+The block comes in two speed grades with the same ports: 1.475 GHz (678 ps)
+and 1.55 GHz (645 ps). Release 1.4.1 of the first and release 1.2.1 of the
+second are in production. They are releases 1.4 and 1.2 with the BG_TABLE fix
+(see BG_TABLE_i under Registers), so release 1.4.1 has every feature marked
+1.1 or 1.4 below, and release 1.2.1 those marked 1.1. Cycle counts are the
+same in both grades, and every port budget is the same in ps.
 
 
 Ports
@@ -30,7 +33,7 @@ only every other cycle.
 ================================  ===  =====  ========  ==============================================
 Port                              Dir  Width  Clock     Meaning
 ================================  ===  =====  ========  ==============================================
-``clk``                           in   1                core clock, 678 ps (645 ps in release 1.2)
+``clk``                           in   1                core clock, 678 ps (645 ps in releases 1.2 and 1.2.1)
 ``rst_n``                         in   1      async     core reset, active low
 ``cfg_clk``                       in   1                configuration clock, 4.0 ns, asynchronous
 ``cfg_rst_n``                     in   1      async     configuration reset, active low
@@ -209,9 +212,10 @@ are reset by the core reset only.
      - 7:0 LANES, 31:8 0x000DF2 (1.4) or 0x000DF1 (1.0 to 1.3)
      - RO
      - constant
-     - Reads 0x000DF207 at the default 7 lanes in release 1.4, and
-       0x000DF107 in releases 1.0 to 1.3, the 1.55 GHz release 1.2 included.
-       The new code tells software that TILES_OUT reads and clears.
+     - Reads 0x000DF207 at the default 7 lanes in releases 1.4 and 1.4.1,
+       and 0x000DF107 in releases 1.0 to 1.3 and 1.2.1, the 1.55 GHz
+       releases included. The new code tells software that TILES_OUT reads
+       and clears. The ID does not show the BG_TABLE fix.
    * - 0x04
      - GAIN_A0
      - 15:0, signed
@@ -268,7 +272,10 @@ are reset by the core reset only.
      - 6:0
      - RW
      - 64, 56, 48, 40, 32, 24, 16, 8, 4, 2, 1, 0, 0, 0, 0, 0 for i = 0 to 15
-     - Background weight, 0 to 64. A field value of 65 to 127 is stored as 64.
+     - Background weight, 0 to 64. A field value of 65 to 127 is stored as
+       64, whatever bits 31:7 hold. Releases before 1.4.1 and 1.2.1 store 64
+       whenever any of bits 31:7 is set, so software for them writes those
+       bits as 0.
    * - others
      -
      -

@@ -1709,6 +1709,95 @@ matches the spare flop to the reference's WRAPPED register by behaviour, with
 no rename and no entry in the configuration.
 
 
+BG_TABLE fix, releases 1.4.1 and 1.2.1
+======================================
+
+Every release up to 1.4 saturates a BG_TABLE write on the whole 32-bit write
+data, so a write with any of bits 31:7 set stores 64 and pull then weighs with
+64. The interface says that unused bits are ignored, so the entry must be
+``min(wdata[6:0], 64)``. The fix (ECO 4) compares the field alone,
+``wdata[6:0] > 64``, and is made in metal on both releases in production.
+Release 1.4.1 is release 1.4 with the fix, and release 1.2.1 is the 1.55 GHz
+release 1.2 with it. Each keeps its release's constraints, limits, spares,
+clock tree, scan chains, views of the ports, and every cell, fill and decap
+in its place, so the base-layer masks are its release's. The reference
+netlists are the syntheses of the patched RTL, proved equal to it: ECO 1's,
+ECO 3's and ECO 4's patches for release 1.4.1 (97,981 cells) and ECO 1's and
+ECO 4's for release 1.2.1 (98,600 cells).
+
+The fix in the netlist
+----------------------
+
+Releases 1.2 and 1.4 keep release 1.0's gates for the table entry. The
+saturation term, "bits 31:6 of the write data are all 0", is an AND tree of
+the inverted outputs of the request field registers, ending in the AND5
+``_118511_``. The repair buffer ``rebuffer8683`` takes it to the eleven gates
+that form the seven entry bits: bit 6 of the entry is the inverse of the term,
+and each of bits 5:0 is its field bit ANDed with the term. With the fix the
+term is "bit 6 is 0" alone, since a field of 65 to 127 has bit 6 and a lower
+bit set, and a field of 64 stores as itself. That is the inverted output of
+the field register of bit 6, which already drives the AND5. So the fix moves
+one pin and needs no spare, and the same two rows (``eco4/fix.csv``) serve
+both releases.
+
+=======================  ===================================  ==========================================
+Pin                      Net at the start                     Net after the fix
+=======================  ===================================  ==========================================
+``rebuffer8683/A``       ``_040982_``, AND of bits 31:6       ``_000103_``, QN of
+                                                              ``u_reg_port.core_fields[6]``
+``_118511_/Y``           ``_040982_``                         open, and the net is removed
+=======================  ===================================  ==========================================
+
+The AND5 and the six gates of its tree stay in place and drive nothing.
+
+Stage and timing
+----------------
+
+``make eco4`` and ``make grade-eco4`` read the routed databases of releases
+1.4 and 1.2, stop unless their final DEFs have the releases' checksums
+(4804cdca... and 5bac38a9...), make the connections by name, take up the
+wires of the one net that gains a pin, route it incrementally on M1 to M7,
+and stop on any router violation or on any cell that moved, changed master,
+or was added or removed. Both routed with no violation, and each GDS differs
+from its release's on M2, M3, V1 and V2 alone.
+
+Setup at SS and hold at FF on the layout flow's extraction, worst of each
+group, before and after the fix (``make eco4-timing``). The table entry's
+registers are the 112 BG_TABLE flops, and the scan neighbour is
+``u_reg_port.core_fields[11]``, whose scan input shares the net that gains
+the buffer.
+
+==============================  ==========  ==========  ==========  ==========
+Group, check (ps)               1.4         1.4.1       1.2         1.2.1
+==============================  ==========  ==========  ==========  ==========
+whole block, setup, func SS     17.32       17.32       5.15        5.15
+BG_TABLE, setup, func SS        160.97      161.39      126.80      129.86
+whole block, hold, FF           9.68        9.68        5.37        5.37
+BG_TABLE, hold, func FF         45.14       45.14       45.14       45.14
+scan neighbour, hold, shift FF  24.36       24.36       24.42       24.42
+==============================  ==========  ==========  ==========  ==========
+
+The term now comes from one register instead of four levels of AND, so the
+table entry gains a little setup, and nothing else moves.
+
+Bounds
+------
+
+Each sign-off configuration keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree`` against the final DEF of the
+release that it mends, with no exception, and bounds cells added, removed,
+moved and resized at 0. Nets rerouted is recorded without a bound.
+
+Identification
+--------------
+
+The fix changes no ID, so release 1.4.1 reads 0x000DF207 and release 1.2.1
+reads 0x000DF107 at 7 lanes, as their releases do. Software that must know
+whether the fix is present can write 0x80 to a BG_TABLE entry and read it
+back before it loads the table: a release with the fix returns 0, one
+without it returns 64.
+
+
 Speed grade, release 1.5
 ========================
 
@@ -1723,6 +1812,12 @@ and no wire changes, so a later metal-only fix can use one set of metal and
 via masks for both grades. The constraints are release 1.2's at 645 ps (see
 Speed grade 1.55 GHz, Targets), and every other limit is the block's. Release
 1.2 stays buildable and signed off as released, but it is superseded.
+
+The plan was made on release 1.4, before the BG_TABLE fix. Until release 1.5
+is built, release 1.2.1 is the 1.55 GHz product. Release 1.5 must now start
+from release 1.4.1, which differs from release 1.4 by one rewired buffer
+input in the register block (see BG_TABLE fix, releases 1.4.1 and 1.2.1), and
+its swap list must be checked again on release 1.4.1's parasitics.
 
 The stage has not run yet. The analysis, the swap list (``grade2/swaps.csv``,
 636 swaps from LVT to SLVT) and the stage's scripts exist, and every figure
