@@ -116,3 +116,15 @@ diff -ruN a/tb/dhf_tb.sv b/tb/dhf_tb.sv
 +    end
 +
      // nothing left behind
+diff -ruN a/tb/unit/dhf_ctrl_tb.sv b/tb/unit/dhf_ctrl_tb.sv
+--- a/tb/unit/dhf_ctrl_tb.sv
++++ b/tb/unit/dhf_ctrl_tb.sv
+@@ -495,7 +495,7 @@
+     end else if (index == 8'h09) begin
+       kept[3:0] = value[3:0];
+     end else if (index[7:4] == 4'h1) begin
+-      kept[6:0] = (value > 32'd64) ? 7'd64 : value[6:0];
++      kept[6:0] = (value[6:0] > 7'd64) ? 7'd64 : value[6:0];
+     end
+     return kept;
+   endfunction
