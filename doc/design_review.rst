@@ -1271,8 +1271,10 @@ while the bench was written.
      - medium
      - Every write is read back against ``min(field, 64)`` before the tiles,
        and the run must fail on both unfixed stacks.
-     - ``make eco4-bench-unfixed`` in CI.
-     - Both unfixed stacks fail: 30 of 33 writes read 64.
+     - ``make eco4-bench-unfixed`` in CI, and the register unit testbench,
+       whose model now also saturates on the field alone.
+     - Both unfixed stacks fail: 30 of 33 writes read 64. The unit testbench
+       fails on release 1.4's RTL and passes on release 1.4.1's.
    * - X4
      - The ID does not change, so software cannot tell a release with the
        fix from one without it.
