@@ -33,6 +33,23 @@ dhf_1g55,synth_cells,97669
 dhf_1g55,tile_lane_cycles,1337
 dhf_1g55,timed_endpoints,110150
 dhf_1g55,wire_length_um,1.08662e+06
+dhf_1g55_eco4,bench_gap_tile_cycles,191
+dhf_1g55_eco4,bench_lanes,7
+dhf_1g55_eco4,bench_tile_cycles,191
+dhf_1g55_eco4,cell_area_um2,19062.2
+dhf_1g55_eco4,core_area_um2,68219.2
+dhf_1g55_eco4,die_area_um2,70818.3
+dhf_1g55_eco4,excepted_endpoints,156
+dhf_1g55_eco4,exceptions,14
+dhf_1g55_eco4,hold_slack_ns,0.005042
+dhf_1g55_eco4,max_delays_ns,0.645
+dhf_1g55_eco4,period_ns,0.645
+dhf_1g55_eco4,power_mw,157.464
+dhf_1g55_eco4,setup_slack_ns,0.006289
+dhf_1g55_eco4,synth_cells,98584
+dhf_1g55_eco4,tile_lane_cycles,1337
+dhf_1g55_eco4,timed_endpoints,110150
+dhf_1g55_eco4,wire_length_um,1.08662e+06
 dhf_eco1,bench_gap_tile_cycles,191
 dhf_eco1,bench_lanes,7
 dhf_eco1,bench_tile_cycles,191
@@ -84,3 +101,20 @@ dhf_eco3,synth_cells,97443
 dhf_eco3,tile_lane_cycles,1337
 dhf_eco3,timed_endpoints,110154
 dhf_eco3,wire_length_um,1.08873e+06
+dhf_eco4,bench_gap_tile_cycles,191
+dhf_eco4,bench_lanes,7
+dhf_eco4,bench_tile_cycles,191
+dhf_eco4,cell_area_um2,19210.2
+dhf_eco4,core_area_um2,68219.2
+dhf_eco4,die_area_um2,70818.3
+dhf_eco4,excepted_endpoints,156
+dhf_eco4,exceptions,14
+dhf_eco4,hold_slack_ns,0.009422
+dhf_eco4,max_delays_ns,0.678
+dhf_eco4,period_ns,0.678
+dhf_eco4,power_mw,151.112
+dhf_eco4,setup_slack_ns,0.020552
+dhf_eco4,synth_cells,97965
+dhf_eco4,tile_lane_cycles,1337
+dhf_eco4,timed_endpoints,110154
+dhf_eco4,wire_length_um,1.08873e+06

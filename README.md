@@ -11,25 +11,34 @@ flat ASAP7 macro, level and top `dhf`, with 16 SRAMs, in two speed grades:
 
 ![dhf layout, routed, cells only](doc/layout.png)
 
-**Release 1.4: signed off (SIGNOFF PASS), commit 93a2b3a.** Release 1.4 is release 1.3 with
-TILES_OUT made read-and-clear: a write of TILES_OUT returns bits 16:0 and
-clears them, bit 16 (WRAPPED) flags a wrap of the 16-bit count, and ID reads
-0x000DF2 (specification, sections Tile counter and Metal-only fix, release
-1.4). It was made as ECO 3 in metal alone on 17 of release 1.3's spare cells:
-no cell was added, removed, moved or resized, and only M2 to M7 and V1 to V6
-differ from release 1.3's GDS. Its final DEF has sha256 4804cdca...; the
-layout files are those of commit 3ba9d17. The whole `make signoff RECORD=1`
-of a clean clone of commit 93a2b3a (293 minutes) rebuilt all five layouts
-exactly and gave SIGNOFF PASS for releases 1.4 and 1.2 with nothing pending,
-and the own checks passed on all five layouts (`runs/011`). Later commits
-add release 1.5's scripts and records and change the floorplan check, CI
-and make rules; none changes a file that makes release 1.4's layout.
+**Releases 1.4.1 and 1.2.1: in production, signed off (SIGNOFF PASS), commit cbd0ed9.**
+They are release 1.4 (1.475 GHz) and release 1.2 (1.55 GHz) with the
+BG_TABLE fix: a write stores `min(wdata[6:0], 64)` whatever bits 31:7 hold,
+where every earlier release stores 64 once any of bits 31:7 is set
+(specification, section BG_TABLE fix, releases 1.4.1 and 1.2.1). The fix was
+made as ECO 4 in metal alone on both routed databases by moving one buffer
+input onto the field register of bit 6: no cell was added, removed, moved or
+resized, no spare was used, and only M2, M3, V1 and V2 differ from the GDS of
+the release that each mends. The final DEFs have sha256 27562911...
+(release 1.4.1) and c7d6f2e5... (release 1.2.1). The whole
+`make signoff RECORD=1` of a clean clone of commit cbd0ed9 (210 minutes)
+rebuilt all seven layouts exactly, gave SIGNOFF PASS for release 1.4.1 with
+nothing pending and passed the own checks on all seven layouts. Its release
+1.2.1 lane was killed for want of memory by a CI dry run started beside it,
+and `make grade-eco4-signoff RECORD=1` in the same clone then gave SIGNOFF
+PASS for release 1.2.1, its own checks passing (`runs/012`).
+Later commits change only the register unit testbench's part of ECO 4's
+bench patch (its model held the old rule) and documents; none changes a
+file that makes a layout or the top testbench.
 
-**Release 1.5: in work.** The 1.55 GHz grade of release 1.4 in Vt implant
-swaps alone: the analysis, the 636 swaps chosen on sign-off's parasitics
-(`grade2/swaps.csv`), the stage and its configuration are written
-(specification, section Speed grade, release 1.5), but the stage has not yet
-run, so every figure of it is an estimate.
+**Release 1.5: planned.** The 1.55 GHz grade of the 1.475 GHz release in Vt
+implant swaps alone. The analysis, the swap list and the stage were written
+on release 1.4 (specification, section Speed grade, release 1.5); the stage
+has not run, and it must now start from release 1.4.1.
+
+**Release 1.4: commit 93a2b3a**, release 1.3 with TILES_OUT read-and-clear,
+WRAPPED and ID 0x000DF2, made as ECO 3 in metal on 17 spares (final DEF
+4804cdca...), signed off whole in `runs/011`. Release 1.4.1 supersedes it.
 
 **Release 1.3: commit a2d208e**, release 1.1 with 58 clusters of 21 spare
 cells and the first cells of 135 long port wires at their pins (ECO 2), the
@@ -40,8 +49,8 @@ whole in `runs/009`; release 1.4 supersedes it.
 
 **Release 1.2: commit bb6c148**, the 1.55 GHz grade of release 1.1 (Vt swaps
 and sizes on its routed database, no spares, ID 0x000DF1, without release
-1.4's change), final DEF sha256 5bac38a9... (`runs/008`). The same whole
-run of `runs/011` rebuilt it exactly and signed it off again (SIGNOFF PASS).
+1.4's change), final DEF sha256 5bac38a9... (`runs/008`), signed off again in
+the whole run of `runs/011`. Release 1.2.1 supersedes it.
 
 **Release 1.1: commit bca5937**, the 1.475 GHz grade with the hole counters
 (HOLES_0, HOLES_1), made by ECO 1 on release 1.0's routed database, and the
@@ -53,11 +62,34 @@ base of releases 1.2 and 1.3. Make rebuilds it exactly (final DEF sha256
 are unchanged, so make still rebuilds its layout exactly (final DEF sha256
 9a28cd8d...), and ECO 1 starts from that database only (`runs/006`).
 
-The figures of release 1.4 below come from the whole run of commit 93a2b3a
-(`runs/011`); those of releases 1.3, 1.2 and 1.1 from the runs of
-`runs/009` and `runs/008`, unless a row names another run.
+The figures of releases 1.4.1 and 1.2.1 below come from the sign-off runs of
+commit cbd0ed9 (`runs/012`), those of release 1.4 from the whole run of
+commit 93a2b3a (`runs/011`), and those of releases 1.3, 1.2 and 1.1 from the
+runs of `runs/009` and `runs/008`, unless a row names another run.
 
 ## Targets and results
+
+Releases 1.4.1 (`signoff/dhf_eco4.toml`) and 1.2.1 (`signoff/dhf_1g55_eco4.toml`), both SIGNOFF PASS in `runs/012`:
+
+| Target (the specification's) | Bound | Release 1.4.1 (678 ps) | Release 1.2.1 (645 ps) |
+|---|---|---|---|
+| Setup at SS, TT, FF, both modes | slack >= 0 | +20.6 ps SS, +133.9 TT, +193.3 FF; shift +2.19 ns | +6.3 ps SS, +110.9 TT, +161.3 FF; shift +2.19 ns |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +9.4 ps (FF) | +5.0 ps (FF) |
+| Crossing and reset bound | one core period | 678 ps | 645 ps |
+| South port registers about their mean clock arrival | within 30 ps | 12.2 ps (sign-off's port-skew figure) | 12.1 ps |
+| Base layers, ports, pins, pin order, outline, clock tree | as release 1.4 or 1.2 | kept (`frozen`, 6 of 6) | kept (`frozen`, 6 of 6) |
+| Cells added / removed / moved / resized | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| Nets rerouted | recorded | 2 by sign-off's count, 1 taken up by the stage | 2, 1 taken up |
+| Masks against the release mended | metal and vias only | M2, M3, V1, V2 differ | M2, M3, V1, V2 differ |
+| Function | the patched RTL | bench (12 runs), gatesim (24 of 24), equiv and rtl pass; routed netlist EQUIVALENT to the reference | the same |
+| BG_TABLE write with bits 31:7 set | `min(wdata[6:0], 64)` | `bg_fields` passes (33 read-backs, 8 tiles); fails without the fix | passes (33 read-backs, 4 tiles); fails without the fix |
+| Coverage of the top testbench, lines / branches | none | 99.8% / 99.7% | 100% / 100% |
+| Mutation draw | none | 28 of 30 killed, 17 of 20 in control logic (survivors 1, 24, 94, 101, 105, killed by the unit testbenches) | 28 of 30 (survivors 1, 24, 94, 100, 104) |
+| Pin wire delay of every signal port (Elmore, SS) | <= 11.9 ps | 9.33 ps largest (`cam_a_data[510]`), sign-off's extraction | not checked; release 1.2's wires, which have no port buffers (32.45 ps largest, `runs/009`), the cause of the Liberty miss below |
+| Liberty read-back of the views | within 5 ps | SS -1.75 to +2.03 ps, FF -2.44 to +2.36 ps, passes | SS 5.46 ps optimistic at `cam_a_data[153]`, as release 1.2 (open) |
+| Static IR drop per rail | <= 3% | VDD 1.67% (estimate) | VDD 1.74% (estimate) |
+| Power at the workload | none | 151.1 mW, leakage 4.09 mW at SS (estimates) | 157.5 mW, leakage 4.12 mW (estimates) |
+| DRC | clean | 0 | 0 |
 
 Release 1.4 (`signoff/dhf_eco3.toml`), from the whole run of `runs/011` (SIGNOFF PASS):
 
@@ -187,17 +219,32 @@ the balanced split, used spare flops included, and to the stage's chain
 report (commit dd1358c, after that run, and run in CI). The CI dry run of commit 78c80fa (clean clone, empty environment, idle
 machine) passed 31 of 31 steps in 25 minutes (`runs/011`).
 
+Closed for releases 1.4.1 and 1.2.1 (ECO 4, the BG_TABLE fix):
+the fix in the specification, interface and integration notes with review
+rows X1 to X8; the RTL patch and the bench patch (`eco/eco4_*.patch`),
+whose new top testbench run `bg_fields` fails on releases 1.4 and 1.2 (30 of
+33 read-backs give 64) and passes with the fix, and whose register unit
+testbench model now saturates on the field alone; both reference netlists
+and their proofs; the metal-only stages (`make eco4`, `make grade-eco4`),
+one buffer input moved and no cell changed; the routed proofs, masks, timing
+before and after, views (`runs/012`); the whole `make signoff RECORD=1` of commit cbd0ed9, SIGNOFF PASS for release 1.4.1 and own checks passing on all seven layouts, with release 1.2.1 signed off (SIGNOFF PASS) by `make grade-eco4-signoff RECORD=1` in the same clone after its lane was killed (`runs/012`). CI runs release 1.4.1's top testbench with coverage and the mutation draw on every landing, and the CI dry run of commit 65cb696 (clean clone, empty environment, idle machine) passed 41 of 41 steps in 1,151 s.
+
 Open:
 
-* Release 1.5, the 1.55 GHz grade of release 1.4 in Vt swaps alone, is in
-  work: analysis, swap list (636 LVT to SLVT swaps, +7.08 ps at SS by
-  estimate on sign-off's parasitics), stage, proofs, checks and its
-  configuration are written (specification, section Speed grade, release
-  1.5), but the stage has not run, and its steps are not in CI or `make
-  signoff` yet. Release 1.2 stays the 1.55 GHz release until then.
-* `make signoff` takes 293 minutes (two sign-off runs of about 250 minutes
-  side by side, at two jobs each); the timing audit of the functional mode at
-  SS alone took 98 minutes, and the memory in use peaked at 45.3 GB of 47.
+* Release 1.5, the 1.55 GHz grade in Vt swaps alone, is planned: its
+  analysis, swap list, stage and configuration were written on release 1.4
+  (specification, section Speed grade, release 1.5), the stage has not run,
+  and it must now start from release 1.4.1 with its swaps checked again.
+  Release 1.2.1 is the 1.55 GHz release until then.
+* `make signoff` took 210 minutes in `runs/012` (release 1.4.1's sign-off
+  170 minutes), and its release 1.2.1 lane was killed when a CI dry run beside
+  it took the machine's memory to 0.3 GB free; release 1.2.1's sign-off was
+  then run alone with the same configuration. The memory of two sign-off
+  runs leaves no room for CI beside them.
+* ECO 4's bench run `bg_fields` writes the table only with the block idle,
+  at BG_SHIFT 0 and with one seed, and release 1.4.1's chained run now uses
+  62 of the bench's 64 tile-plan slots, so a further chained test that plans
+  tiles needs a run of its own (review rows X7 and X8).
 * No top testbench run reaches a wrap of TILES_OUT, so on netlists WRAPPED is
   checked only by the equivalence proofs; the register unit testbench checks
   it on the RTL.
@@ -211,7 +258,7 @@ Open:
   and detailed routing ended with no violation (`runs/011`, section
   Global-route overflow).
 * The Liberty read-back of `make views-check` fails at SS on the views of
-  releases 1.1 and 1.2 (release 1.3's passes, its port buffers at their pins): the model is 5.46 ps optimistic at the hold of
+  releases 1.1, 1.2 and 1.2.1 (release 1.3's, 1.4's and 1.4.1's pass, its port buffers at their pins): the model is 5.46 ps optimistic at the hold of
   `cam_a_data[153]`, against a 5 ps bound; FF lies within 5.3 ps of the
   block. Timing each gate input on its own in the writer removed the
   register port's 5.31 ps error; the rest comes from the 16.5 fF wire
@@ -237,7 +284,7 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, unit testbenches and proofs of the patched designs, synthesis, equivalence, the five layouts to GDS, equivalence of the routed netlists, routed slack, early sign-off runs and own checks, in five lanes (25 minutes in the dry run of `runs/011`) |
+| `make ci` | the test command, in six lanes: synthesis of the block and of the patched RTL of ECO 1, ECO 3 and ECO 4 (both variants); the seven layouts to GDS with their routed slack; release 1.4.1's top testbench with coverage and the mutation draw (`eco4-bench`) and its early run on the routed layout; release 1.2.1's bench with coverage and its early run; the new BG_TABLE run on releases 1.4 and 1.2 without the fix, which must fail; the unit testbenches of releases 1.0, 1.1 and 1.4.1; equivalence of the synthesized and routed netlists (releases 1.0, 1.3, 1.4, 1.4.1, 1.2 and 1.2.1) and of ECO 1's, ECO 3's and ECO 4's references; release 1.0's early run on its placement; the own checks of releases 1.0, 1.1, 1.4.1 and 1.2.1; and the checksum of the inputs of the bench runs that CI leaves out (19 minutes in the dry run of `runs/012`) |
 | `make synth` | `build/synth/dhf.v` and its counts |
 | `make layout` | floorplan to GDS in `build/layout/` (about 3 minutes) |
 | `make checks` | floorplan and scan rules, scan flush, four-state reset run, `scan_en` timing |
@@ -251,7 +298,10 @@ which also says which tool runs each step.
 | `make eco2`, `make eco2-views`, `make eco2-checks` | ECO 2 (release 1.3) on release 1.1's routed database to GDS in `build/eco2/layout/` (about 90 s), its views, its own checks with the spare and pin wire checks |
 | `make grade2-analysis`, `make grade2-swaps`, `make grade2-report` | release 1.4 timed at 645 ps on both extractions, the swap choice on sign-off's parasitics (`grade2/swaps.csv`) and its tables; `make grade2` applies the list to release 1.4's routed database (not yet run) |
 | `make eco3`, `make eco3-equiv`, `make eco3-checks`, `make eco3-timing`, `make eco3-views` | ECO 3 (release 1.4): the metal-only fix of `eco3/fix.csv` on release 1.3's routed database, to GDS in `build/eco3/layout/` (about 90 s); its proofs against the reference netlist and release 1.3; its own checks with the used spares and the masks; timing of releases 1.3 and 1.4; its views |
-| `make signoff` | all five releases rebuilt, releases 1.4 and 1.2 signed off side by side at two jobs each, then the own checks of all five (293 minutes in `runs/011`; `SIGNOFF_ALL=1` signs off all five; `RECORD=1` renews `runs/signoff.csv`) |
+| `make eco4`, `make grade-eco4` | ECO 4, the BG_TABLE fix of `eco4/fix.csv`, on the routed databases of releases 1.4 and 1.2, to GDS in `build/eco4/layout/` (release 1.4.1) and `build/grade-eco4/layout/` (release 1.2.1), about 70 s each; each stops unless its start's final DEF is its release's |
+| `make eco4-equiv`, `make eco4-checks`, `make eco4-views`, `make eco4-bench` (and the same with `grade-eco4-`) | proofs of the reference and routed netlists, own checks with the masks against the release mended, views and their read-back, and the top testbench with coverage (and the mutation draw for release 1.4.1) |
+| `make eco4-timing`, `make eco4-bench-unfixed`, `make eco4-unit`, `make eco4-image` | timing of releases 1.4, 1.4.1, 1.2 and 1.2.1 before and after the fix; the new bench run on the unfixed RTL, which must fail; the unit testbenches of release 1.4.1's copy; the picture `doc/eco4_fix.png` |
+| `make signoff` | all seven releases rebuilt, releases 1.4.1 and 1.2.1 signed off side by side at two jobs each, then the own checks of all seven (210 minutes in `runs/012`; `SIGNOFF_ALL=1` signs off all seven; `RECORD=1` renews `runs/signoff.csv`) |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
@@ -265,6 +315,6 @@ CI runs `.ci/run`, which checks the tools and calls `make ci`.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | layout settings and hooks, the ECO's and grade's stage scripts; pin order generator, analysis tables and own checks |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.55 GHz grade, ECO 2 and ECO 3, and the locked limits |
-| `eco/`, `grade/`, `eco2/`, `eco3/` | ECO 1's and ECO 3's RTL and test patches and ECO 1's make rules; the grade's make rules; ECO 2's spare plan, port list and make rules; ECO 3's connection table, used spares, expected points and make rules |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.55 GHz grade, ECO 2, ECO 3 and both variants of ECO 4, and the locked limits |
+| `eco/`, `grade/`, `eco2/`, `eco3/`, `eco4/` | ECO 1's, ECO 3's and ECO 4's RTL and test patches and ECO 1's make rules; the grade's make rules; ECO 2's spare plan, port list and make rules; ECO 3's connection table, used spares, expected points and make rules; ECO 4's connection table, timing groups and make rules |
 | `runs/` | run table and records |
