@@ -48,3 +48,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 047,2026-12-24,7a5a02c,release 1.4 at 645 ps on sign-off's parasitics (analysis),-0.0125,-0.334,0.0094,,,,113830
 048,2026-12-25,cbd0ed9,ECO 4 route (release 1.4.1; router's timing),0.0173,0.000,0.0097,,0,,113830
 049,2026-12-25,cbd0ed9,ECO 4 route (release 1.2.1; router's timing),0.0050,0.000,0.0054,,0,,112542
+050,2026-12-25,cbd0ed9,ECO 4 sign-off (release 1.4.1),0.0206,0.000,0.0094,,0,,113830
+051,2026-12-25,cbd0ed9,ECO 4 grade sign-off (release 1.2.1) killed for memory after 2085 s,,,,,,,112542
+052,2026-12-25,cbd0ed9,ECO 4 grade sign-off (release 1.2.1) run again alone,0.0063,0.000,0.0050,,0,,112542
