@@ -1117,7 +1117,9 @@ frame rates 5.1% above those of the 1.475 GHz grade. The function is release
 1.1's exactly, and the grade is made on release 1.1's routed database, so it
 keeps the macros, ports, pins, pin order, outline, power grid, scan chains
 and clock tree as released. Its logic changes only by cell sizes, Vt, buffers
-and inverter pairs. Both grades stay in use, and each has its own views.
+and inverter pairs. Both grades stay in use, and each has its own views. Release 1.2.1, the
+1.55 GHz release in production, is release 1.2 with the BG_TABLE fix (see
+BG_TABLE fix, releases 1.4.1 and 1.2.1).
 
 Targets
 -------
