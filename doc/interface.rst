@@ -378,8 +378,8 @@ Where requests meet
    * - A write that sets EN from 0 to 1 against the eye of a tile
      - The same window as a snapshot. Inside it, either the tile gets eye 0
        and the eyes alternate from it, or the tile keeps the eye it had and
-       the tile after it gets eye 0. A tile that neither camera had begun when
-       the write was raised gets eye 0.
+       the tile after it gets eye 0. If neither camera is partway through a
+       tile when the write is raised, the next tile to begin gets eye 0.
    * - A read of STATUS or TILES_OUT while a tile finishes
      - The value from before or after the tile's last eye beat. The order is
        free.
