@@ -303,7 +303,7 @@ which also says which tool runs each step.
 | `make eco4-timing`, `make eco4-bench-unfixed`, `make eco4-unit`, `make eco4-image` | timing of releases 1.4, 1.4.1, 1.2 and 1.2.1 before and after the fix; the new bench run on the unfixed RTL, which must fail; the unit testbenches of release 1.4.1's copy; the picture `doc/eco4_fix.png` |
 | `make signoff` | all seven releases rebuilt, releases 1.4.1 and 1.2.1 signed off side by side at two jobs each, then the own checks of all seven (210 minutes in `runs/012`; `SIGNOFF_ALL=1` signs off all seven; `RECORD=1` renews `runs/signoff.csv`) |
 
-CI runs `.ci/run`, which checks the tools and calls `make ci`.
+CI runs `.ci/run`, which checks the tools and the free disk space (it stops below 35 GB; a CI build fills about 30 GB under `build/`) and calls `make ci`.
 
 ## Where things are
 
